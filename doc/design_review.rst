@@ -1,0 +1,162 @@
+Kayonza-LLC design review
+=========================
+
+Before any design work the plan was reviewed by reviewers who had no part in it
+and were given only the requirements and the plan. They worked concrete cases
+through it, recomputed its budgets and reported only faults that they could show
+with a failing case. Every finding was accepted, no requirement was eased, and
+Kayonza-LLC specification carries each fix. Rows DR-1 to DR-12 are that review.
+Rows SR-1 to SR-3 come from a second review of the amended plan, whose cases
+were read off the plan without running anything.
+
+The reviewers found sound the read-hit edge count and the macro read paths, the
+four-cycle tag slot with single-ported macros, the credit loop, the address map
+and capacities, the bank outline and macro block at 52%, the pin counts on the
+bank's spine edge and the top's west edge, and the kit's scan, reset
+synchronizer and clock-gate cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 39 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - With one in-order response lane per bank, port 3 keeps eight reads in
+       flight across the banks. Each bank's line for port 3 waits up to about
+       28 cycles, the lane stalls behind it, and the other ports fall to about
+       67% of a beat a cycle.
+     - high
+     - An allocator at the west end matches free ports to free banks each
+       cycle. A bank holds two lines for any ports and sends the one granted,
+       and the lane buffers are gone. The first beat is at edge 8 after SR-3.
+     - open
+   * - DR-2
+     - Port 1 reads a line whose fill for port 0 is in flight. A FIFO queue
+       stops at its head for the memory round trip of about 100 cycles, its
+       credits run out and every port stalls.
+     - high
+     - The request queue issues its oldest unblocked entry, blocked entries
+       wait in place, and one line's requests keep their age order. A miss with
+       no free fill or write-back entry is issued again later.
+     - open
+   * - DR-3
+     - Partition 3 (mask 0) reads X without allocating and sends AR. Partition 2
+       then writes X without allocating and sends AW and W. AXI4 does not order
+       them, so the read can return the later write's data.
+     - medium
+     - A non-allocating read keeps its line busy in the miss unit until its last
+       R beat, and requests to the line wait.
+     - open
+   * - DR-4
+     - With the top given 60% of the cycle, a 1,100 um west-east spine hop on M4
+       needs about 720 ps against 671 ps, and M7 runs north-south so it cannot
+       help.
+     - high
+     - Registers sit at each bank pin and the top gets 80% of each crossing
+       (906 ps after uncertainty). West-east wires use M4 and M6, the longest on
+       M6, and the spine is about 160 um high.
+     - open
+   * - DR-5
+     - ``rst_n`` pulses while a toggle-based configuration copy is crossing. The
+       acknowledgment comes back equal to the request, and the new mask never
+       reaches the core.
+     - high
+     - ``rst_n`` sets a table-needed flag, the copy is a four-phase handshake,
+       no request is granted after ``rst_n`` until a table is captured, and a
+       request carries the table in force at its grant.
+     - open
+   * - DR-6
+     - Three fills with different ARIDs are interleaved one beat each by the
+       slave. The two line registers fill, ``RREADY`` falls and no burst can
+       finish, so the bank hangs. A fill that waits for a busy write-back buffer
+       also makes ``RREADY`` wait on W.
+     - high
+     - All fills use one ARID, so bursts return whole and in order into one fill
+       register. A write-back entry is reserved at victim choice and filled
+       before the AR is sent.
+     - open
+   * - DR-7
+     - ``rst_n`` falls just after an edge. A synchronously reset ready stays
+       high until the next edge, so a requester completes a handshake that the
+       reset then clears. AXI4 valids and ``apb_pready`` do the same.
+     - medium
+     - The requester readies, AXI4 valids and ``apb_pready`` follow the
+       synchronized reset of their domain, which asserts asynchronously.
+     - open
+   * - DR-8
+     - A fill returns SLVERR. A waiting read then hits the bad line with no
+       error, or the quota count is never returned and a partition with quota
+       64 ends at quota owning nothing.
+     - medium
+     - An errored fill is not installed, its reservation and count are
+       released and the requester gets ``rsp_error``. A write-back error sets a
+       sticky ``STATUS`` bit, and a non-allocating write's acknowledgment
+       carries its B error.
+     - open
+   * - DR-9
+     - The 1,170 um path from the west-edge clock pin to bank 3's clock pin
+       costs about 455 ps at the 60 ps clock slew with SLVT buffers (630 ps with
+       RVT), and the bank's tree comes on top, against 590 ps.
+     - high
+     - The budget is split as 420 ps top, 160 ps bank and 10 ps in hand, with
+       SLVT clock buffers, wide M6 and M7 trunks, and both data macro rows'
+       clock pins on their shared boundary. The estimate still lands near
+       600 ps, so this stays the main timing risk.
+     - open
+   * - DR-10
+     - A spine trunk tapped once per bank needs about 460 ps of padding cells
+       on bank 0. Cells speed up at FF and wire does not, so bank clock pins
+       differ by about 52 ps against a 25 ps share.
+     - high
+     - The top tree is an H-tree from the middle of the spine with equal wire
+       length and stage count to every bank clock pin and to the spine's
+       register groups.
+     - open
+   * - DR-11
+     - 3.5 m of spine bus at the 90 ps slew limit needs about 20,000 to 30,000
+       repeaters, which makes the top about twice its 17,000-cell estimate.
+     - medium
+     - The estimates count synthesized cells, and repeaters are reported
+       separately. The AXI4 lock, qos, region and user signals are dropped.
+     - open
+   * - DR-12
+     - Sign-off adds the analysis power to the fakeram Liberty power, about
+       2.4 mW a macro with a free-running clock, which is about four times the
+       specified basis.
+     - medium
+     - Macro clocks are gated per data group and per tag or NRU macro, so the
+       Liberty share follows the access rate. The limits keep the
+       specification's figures, and the small excess left is conservative.
+     - open
+   * - SR-1
+     - The plan holds the live registers stable through the copy handshake.
+       ``apb_rst_n`` during a copy returns them to their defaults while the core
+       captures, so the core can take a mix of old and default values, and an
+       APB write during a copy must either stall the bus or break the hold.
+     - high
+     - A separate 432-bit copy register in the APB domain, cleared by no reset,
+       is loaded only while request and acknowledge are both low. APB writes
+       always complete and mark another copy as due.
+     - open
+   * - SR-2
+     - The grant, registered at the west end, is caught by the bank's pin
+       register at the edge at which the response register should already load
+       beat 0, so the bank learns which slot to send one cycle too late.
+     - high
+     - The grant inputs are not registered at the bank pin. They select the
+       response register's input directly within the bank's 20% of the cycle,
+       with the same timing for every response.
+     - open
+   * - SR-3
+     - The offer leaves its bank register and crosses the spine in 80% of the
+       cycle, which leaves about 235 ps at the west end to match four ports
+       against eight banks and register the grant in the same cycle.
+     - high
+     - Offers are registered at the west end and the allocator decides in the
+       next cycle. The first beat is driven at edge 8, still inside the bound of
+       9.
+     - open
