@@ -129,14 +129,15 @@ module llc_miss_unit #(
   endgenerate
 
   // AR REQUEST
-  reg ar_sent [0:3];
+  reg     ar_sent [0:3];
+  integer n;
 
   always @(posedge clk) begin
-    for (m = 0; m < 4; m = m + 1) begin
-      if (alloc && tail_select[m])
-        ar_sent[m] <= 1'b0;
-      else if (ar_accept && ar_select[m])
-        ar_sent[m] <= 1'b1;
+    for (n = 0; n < 4; n = n + 1) begin
+      if (alloc && tail_select[n])
+        ar_sent[n] <= 1'b0;
+      else if (ar_accept && ar_select[n])
+        ar_sent[n] <= 1'b1;
     end
   end
 

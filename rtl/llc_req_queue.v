@@ -62,7 +62,7 @@ module llc_req_queue #(
   reg [511:0]     data      [0:DEPTH-1];
   reg [63:0]      strobe    [0:DEPTH-1];
 
-  // older[DEPTH*i+j] is set while entry i entered before entry j
+  // Bit DEPTH*i+j of older is set while entry i is older than entry j
   wire [DEPTH*DEPTH-1:0] older;
   wire [DEPTH*DEPTH-1:0] same_line;
 
@@ -224,6 +224,7 @@ module llc_req_queue #(
   reg [511:0] select_data;
   reg [63:0]  select_strobe;
   integer     i;
+  integer     j;
 
   always @* begin
     select_line = 31'd0;
@@ -247,9 +248,9 @@ module llc_req_queue #(
   always @* begin
     select_data = 512'd0;
     select_strobe = 64'd0;
-    for (i = 0; i < DEPTH; i = i + 1) begin
-      select_data = select_data | ({512{pipe_entry[i]}} & data[i]);
-      select_strobe = select_strobe | ({64{pipe_entry[i]}} & strobe[i]);
+    for (j = 0; j < DEPTH; j = j + 1) begin
+      select_data = select_data | ({512{pipe_entry[j]}} & data[j]);
+      select_strobe = select_strobe | ({64{pipe_entry[j]}} & strobe[j]);
     end
   end
 

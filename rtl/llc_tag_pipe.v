@@ -134,6 +134,7 @@ module llc_tag_pipe #(
 
   // SLOT PHASES
   // One slot is TR, TC, TV and TW on four edges, and the next TR follows TW at the earliest.
+  // Each phase flag is set in the cycle after its edge.
   reg  ph_tr;
   reg  ph_tc;
   reg  ph_tv;
@@ -341,6 +342,7 @@ module llc_tag_pipe #(
   // TW: TAG AND NRU WRITE DATA
   wire [511:0] row_written;
   reg  [24:0]  victim_tag;
+  integer      v;
 
   generate
     for (g = 0; g < 16; g = g + 1) begin : merge
@@ -351,8 +353,8 @@ module llc_tag_pipe #(
 
   always @* begin
     victim_tag = 25'd0;
-    for (w = 0; w < 16; w = w + 1)
-      victim_tag = victim_tag | ({25{out_victim_select[w]}} & row[32*w +: 25]);
+    for (v = 0; v < 16; v = v + 1)
+      victim_tag = victim_tag | ({25{out_victim_select[v]}} & row[32*v +: 25]);
   end
 
   // MACRO CONTROL
@@ -371,7 +373,8 @@ module llc_tag_pipe #(
   assign nru_write = clearing | (ph_tv & write_nru);
   assign nru_write_data = nru_value;
 
-  // Data macros: hit read at TV, fill write at TV, victim read at TW, write-hit merge written one edge after TW
+  // Data macros are read for a hit and written for a fill at the TV edge, read for a dirty victim at the TW edge,
+  // and written with a merged write hit one edge after TW, so consecutive slots never meet on them.
   wire data_hit_read;
   wire data_fill_write;
   wire data_victim_read;
@@ -400,8 +403,8 @@ module llc_tag_pipe #(
   assign victim_release_valid = slot_victim_valid;
 
   // QUEUE OUTCOME
-  assign entry_free = ph_tv & ((out_hit & !slot_fill) | (out_alloc & !slot_write) | out_nonalloc_read
-                               | out_nonalloc_write | (slot_fill & slot_write));
+  assign entry_free = ph_tv & (out_hit | (out_alloc & !slot_write) | out_nonalloc_read | out_nonalloc_write
+                               | (slot_fill & slot_write));
   assign entry_wait_fill = ph_tv & out_alloc & slot_write;
   assign entry_retry = ph_tv & out_retry;
   assign retry_need_miss = out_need_miss;

@@ -44,13 +44,13 @@ module llc_victim_select (
   reg [10:0] count_partition;
   reg [10:0] count_owner;
   reg [15:0] set_reservations;
-  integer    r;
+  integer    j;
 
   always @* begin
     set_reservations = 16'd0;
-    for (r = 0; r < 4; r = r + 1) begin
-      if (reserved_valid[r] && (reserved_set[r] == set))
-        set_reservations = set_reservations | (16'd1 << reserved_way[r]);
+    for (j = 0; j < 4; j = j + 1) begin
+      if (reserved_valid[j] && (reserved_set[j] == set))
+        set_reservations = set_reservations | (16'd1 << reserved_way[j]);
     end
   end
 
@@ -111,6 +111,8 @@ module llc_victim_select (
   // RESERVATIONS
   wire [3:0] commit_select;
   wire [3:0] release_select;
+  integer    r;
+  integer    k;
 
   assign commit_select = 4'd1 << commit_index;
   assign release_select = 4'd1 << release_index;
@@ -129,10 +131,10 @@ module llc_victim_select (
   end
 
   always @(posedge clk) begin
-    for (r = 0; r < 4; r = r + 1) begin
-      if (commit && commit_select[r]) begin
-        reserved_set[r] <= set;
-        reserved_way[r] <= way_index;
+    for (k = 0; k < 4; k = k + 1) begin
+      if (commit && commit_select[k]) begin
+        reserved_set[k] <= set;
+        reserved_way[k] <= way_index;
       end
     end
   end

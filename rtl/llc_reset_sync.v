@@ -1,0 +1,25 @@
+// Reset synchronizer with asynchronous assertion and synchronous release.
+module llc_reset_sync (
+  input  wire clk,
+  input  wire async_reset_n,
+  input  wire scan_mode,
+  output wire sync_reset_n
+);
+
+  reg stage1;
+  reg stage2;
+
+  always @(posedge clk or negedge async_reset_n) begin
+    if (!async_reset_n) begin
+      stage1 <= 1'b0;
+      stage2 <= 1'b0;
+    end else begin
+      stage1 <= 1'b1;
+      stage2 <= stage1;
+    end
+  end
+
+  // Scan mode hands the tester the raw reset, since these flops stay off the chains.
+  assign sync_reset_n = scan_mode ? async_reset_n : stage2;
+
+endmodule
