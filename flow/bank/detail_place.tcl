@@ -1,0 +1,21 @@
+source $::env(FLOW_DIR)/common/bank_setup.tcl
+
+bank_open 4_global_place
+estimate_parasitics -placement
+
+# ELECTRICAL REPAIR
+# Slew, load and fanout, the scan enable's buffer tree among them.
+repair_design
+detailed_placement
+
+# SETUP REPAIR
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+bank_report_timing 5_detail_place
+bank_count_cells 5_detail_place
+bank_report_cells 5_detail_place
+bank_save 5_detail_place

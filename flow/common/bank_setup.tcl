@@ -1,0 +1,181 @@
+proc env_or {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+proc bank_library_files {corner} {
+  set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
+  set corner_tag [string toupper $corner]
+  set files {}
+  foreach vt {RVT LVT SLVT} {
+    lappend files \
+      [glob $lib_dir/asap7sc7p5t_AO_${vt}_${corner_tag}_nldm_211120.lib.gz] \
+      [glob $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner_tag}_nldm_220122.lib.gz] \
+      [glob $lib_dir/asap7sc7p5t_OA_${vt}_${corner_tag}_nldm_211120.lib.gz] \
+      [glob $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner_tag}_nldm_211120.lib.gz] \
+      [glob $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner_tag}_nldm_220123.lib]
+  }
+  foreach macro $::env(BANK_MACROS) {
+    lappend files $lib_dir/$macro.lib
+  }
+  return $files
+}
+
+# LIBRARIES
+proc bank_read_libraries {} {
+  set platform $::env(PLATFORM_DIR)
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach macro $::env(BANK_MACROS) {
+    read_lef $platform/lef/$macro.lef
+  }
+  foreach file [bank_library_files [env_or BANK_CORNER ss]] {
+    read_liberty $file
+  }
+}
+
+# TIMING SET-UP
+# Clock wires are estimated on M5, where the trunks run, instead of the platform's average.
+proc bank_read_constraints {} {
+  read_sdc $::env(BANK_SDC)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_wire_rc -clock -layer M5
+  set_dont_use $::env(BANK_DONT_USE)
+}
+
+# The grade set-up, read with the constraints, names the layers of the clock trunks.
+proc bank_set_layers {} {
+  set trunk [join [list [lindex $::clock_trunk_layers 0] [lindex $::clock_trunk_layers end]] -]
+  set_routing_layers -signal $::env(BANK_SIGNAL_LAYERS) -clock $trunk
+}
+
+proc bank_open {stage} {
+  bank_read_libraries
+  read_db $::env(BANK_BUILD)/$stage.odb
+  bank_read_constraints
+  bank_set_layers
+}
+
+proc bank_save {stage} {
+  write_db $::env(BANK_BUILD)/$stage.odb
+  write_def $::env(BANK_BUILD)/$stage.def
+}
+
+# REPORTS
+proc bank_report_timing {stage} {
+  set report $::env(BANK_BUILD)/reports/$stage.timing.rpt
+  report_worst_slack -max -digits 1 > $report
+  report_tns -max -digits 1 >> $report
+  report_worst_slack -min -digits 1 >> $report
+  report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 >> $report
+  report_checks -path_delay min -group_path_count 3 -digits 1 >> $report
+  report_worst_slack -max -digits 1
+  report_tns -max -digits 1
+}
+
+proc bank_report_cells {stage} {
+  report_design_area
+  report_cell_usage -verbose -file $::env(BANK_BUILD)/reports/$stage.cells.json \
+    > $::env(BANK_BUILD)/reports/$stage.cells.rpt
+}
+
+# CELL COUNTS BY KIND
+# Cells of the synthesized netlist are told apart from those that placement and the tree
+# added by the list of names written at the floorplan.
+proc bank_write_netlist_names {} {
+  set channel [open $::env(BANK_BUILD)/reports/synth_instances.txt w]
+  foreach inst [[ord::get_db_block] getInsts] {
+    puts $channel [$inst getName]
+  }
+  close $channel
+}
+
+proc bank_count_cells {stage} {
+  set channel [open $::env(BANK_BUILD)/reports/synth_instances.txt r]
+  set synthesized [dict create]
+  foreach name [split [read $channel] "\n"] {
+    dict set synthesized $name 1
+  }
+  close $channel
+
+  set counts [dict create synthesized 0 scan 0 macros 0 physical 0 repeaters 0 clock 0 hold 0 other 0 slvt 0 logic 0]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set name [$inst getName]
+    set cell [$master getName]
+    if {[$master isBlock]} {
+      dict incr counts macros
+      continue
+    }
+    if {[string match TAPCELL* $cell] || [string match FILLER* $cell] || [string match DECAP* $cell]} {
+      dict incr counts physical
+      continue
+    }
+    dict incr counts logic
+    if {[string match *_SL $cell]} {
+      dict incr counts slvt
+    }
+    if {[string match SDFH* $cell]} {
+      dict incr counts scan
+    }
+    if {[dict exists $synthesized $name]} {
+      dict incr counts synthesized
+    } elseif {[regexp {^(clkbuf|clkload|cts|clock_)} $name]} {
+      dict incr counts clock
+    } elseif {[regexp {^hold} $name]} {
+      dict incr counts hold
+    } elseif {[regexp {^(BUF|INV|HB)} $cell]} {
+      dict incr counts repeaters
+    } else {
+      dict incr counts other
+    }
+  }
+  set line "Cells at $stage:"
+  dict for {kind count} $counts {
+    append line " $kind $count"
+  }
+  append line [format " slvt_share %.1f%%" [expr {100.0 * [dict get $counts slvt] / max(1, [dict get $counts logic])}]]
+  puts $line
+  set channel [open $::env(BANK_BUILD)/reports/$stage.kinds.rpt w]
+  puts $channel $line
+  close $channel
+}
+
+# Insertion is the latest derated arrival at any register or macro clock pin, and skew the
+# spread of those late arrivals.
+proc bank_report_clock_tree {stage} {
+  set latest ""
+  set earliest ""
+  set first ""
+  foreach pin [get_pins -of_objects [all_registers -edge_triggered -cells] -filter "is_register_clock"] {
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if {$late eq "" || $late < -1e6} {
+      continue
+    }
+    if {$latest eq "" || $late > $latest} {
+      set latest $late
+      set latest_pin [get_full_name $pin]
+    }
+    if {$first eq "" || $late < $first} {
+      set first $late
+      set first_pin [get_full_name $pin]
+    }
+    if {$earliest eq "" || $early < $earliest} {
+      set earliest $early
+    }
+  }
+  set line [format "Clock tree at %s, corner %s: insertion %.1f ps (%s), earliest late %.1f ps (%s), skew %.1f ps, earliest early %.1f ps" \
+    $stage [env_or BANK_CORNER ss] $latest $latest_pin $first $first_pin [expr {$latest - $first}] $earliest]
+  puts $line
+  set report $::env(BANK_BUILD)/reports/$stage.clock.[env_or BANK_CORNER ss].rpt
+  set channel [open $report w]
+  puts $channel $line
+  close $channel
+  report_clock_skew -digits 1 >> $report
+  report_check_types -max_slew -violators >> $report
+}
