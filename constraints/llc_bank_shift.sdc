@@ -34,8 +34,10 @@ set_output_delay {*}$outside -max $top_share [get_ports -filter "direction == ou
 set_output_delay {*}$outside -min 0 [get_ports -filter "direction == output" rsp_*]
 
 # The grant inputs are the one exception to the pin-register rule: they select the input of the response
-# register directly, so the bank's 20% holds the select logic as well as the wire from the pin.
-set_input_delay {*}$outside -max $top_share [get_ports rsp_grant_*]
+# register directly. They are two wires a bank, routed on the upper layers, so the top gives them 60% of
+# the cycle and the bank keeps 40% for the select tree.
+set grant_share [expr {0.6 * 10000}]
+set_input_delay {*}$outside -max $grant_share [get_ports rsp_grant_*]
 set_input_delay {*}$outside -min 0 [get_ports rsp_grant_*]
 
 # AXI4 MASTER

@@ -33,6 +33,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and stitched after global placement"
 
+# The grant crosses on two wires a bank and selects the response register directly: 60% top, 40% bank.
+[[timing.port]]
+name = "rsp_grant_*"
+input_pct = [0.0, 60.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
 # Bank boundary: the top owns 80% of each crossing and the bank 20%.
 [[timing.port]]
 name = "*"
