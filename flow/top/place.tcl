@@ -1,0 +1,46 @@
+set checkpoint 2_grid.odb
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] reports.tcl]
+source [file join [file dirname [info script]] repeaters.tcl]
+
+# ROUTING LAYERS
+# Signals route on M2-M7 and M8-M9 carry power only. M2 is mostly left to the cells' own wiring.
+set_routing_layers -signal M2-M7 -clock M2-M7
+set_global_routing_layer_adjustment M2 0.6
+set_global_routing_layer_adjustment M3-M7 0.25
+
+# GLOBAL PLACEMENT
+# The placer weights nets by timing but leaves the netlist alone: its own buffering strings weak
+# buffers every 50 um along the spine buses, so repeaters come from the repair steps below.
+# The spine is about a tenth full, so a low target density spreads the end groups over their strips
+# rather than packing them against the inner edge, under the AXI4 pins of u_bank3 and u_bank7.
+global_placement -timing_driven -density 0.2 -keep_resize_below_overflow 0
+
+# SPINE REPEATERS
+# At the slow corner, derated, on the mean of M4 and M6 (16 ohm/um), a chain of BUFx12f LVT takes
+# 0.54 ps/um at a 100 um pitch with 57 ps of slew, within 15% of the best of the x4 to x16 buffers; the
+# 90 ps slew limit bars pitches much over 120 um. SLVT would gain 13% but is kept for the clock.
+# A 1,100 um hop thus takes about 600 ps of its 940 ps.
+# Far loads within the spine's height of each other share one chain, such as the four port response
+# registers behind one bank output.
+plan_repeaters [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] 100.0 160.0
+detailed_placement
+
+# SIZING AND REPAIR
+# repair_design mends slew with the smallest buffer that meets the limit, which on the spine strings a
+# BUFx5 every 55 um at about 1 ps/um. Without the buffers under x6 its chains come out near the planned ones.
+estimate_parasitics -placement
+set_dont_use {BUFx2_* BUFx3_* BUFx4_* BUFx4f_* BUFx5_*}
+repair_design
+repair_timing -setup -skip_buffer_removal
+detailed_placement
+check_placement -verbose
+report_cell_kinds $reports/place_cells.rpt
+write_db $results/3_place.odb
+write_def $results/3_place.def
+
+# TRIAL ROUTES
+# Global routes give the spine nets their layers for the timing report. The clock is still ideal and its
+# net is left unrouted.
+global_route -allow_congestion -skip_large_fanout_nets 1000
+write_db $results/3_place.odb

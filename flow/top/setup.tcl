@@ -1,0 +1,47 @@
+set platform $::env(PLATFORM_DIR)
+set results $::env(TOP_RESULTS)
+set reports $::env(TOP_REPORTS)
+file mkdir $results $reports
+set_thread_count $::env(THREADS)
+
+# LIBRARIES BY CORNER
+# Clock buffers come from SLVT, repair may use LVT and SLVT within the share that the specification allows.
+# A report of one corner loads that corner alone.
+set corners [expr {[info exists ::env(TOP_CORNER)] ? $::env(TOP_CORNER) : {ss ff}}]
+define_corners {*}$corners
+set library_dir $platform/lib/NLDM
+foreach corner $corners {
+  set process [string toupper $corner]
+  foreach vt {RVT LVT SLVT} {
+    foreach group {AO_*_211120.lib.gz INVBUF_*_220122.lib.gz OA_*_211120.lib.gz SIMPLE_*_211120.lib.gz SEQ_*_220123.lib} {
+      set pattern asap7sc7p5t_[string map [list * ${vt}_${process}_nldm] $group]
+      read_liberty -corner $corner [lindex [glob $library_dir/$pattern] 0]
+    }
+  }
+  read_liberty -corner $corner [dict get [list ss $::env(BANK_LIB_SLOW) ff $::env(BANK_LIB_FAST)] $corner]
+}
+
+# DESIGN
+if {[info exists checkpoint]} {
+  read_db $results/$checkpoint
+} else {
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  read_lef $::env(BANK_LEF)
+  read_verilog $::env(TOP_NETLIST)
+  link_design llc_top
+}
+read_sdc $::env(TOP_SDC)
+
+# WIRE MODEL
+# Spine wires run west-east on M4 and M6 and north-south on M5 and M7, so the estimate before routing
+# takes the mean of each pair.
+source $platform/setRC.tcl
+# The platform leaves M8 and M9 without resistance, which stops power analysis; these are the extraction rules' values.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+set_wire_rc -signal -layers {M4 M5 M6 M7}
+set_wire_rc -clock -layers {M6 M7}
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
