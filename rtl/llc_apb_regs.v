@@ -2,6 +2,7 @@
 module llc_apb_regs (
   input  wire         apb_clk,
   input  wire         apb_rst_n,
+  input  wire         port_rst_n,
 
   input  wire         psel,
   input  wire         penable,
@@ -28,7 +29,7 @@ module llc_apb_regs (
   wire       status_hit = aligned && (paddr[11:2] == 10'h020);
   wire       id_hit = aligned && (paddr[11:2] == 10'h021);
   wire       mapped = mask_hit || quota_hit || status_hit || id_hit;
-  wire       complete = psel && penable && pready;
+  wire       complete = psel && penable && apb_rst_n;
   wire       write_access = complete && pwrite;
 
   // TABLE REGISTERS
@@ -93,9 +94,9 @@ module llc_apb_regs (
     end
   end
 
-  assign prdata = apb_rst_n ? read_data : 32'd0;
-  assign pslverr = read_error && apb_rst_n;
-  assign pready = apb_rst_n;
+  assign prdata = port_rst_n ? read_data : 32'd0;
+  assign pslverr = read_error && port_rst_n;
+  assign pready = port_rst_n;
 
   wire unused_write_bits = &{1'b0, pwdata[31:16]};
 

@@ -4,15 +4,15 @@ module llc_req_xbar (
   input  wire          rst_n,
   input  wire [431:0]  config_table,
 
-  input  wire [3:0]    beat_valid,
-  input  wire [3:0]    beat_write,
-  input  wire [3:0]    beat_last,
-  input  wire [135:0]  beat_line,
-  input  wire [15:0]   beat_partition,
-  input  wire [23:0]   beat_id,
+  input  wire [31:0]   head_valid,
+  input  wire [31:0]   head_write,
+  input  wire [31:0]   head_last,
+  input  wire [991:0]  head_line,
+  input  wire [127:0]  head_partition,
+  input  wire [191:0]  head_id,
   input  wire [511:0]  beat_data,
   input  wire [63:0]   beat_strobe,
-  output wire [3:0]    beat_taken,
+  output wire [31:0]   head_taken,
   output wire          banks_ready,
 
   input  wire [7:0]    bank_credit,
@@ -29,56 +29,43 @@ module llc_req_xbar (
   output wire [127:0]  bank_strobe
 );
 
-  localparam PAYLOAD = 214;
-
-  // PARTITION LOOKUP
-  // Each port looks up its own partition, so the mask and quota that a beat carries are those of the table in
-  // force in the cycle of its grant.
-  wire [PAYLOAD-1:0] payload [0:3];
-  wire [2:0]         target [0:3];
-
-  genvar p;
-  generate
-    for (p = 0; p < 4; p = p + 1) begin : g_port
-      wire [3:0]  partition = beat_partition[4*p +: 4];
-      wire [15:0] way_mask = config_table[16*partition +: 16];
-      wire [10:0] quota = config_table[256 + 11*partition +: 11];
-
-      assign target[p] = beat_line[34*p +: 3];
-      assign payload[p] = {beat_write[p], beat_last[p], beat_id[6*p +: 6], partition, beat_line[34*p+3 +: 31],
-                           way_mask, quota, beat_data[128*p +: 128], beat_strobe[16*p +: 16]};
-    end
-  endgenerate
+  localparam HEADER = 43;                  // write, last, id, partition, line
+  localparam BODY = 144;                   // data and strobes of the request register
 
   // BANK ARBITERS
   // A bank returns its first credits once it has cleared its sets after reset. The ports stay closed until
   // every bank has done so.
-  wire [3:0] taken [0:7];
   wire [7:0] cleared;
 
   genvar b;
+  genvar p;
   generate
     for (b = 0; b < 8; b = b + 1) begin : g_bank
-      localparam [2:0] INDEX = b;
-
       reg  [3:0] lock;                     // port whose write holds this bank, one-hot
       reg  [3:0] above_last;               // ports after the last one granted
       reg  [3:0] credit;
-      reg        credit_return;              // registered at the west end, as every bank output is
-      reg        credited;                   // the bank has ended its clear
+      reg        credit_return;            // registered at the west end, as every bank output is
+      reg        credited;                 // the bank has ended its clear
 
-      wire [3:0] request;
-      wire [3:0] eligible;
-      wire [3:0] masked;
-      wire [3:0] pool;
-      wire [3:0] start;
-      wire [3:0] pick;
-      wire       can_start;
+      wire [3:0]        request;
+      wire [3:0]        write;
+      wire [3:0]        last;
+      wire [HEADER-1:0] header [0:3];
+      wire [3:0]        eligible;
+      wire [3:0]        masked;
+      wire [3:0]        pool;
+      wire [3:0]        start;
+      wire [3:0]        pick;
+      wire              can_start;
 
-      assign request[0] = beat_valid[0] && (target[0] == INDEX);
-      assign request[1] = beat_valid[1] && (target[1] == INDEX);
-      assign request[2] = beat_valid[2] && (target[2] == INDEX);
-      assign request[3] = beat_valid[3] && (target[3] == INDEX);
+      for (p = 0; p < 4; p = p + 1) begin : g_port
+        assign request[p] = head_valid[8*p+b];
+        assign write[p] = head_write[8*p+b];
+        assign last[p] = head_last[8*p+b];
+        assign header[p] = {head_write[8*p+b], head_last[8*p+b], head_id[48*p+6*b +: 6],
+                            head_partition[32*p+4*b +: 4], head_line[248*p+31*b +: 31]};
+        assign head_taken[8*p+b] = pick[p];
+      end
 
       assign can_start = (lock == 4'd0) && (credit != 4'd0);
       assign eligible = can_start ? request : 4'd0;
@@ -86,7 +73,6 @@ module llc_req_xbar (
       assign pool = (masked != 4'd0) ? masked : eligible;
       assign start = pool & (~pool + 4'd1);
       assign pick = start | (request & lock);
-      assign taken[b] = pick;
       assign cleared[b] = credited;
 
       always @(posedge clk) begin
@@ -97,7 +83,7 @@ module llc_req_xbar (
           credit_return <= 1'b0;
           credited <= 1'b0;
         end else begin
-          lock <= (lock & ~pick) | (pick & beat_write & ~beat_last);
+          lock <= (lock & ~pick) | (pick & write & ~last);
           if (start != 4'd0)
             above_last <= ~(start | (start - 4'd1));
           credit <= credit + {3'd0, credit_return} - {3'd0, start != 4'd0};
@@ -107,18 +93,33 @@ module llc_req_xbar (
         end
       end
 
-      // Bank pin register
-      reg               valid_q;
-      reg [1:0]         port_q;
-      reg [PAYLOAD-1:0] payload_q;
-      reg [PAYLOAD-1:0] selected;
-      integer           i;
+      // Partition lookup
+      // The mask and quota are read after the grant, so a request carries the table in force in the cycle of
+      // its grant however long it waited in a holding register.
+      reg [HEADER-1:0] selected_header;
+      reg [BODY-1:0]   selected_body;
+      integer          i;
 
       always @(*) begin
-        selected = {PAYLOAD{1'b0}};
-        for (i = 0; i < 4; i = i + 1)
-          selected = selected | ({PAYLOAD{pick[i]}} & payload[i]);
+        selected_header = {HEADER{1'b0}};
+        selected_body = {BODY{1'b0}};
+        for (i = 0; i < 4; i = i + 1) begin
+          selected_header = selected_header | ({HEADER{pick[i]}} & header[i]);
+          selected_body = selected_body | ({BODY{pick[i]}} & {beat_data[128*i +: 128], beat_strobe[16*i +: 16]});
+        end
       end
+
+      wire [3:0]  partition = selected_header[34:31];
+      wire [15:0] way_mask = config_table[16*partition +: 16];
+      wire [10:0] quota = config_table[256 + 11*partition +: 11];
+
+      // Bank pin register
+      reg              valid_q;
+      reg [1:0]        port_q;
+      reg [HEADER-1:0] header_q;
+      reg [15:0]       way_mask_q;
+      reg [10:0]       quota_q;
+      reg [BODY-1:0]   body_q;
 
       always @(posedge clk) begin
         if (!rst_n)
@@ -126,18 +127,22 @@ module llc_req_xbar (
         else
           valid_q <= (pick != 4'd0);
         port_q <= {pick[3] || pick[2], pick[3] || pick[1]};
-        payload_q <= selected;
+        header_q <= selected_header;
+        way_mask_q <= way_mask;
+        quota_q <= quota;
+        body_q <= selected_body;
       end
 
       assign bank_valid[b] = valid_q;
       assign bank_port[2*b +: 2] = port_q;
-      assign {bank_write[b], bank_last[b], bank_id[6*b +: 6], bank_partition[4*b +: 4], bank_addr[31*b +: 31],
-              bank_way_mask[16*b +: 16], bank_quota[11*b +: 11], bank_data[128*b +: 128], bank_strobe[16*b +: 16]}
-        = payload_q;
+      assign {bank_write[b], bank_last[b], bank_id[6*b +: 6], bank_partition[4*b +: 4], bank_addr[31*b +: 31]}
+        = header_q;
+      assign bank_way_mask[16*b +: 16] = way_mask_q;
+      assign bank_quota[11*b +: 11] = quota_q;
+      assign {bank_data[128*b +: 128], bank_strobe[16*b +: 16]} = body_q;
     end
   endgenerate
 
   assign banks_ready = (cleared == 8'hFF);
-  assign beat_taken = taken[0] | taken[1] | taken[2] | taken[3] | taken[4] | taken[5] | taken[6] | taken[7];
 
 endmodule

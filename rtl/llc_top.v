@@ -363,21 +363,27 @@ module llc_top (
   localparam [2:0] AXI_PROT = 3'd0;
 
   // RESETS
+  // Each synchronizer has a second output that only forces the port handshakes low. It keeps the reset tree
+  // of the registers off the path to the ports.
   wire core_reset_n;
+  wire core_port_reset_n;
   wire apb_reset_n;
+  wire apb_port_reset_n;
 
   llc_reset_sync u_core_reset_sync (
     .clk           (clk),
     .async_reset_n (rst_n),
     .scan_mode     (scan_mode),
-    .sync_reset_n  (core_reset_n)
+    .sync_reset_n  (core_reset_n),
+    .port_reset_n  (core_port_reset_n)
   );
 
   llc_reset_sync u_apb_reset_sync (
     .clk           (apb_clk),
     .async_reset_n (apb_rst_n),
     .scan_mode     (scan_mode),
-    .sync_reset_n  (apb_reset_n)
+    .sync_reset_n  (apb_reset_n),
+    .port_reset_n  (apb_port_reset_n)
   );
 
   // REGISTER FILE AND TABLE COPY
@@ -392,6 +398,7 @@ module llc_top (
   llc_apb_regs u_apb_regs (
     .apb_clk       (apb_clk),
     .apb_rst_n     (apb_reset_n),
+    .port_rst_n    (apb_port_reset_n),
     .psel          (apb_psel),
     .penable       (apb_penable),
     .pwrite        (apb_pwrite),
@@ -421,15 +428,15 @@ module llc_top (
   );
 
   // REQUESTER PORTS
-  wire [3:0]   beat_valid;
-  wire [3:0]   beat_write;
-  wire [3:0]   beat_last;
-  wire [135:0] beat_line;
-  wire [15:0]  beat_partition;
-  wire [23:0]  beat_id;
+  wire [31:0]  head_valid;
+  wire [31:0]  head_write;
+  wire [31:0]  head_last;
+  wire [991:0] head_line;
+  wire [127:0] head_partition;
+  wire [191:0] head_id;
   wire [511:0] beat_data;
   wire [63:0]  beat_strobe;
-  wire [3:0]   beat_taken;
+  wire [31:0]  head_taken;
   wire         banks_ready;
   wire [3:0]   next_rsp_valid;
   wire [23:0]  next_rsp_id;
@@ -441,6 +448,8 @@ module llc_top (
   llc_port_stage u_port0 (
     .clk            (clk),
     .rst_n          (core_reset_n),
+    .port_rst_n     (core_port_reset_n),
+    .scan_en        (scan_en),
     .table_ready    (table_ready),
     .banks_ready    (banks_ready),
     .req_valid      (port0_req_valid),
@@ -452,15 +461,15 @@ module llc_top (
     .req_data       (port0_req_data),
     .req_strobe     (port0_req_strobe),
     .req_last       (port0_req_last),
-    .beat_valid     (beat_valid[0]),
-    .beat_write     (beat_write[0]),
-    .beat_last      (beat_last[0]),
-    .beat_line      (beat_line[33:0]),
-    .beat_partition (beat_partition[3:0]),
-    .beat_id        (beat_id[5:0]),
+    .head_valid     (head_valid[7:0]),
+    .head_write     (head_write[7:0]),
+    .head_last      (head_last[7:0]),
+    .head_line      (head_line[247:0]),
+    .head_partition (head_partition[31:0]),
+    .head_id        (head_id[47:0]),
     .beat_data      (beat_data[127:0]),
     .beat_strobe    (beat_strobe[15:0]),
-    .beat_taken     (beat_taken[0]),
+    .head_taken     (head_taken[7:0]),
     .next_rsp_valid (next_rsp_valid[0]),
     .next_rsp_id    (next_rsp_id[5:0]),
     .next_rsp_data  (next_rsp_data[127:0]),
@@ -478,6 +487,8 @@ module llc_top (
   llc_port_stage u_port1 (
     .clk            (clk),
     .rst_n          (core_reset_n),
+    .port_rst_n     (core_port_reset_n),
+    .scan_en        (scan_en),
     .table_ready    (table_ready),
     .banks_ready    (banks_ready),
     .req_valid      (port1_req_valid),
@@ -489,15 +500,15 @@ module llc_top (
     .req_data       (port1_req_data),
     .req_strobe     (port1_req_strobe),
     .req_last       (port1_req_last),
-    .beat_valid     (beat_valid[1]),
-    .beat_write     (beat_write[1]),
-    .beat_last      (beat_last[1]),
-    .beat_line      (beat_line[67:34]),
-    .beat_partition (beat_partition[7:4]),
-    .beat_id        (beat_id[11:6]),
+    .head_valid     (head_valid[15:8]),
+    .head_write     (head_write[15:8]),
+    .head_last      (head_last[15:8]),
+    .head_line      (head_line[495:248]),
+    .head_partition (head_partition[63:32]),
+    .head_id        (head_id[95:48]),
     .beat_data      (beat_data[255:128]),
     .beat_strobe    (beat_strobe[31:16]),
-    .beat_taken     (beat_taken[1]),
+    .head_taken     (head_taken[15:8]),
     .next_rsp_valid (next_rsp_valid[1]),
     .next_rsp_id    (next_rsp_id[11:6]),
     .next_rsp_data  (next_rsp_data[255:128]),
@@ -515,6 +526,8 @@ module llc_top (
   llc_port_stage u_port2 (
     .clk            (clk),
     .rst_n          (core_reset_n),
+    .port_rst_n     (core_port_reset_n),
+    .scan_en        (scan_en),
     .table_ready    (table_ready),
     .banks_ready    (banks_ready),
     .req_valid      (port2_req_valid),
@@ -526,15 +539,15 @@ module llc_top (
     .req_data       (port2_req_data),
     .req_strobe     (port2_req_strobe),
     .req_last       (port2_req_last),
-    .beat_valid     (beat_valid[2]),
-    .beat_write     (beat_write[2]),
-    .beat_last      (beat_last[2]),
-    .beat_line      (beat_line[101:68]),
-    .beat_partition (beat_partition[11:8]),
-    .beat_id        (beat_id[17:12]),
+    .head_valid     (head_valid[23:16]),
+    .head_write     (head_write[23:16]),
+    .head_last      (head_last[23:16]),
+    .head_line      (head_line[743:496]),
+    .head_partition (head_partition[95:64]),
+    .head_id        (head_id[143:96]),
     .beat_data      (beat_data[383:256]),
     .beat_strobe    (beat_strobe[47:32]),
-    .beat_taken     (beat_taken[2]),
+    .head_taken     (head_taken[23:16]),
     .next_rsp_valid (next_rsp_valid[2]),
     .next_rsp_id    (next_rsp_id[17:12]),
     .next_rsp_data  (next_rsp_data[383:256]),
@@ -552,6 +565,8 @@ module llc_top (
   llc_port_stage u_port3 (
     .clk            (clk),
     .rst_n          (core_reset_n),
+    .port_rst_n     (core_port_reset_n),
+    .scan_en        (scan_en),
     .table_ready    (table_ready),
     .banks_ready    (banks_ready),
     .req_valid      (port3_req_valid),
@@ -563,15 +578,15 @@ module llc_top (
     .req_data       (port3_req_data),
     .req_strobe     (port3_req_strobe),
     .req_last       (port3_req_last),
-    .beat_valid     (beat_valid[3]),
-    .beat_write     (beat_write[3]),
-    .beat_last      (beat_last[3]),
-    .beat_line      (beat_line[135:102]),
-    .beat_partition (beat_partition[15:12]),
-    .beat_id        (beat_id[23:18]),
+    .head_valid     (head_valid[31:24]),
+    .head_write     (head_write[31:24]),
+    .head_last      (head_last[31:24]),
+    .head_line      (head_line[991:744]),
+    .head_partition (head_partition[127:96]),
+    .head_id        (head_id[191:144]),
     .beat_data      (beat_data[511:384]),
     .beat_strobe    (beat_strobe[63:48]),
-    .beat_taken     (beat_taken[3]),
+    .head_taken     (head_taken[31:24]),
     .next_rsp_valid (next_rsp_valid[3]),
     .next_rsp_id    (next_rsp_id[23:18]),
     .next_rsp_data  (next_rsp_data[511:384]),
@@ -603,15 +618,15 @@ module llc_top (
     .clk            (clk),
     .rst_n          (core_reset_n),
     .config_table   (core_table),
-    .beat_valid     (beat_valid),
-    .beat_write     (beat_write),
-    .beat_last      (beat_last),
-    .beat_line      (beat_line),
-    .beat_partition (beat_partition),
-    .beat_id        (beat_id),
+    .head_valid     (head_valid),
+    .head_write     (head_write),
+    .head_last      (head_last),
+    .head_line      (head_line),
+    .head_partition (head_partition),
+    .head_id        (head_id),
     .beat_data      (beat_data),
     .beat_strobe    (beat_strobe),
-    .beat_taken     (beat_taken),
+    .head_taken     (head_taken),
     .banks_ready    (banks_ready),
     .bank_credit    (bank_req_credit),
     .bank_valid     (bank_req_valid),
@@ -1353,7 +1368,7 @@ module llc_top (
   // AXI4 PORTS
   // Valids and readies fall with the asynchronously asserted reset, so no transfer completes in the cycle
   // after rst_n falls.
-  assign axi0_awvalid = east_awvalid[0] && core_reset_n;
+  assign axi0_awvalid = east_awvalid[0] && core_port_reset_n;
   assign east_awready[0] = axi0_awready;
   assign axi0_awid = AXI_ID;
   assign axi0_awaddr = {east_awline[33:0], 6'd0};
@@ -1362,13 +1377,13 @@ module llc_top (
   assign axi0_awburst = AXI_BURST;
   assign axi0_awcache = AXI_CACHE;
   assign axi0_awprot = AXI_PROT;
-  assign axi0_wvalid = east_wvalid[0] && core_reset_n;
+  assign axi0_wvalid = east_wvalid[0] && core_port_reset_n;
   assign east_wready[0] = axi0_wready;
   assign {axi0_wstrb, axi0_wdata, axi0_wlast} = east_w[144:0];
   assign east_bvalid[0] = axi0_bvalid;
-  assign axi0_bready = east_bready[0] && core_reset_n;
+  assign axi0_bready = east_bready[0] && core_port_reset_n;
   assign east_b[5:0] = {axi0_bid, axi0_bresp};
-  assign axi0_arvalid = east_arvalid[0] && core_reset_n;
+  assign axi0_arvalid = east_arvalid[0] && core_port_reset_n;
   assign east_arready[0] = axi0_arready;
   assign axi0_arid = AXI_ID;
   assign axi0_araddr = {east_arline[33:0], 6'd0};
@@ -1378,10 +1393,10 @@ module llc_top (
   assign axi0_arcache = AXI_CACHE;
   assign axi0_arprot = AXI_PROT;
   assign east_rvalid[0] = axi0_rvalid;
-  assign axi0_rready = east_rready[0] && core_reset_n;
+  assign axi0_rready = east_rready[0] && core_port_reset_n;
   assign east_r[134:0] = {axi0_rid, axi0_rresp, axi0_rdata, axi0_rlast};
 
-  assign axi1_awvalid = east_awvalid[1] && core_reset_n;
+  assign axi1_awvalid = east_awvalid[1] && core_port_reset_n;
   assign east_awready[1] = axi1_awready;
   assign axi1_awid = AXI_ID;
   assign axi1_awaddr = {east_awline[67:34], 6'd0};
@@ -1390,13 +1405,13 @@ module llc_top (
   assign axi1_awburst = AXI_BURST;
   assign axi1_awcache = AXI_CACHE;
   assign axi1_awprot = AXI_PROT;
-  assign axi1_wvalid = east_wvalid[1] && core_reset_n;
+  assign axi1_wvalid = east_wvalid[1] && core_port_reset_n;
   assign east_wready[1] = axi1_wready;
   assign {axi1_wstrb, axi1_wdata, axi1_wlast} = east_w[289:145];
   assign east_bvalid[1] = axi1_bvalid;
-  assign axi1_bready = east_bready[1] && core_reset_n;
+  assign axi1_bready = east_bready[1] && core_port_reset_n;
   assign east_b[11:6] = {axi1_bid, axi1_bresp};
-  assign axi1_arvalid = east_arvalid[1] && core_reset_n;
+  assign axi1_arvalid = east_arvalid[1] && core_port_reset_n;
   assign east_arready[1] = axi1_arready;
   assign axi1_arid = AXI_ID;
   assign axi1_araddr = {east_arline[67:34], 6'd0};
@@ -1406,10 +1421,10 @@ module llc_top (
   assign axi1_arcache = AXI_CACHE;
   assign axi1_arprot = AXI_PROT;
   assign east_rvalid[1] = axi1_rvalid;
-  assign axi1_rready = east_rready[1] && core_reset_n;
+  assign axi1_rready = east_rready[1] && core_port_reset_n;
   assign east_r[269:135] = {axi1_rid, axi1_rresp, axi1_rdata, axi1_rlast};
 
-  assign axi2_awvalid = east_awvalid[2] && core_reset_n;
+  assign axi2_awvalid = east_awvalid[2] && core_port_reset_n;
   assign east_awready[2] = axi2_awready;
   assign axi2_awid = AXI_ID;
   assign axi2_awaddr = {east_awline[101:68], 6'd0};
@@ -1418,13 +1433,13 @@ module llc_top (
   assign axi2_awburst = AXI_BURST;
   assign axi2_awcache = AXI_CACHE;
   assign axi2_awprot = AXI_PROT;
-  assign axi2_wvalid = east_wvalid[2] && core_reset_n;
+  assign axi2_wvalid = east_wvalid[2] && core_port_reset_n;
   assign east_wready[2] = axi2_wready;
   assign {axi2_wstrb, axi2_wdata, axi2_wlast} = east_w[434:290];
   assign east_bvalid[2] = axi2_bvalid;
-  assign axi2_bready = east_bready[2] && core_reset_n;
+  assign axi2_bready = east_bready[2] && core_port_reset_n;
   assign east_b[17:12] = {axi2_bid, axi2_bresp};
-  assign axi2_arvalid = east_arvalid[2] && core_reset_n;
+  assign axi2_arvalid = east_arvalid[2] && core_port_reset_n;
   assign east_arready[2] = axi2_arready;
   assign axi2_arid = AXI_ID;
   assign axi2_araddr = {east_arline[101:68], 6'd0};
@@ -1434,10 +1449,10 @@ module llc_top (
   assign axi2_arcache = AXI_CACHE;
   assign axi2_arprot = AXI_PROT;
   assign east_rvalid[2] = axi2_rvalid;
-  assign axi2_rready = east_rready[2] && core_reset_n;
+  assign axi2_rready = east_rready[2] && core_port_reset_n;
   assign east_r[404:270] = {axi2_rid, axi2_rresp, axi2_rdata, axi2_rlast};
 
-  assign axi3_awvalid = east_awvalid[3] && core_reset_n;
+  assign axi3_awvalid = east_awvalid[3] && core_port_reset_n;
   assign east_awready[3] = axi3_awready;
   assign axi3_awid = AXI_ID;
   assign axi3_awaddr = {east_awline[135:102], 6'd0};
@@ -1446,13 +1461,13 @@ module llc_top (
   assign axi3_awburst = AXI_BURST;
   assign axi3_awcache = AXI_CACHE;
   assign axi3_awprot = AXI_PROT;
-  assign axi3_wvalid = east_wvalid[3] && core_reset_n;
+  assign axi3_wvalid = east_wvalid[3] && core_port_reset_n;
   assign east_wready[3] = axi3_wready;
   assign {axi3_wstrb, axi3_wdata, axi3_wlast} = east_w[579:435];
   assign east_bvalid[3] = axi3_bvalid;
-  assign axi3_bready = east_bready[3] && core_reset_n;
+  assign axi3_bready = east_bready[3] && core_port_reset_n;
   assign east_b[23:18] = {axi3_bid, axi3_bresp};
-  assign axi3_arvalid = east_arvalid[3] && core_reset_n;
+  assign axi3_arvalid = east_arvalid[3] && core_port_reset_n;
   assign east_arready[3] = axi3_arready;
   assign axi3_arid = AXI_ID;
   assign axi3_araddr = {east_arline[135:102], 6'd0};
@@ -1462,10 +1477,10 @@ module llc_top (
   assign axi3_arcache = AXI_CACHE;
   assign axi3_arprot = AXI_PROT;
   assign east_rvalid[3] = axi3_rvalid;
-  assign axi3_rready = east_rready[3] && core_reset_n;
+  assign axi3_rready = east_rready[3] && core_port_reset_n;
   assign east_r[539:405] = {axi3_rid, axi3_rresp, axi3_rdata, axi3_rlast};
 
-  assign axi4_awvalid = east_awvalid[4] && core_reset_n;
+  assign axi4_awvalid = east_awvalid[4] && core_port_reset_n;
   assign east_awready[4] = axi4_awready;
   assign axi4_awid = AXI_ID;
   assign axi4_awaddr = {east_awline[169:136], 6'd0};
@@ -1474,13 +1489,13 @@ module llc_top (
   assign axi4_awburst = AXI_BURST;
   assign axi4_awcache = AXI_CACHE;
   assign axi4_awprot = AXI_PROT;
-  assign axi4_wvalid = east_wvalid[4] && core_reset_n;
+  assign axi4_wvalid = east_wvalid[4] && core_port_reset_n;
   assign east_wready[4] = axi4_wready;
   assign {axi4_wstrb, axi4_wdata, axi4_wlast} = east_w[724:580];
   assign east_bvalid[4] = axi4_bvalid;
-  assign axi4_bready = east_bready[4] && core_reset_n;
+  assign axi4_bready = east_bready[4] && core_port_reset_n;
   assign east_b[29:24] = {axi4_bid, axi4_bresp};
-  assign axi4_arvalid = east_arvalid[4] && core_reset_n;
+  assign axi4_arvalid = east_arvalid[4] && core_port_reset_n;
   assign east_arready[4] = axi4_arready;
   assign axi4_arid = AXI_ID;
   assign axi4_araddr = {east_arline[169:136], 6'd0};
@@ -1490,10 +1505,10 @@ module llc_top (
   assign axi4_arcache = AXI_CACHE;
   assign axi4_arprot = AXI_PROT;
   assign east_rvalid[4] = axi4_rvalid;
-  assign axi4_rready = east_rready[4] && core_reset_n;
+  assign axi4_rready = east_rready[4] && core_port_reset_n;
   assign east_r[674:540] = {axi4_rid, axi4_rresp, axi4_rdata, axi4_rlast};
 
-  assign axi5_awvalid = east_awvalid[5] && core_reset_n;
+  assign axi5_awvalid = east_awvalid[5] && core_port_reset_n;
   assign east_awready[5] = axi5_awready;
   assign axi5_awid = AXI_ID;
   assign axi5_awaddr = {east_awline[203:170], 6'd0};
@@ -1502,13 +1517,13 @@ module llc_top (
   assign axi5_awburst = AXI_BURST;
   assign axi5_awcache = AXI_CACHE;
   assign axi5_awprot = AXI_PROT;
-  assign axi5_wvalid = east_wvalid[5] && core_reset_n;
+  assign axi5_wvalid = east_wvalid[5] && core_port_reset_n;
   assign east_wready[5] = axi5_wready;
   assign {axi5_wstrb, axi5_wdata, axi5_wlast} = east_w[869:725];
   assign east_bvalid[5] = axi5_bvalid;
-  assign axi5_bready = east_bready[5] && core_reset_n;
+  assign axi5_bready = east_bready[5] && core_port_reset_n;
   assign east_b[35:30] = {axi5_bid, axi5_bresp};
-  assign axi5_arvalid = east_arvalid[5] && core_reset_n;
+  assign axi5_arvalid = east_arvalid[5] && core_port_reset_n;
   assign east_arready[5] = axi5_arready;
   assign axi5_arid = AXI_ID;
   assign axi5_araddr = {east_arline[203:170], 6'd0};
@@ -1518,10 +1533,10 @@ module llc_top (
   assign axi5_arcache = AXI_CACHE;
   assign axi5_arprot = AXI_PROT;
   assign east_rvalid[5] = axi5_rvalid;
-  assign axi5_rready = east_rready[5] && core_reset_n;
+  assign axi5_rready = east_rready[5] && core_port_reset_n;
   assign east_r[809:675] = {axi5_rid, axi5_rresp, axi5_rdata, axi5_rlast};
 
-  assign axi6_awvalid = east_awvalid[6] && core_reset_n;
+  assign axi6_awvalid = east_awvalid[6] && core_port_reset_n;
   assign east_awready[6] = axi6_awready;
   assign axi6_awid = AXI_ID;
   assign axi6_awaddr = {east_awline[237:204], 6'd0};
@@ -1530,13 +1545,13 @@ module llc_top (
   assign axi6_awburst = AXI_BURST;
   assign axi6_awcache = AXI_CACHE;
   assign axi6_awprot = AXI_PROT;
-  assign axi6_wvalid = east_wvalid[6] && core_reset_n;
+  assign axi6_wvalid = east_wvalid[6] && core_port_reset_n;
   assign east_wready[6] = axi6_wready;
   assign {axi6_wstrb, axi6_wdata, axi6_wlast} = east_w[1014:870];
   assign east_bvalid[6] = axi6_bvalid;
-  assign axi6_bready = east_bready[6] && core_reset_n;
+  assign axi6_bready = east_bready[6] && core_port_reset_n;
   assign east_b[41:36] = {axi6_bid, axi6_bresp};
-  assign axi6_arvalid = east_arvalid[6] && core_reset_n;
+  assign axi6_arvalid = east_arvalid[6] && core_port_reset_n;
   assign east_arready[6] = axi6_arready;
   assign axi6_arid = AXI_ID;
   assign axi6_araddr = {east_arline[237:204], 6'd0};
@@ -1546,10 +1561,10 @@ module llc_top (
   assign axi6_arcache = AXI_CACHE;
   assign axi6_arprot = AXI_PROT;
   assign east_rvalid[6] = axi6_rvalid;
-  assign axi6_rready = east_rready[6] && core_reset_n;
+  assign axi6_rready = east_rready[6] && core_port_reset_n;
   assign east_r[944:810] = {axi6_rid, axi6_rresp, axi6_rdata, axi6_rlast};
 
-  assign axi7_awvalid = east_awvalid[7] && core_reset_n;
+  assign axi7_awvalid = east_awvalid[7] && core_port_reset_n;
   assign east_awready[7] = axi7_awready;
   assign axi7_awid = AXI_ID;
   assign axi7_awaddr = {east_awline[271:238], 6'd0};
@@ -1558,13 +1573,13 @@ module llc_top (
   assign axi7_awburst = AXI_BURST;
   assign axi7_awcache = AXI_CACHE;
   assign axi7_awprot = AXI_PROT;
-  assign axi7_wvalid = east_wvalid[7] && core_reset_n;
+  assign axi7_wvalid = east_wvalid[7] && core_port_reset_n;
   assign east_wready[7] = axi7_wready;
   assign {axi7_wstrb, axi7_wdata, axi7_wlast} = east_w[1159:1015];
   assign east_bvalid[7] = axi7_bvalid;
-  assign axi7_bready = east_bready[7] && core_reset_n;
+  assign axi7_bready = east_bready[7] && core_port_reset_n;
   assign east_b[47:42] = {axi7_bid, axi7_bresp};
-  assign axi7_arvalid = east_arvalid[7] && core_reset_n;
+  assign axi7_arvalid = east_arvalid[7] && core_port_reset_n;
   assign east_arready[7] = axi7_arready;
   assign axi7_arid = AXI_ID;
   assign axi7_araddr = {east_arline[271:238], 6'd0};
@@ -1574,7 +1589,7 @@ module llc_top (
   assign axi7_arcache = AXI_CACHE;
   assign axi7_arprot = AXI_PROT;
   assign east_rvalid[7] = axi7_rvalid;
-  assign axi7_rready = east_rready[7] && core_reset_n;
+  assign axi7_rready = east_rready[7] && core_port_reset_n;
   assign east_r[1079:945] = {axi7_rid, axi7_rresp, axi7_rdata, axi7_rlast};
 
   // SCAN
