@@ -25,6 +25,7 @@ BANK_NETLIST := $(BUILD)/$(BANK)/synth/$(BANK).v
 TOP_NETLIST := $(BUILD)/$(TOP)/synth/$(TOP).v
 
 include tools/tools.mk
+-include scripts/signoff/checks.mk
 -include flow/bank.mk
 -include flow/top.mk
 -include model/murphi/model.mk
@@ -160,8 +161,11 @@ SIGNOFF_LAYOUT ?=
 signoff:
 	@test -n "$(SIGNOFF_LAYOUT)" || { echo "signoff: the layout flow names no SIGNOFF_LAYOUT targets" >&2; exit 1; }
 	$(MAKE) --no-print-directory $(SIGNOFF_LAYOUT)
-	signoff run signoff/$(BANK).toml
-	signoff run signoff/$(TOP).toml
+	status=0; \
+	signoff run signoff/$(BANK).toml || status=1; \
+	signoff run signoff/$(TOP).toml || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 .PHONY: signoff
 
 # MODELS AND BENCH
