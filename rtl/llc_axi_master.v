@@ -1,4 +1,4 @@
-// AXI4 master of the bank with registered AR, AW and W channels and a one-entry B register.
+// AXI4 master of the bank with every channel registered at the pins.
 module llc_axi_master (
   input  wire         clk,
   input  wire         rst_n,
@@ -18,13 +18,12 @@ module llc_axi_master (
   input  wire         w_last,
   output wire         w_accept,
 
-  output reg          b_valid,
+  output reg          b_taken,
   output reg          b_error,
-  input  wire         b_take,
 
-  output wire         r_valid,
+  output reg          r_taken,
   output wire [127:0] r_data,
-  output wire         r_error,
+  output reg          r_error,
   input  wire         r_ready,
 
   output reg          axi_awvalid,
@@ -77,99 +76,88 @@ module llc_axi_master (
   assign axi_awcache = 4'b0011;
   assign axi_awprot = 3'd0;
 
-  // AR
+  // AR AND AW
+  // An address is sent only from an empty output register, so the ready input selects between two
+  // register values and nothing else. One address every two cycles is twice the rate that the tag
+  // pipeline can ask for.
   reg [30:0] ar_address;
+  reg [30:0] aw_address;
 
-  assign ar_accept = ar_request & (!axi_arvalid | axi_arready);
+  assign ar_accept = ar_request & !axi_arvalid;
+  assign aw_accept = aw_request & !axi_awvalid;
 
   always @(posedge clk) begin
-    if (!rst_n)
-      axi_arvalid <= 1'b0;
-    else if (ar_accept)
-      axi_arvalid <= 1'b1;
-    else if (axi_arready)
-      axi_arvalid <= 1'b0;
+    axi_arvalid <= axi_arready ? (rst_n & ar_accept) : (rst_n & (axi_arvalid | ar_accept));
+    axi_awvalid <= axi_awready ? (rst_n & aw_accept) : (rst_n & (axi_awvalid | aw_accept));
   end
 
   always @(posedge clk) begin
     if (ar_accept)
       ar_address <= ar_line;
-  end
-
-  assign axi_araddr = {ar_address, bank_index, 6'd0};
-
-  // AW
-  reg [30:0] aw_address;
-
-  assign aw_accept = aw_request & (!axi_awvalid | axi_awready);
-
-  always @(posedge clk) begin
-    if (!rst_n)
-      axi_awvalid <= 1'b0;
-    else if (aw_accept)
-      axi_awvalid <= 1'b1;
-    else if (axi_awready)
-      axi_awvalid <= 1'b0;
-  end
-
-  always @(posedge clk) begin
     if (aw_accept)
       aw_address <= aw_line;
   end
 
+  assign axi_araddr = {ar_address, bank_index, 6'd0};
   assign axi_awaddr = {aw_address, bank_index, 6'd0};
 
   // W
-  assign w_accept = w_request & (!axi_wvalid | axi_wready);
+  // A skid register keeps W at one beat a cycle while WREADY only steers the hold multiplexer of the
+  // output register. The write-back unit hands over a beat whenever the skid register is empty.
+  reg         skid_valid;
+  reg [127:0] skid_data;
+  reg [15:0]  skid_strobe;
+  reg         skid_last;
+  wire [127:0] load_data;
+  wire [15:0]  load_strobe;
+  wire         load_last;
+  wire [127:0] hold_data;
+  wire [15:0]  hold_strobe;
+  wire         hold_last;
+
+  assign w_accept = w_request & !skid_valid;
+  assign load_data = skid_valid ? skid_data : w_data;
+  assign load_strobe = skid_valid ? skid_strobe : w_strobe;
+  assign load_last = skid_valid ? skid_last : w_last;
+  assign hold_data = axi_wvalid ? axi_wdata : load_data;
+  assign hold_strobe = axi_wvalid ? axi_wstrb : load_strobe;
+  assign hold_last = axi_wvalid ? axi_wlast : load_last;
 
   always @(posedge clk) begin
-    if (!rst_n)
-      axi_wvalid <= 1'b0;
-    else if (w_accept)
-      axi_wvalid <= 1'b1;
-    else if (axi_wready)
-      axi_wvalid <= 1'b0;
+    axi_wvalid <= axi_wready ? (rst_n & (skid_valid | w_accept)) : (rst_n & (axi_wvalid | w_accept));
+    skid_valid <= !axi_wready & rst_n & (skid_valid | (w_accept & axi_wvalid));
+    axi_wdata <= axi_wready ? load_data : hold_data;
+    axi_wstrb <= axi_wready ? load_strobe : hold_strobe;
+    axi_wlast <= axi_wready ? load_last : hold_last;
   end
 
   always @(posedge clk) begin
     if (w_accept) begin
-      axi_wdata <= w_data;
-      axi_wstrb <= w_strobe;
+      skid_data <= w_data;
+      skid_strobe <= w_strobe;
+      skid_last <= w_last;
     end
-  end
-
-  always @(posedge clk) begin
-    if (!rst_n)
-      axi_wlast <= 1'b0;
-    else if (w_accept)
-      axi_wlast <= w_last;
   end
 
   // B
-  wire b_accept;
-
-  assign b_accept = axi_bvalid & axi_bready;
-
+  // At most two writes are outstanding, one for each write-back entry, and each entry keeps its own B, so
+  // BREADY is high whenever the bank is out of reset and the handshake needs no room check.
   always @(posedge clk) begin
-    if (!rst_n) begin
-      b_valid <= 1'b0;
-      axi_bready <= 1'b0;
-    end else begin
-      b_valid <= (b_valid & !b_take) | b_accept;
-      axi_bready <= !((b_valid & !b_take) | b_accept);
-    end
-  end
-
-  always @(posedge clk) begin
-    if (b_accept)
-      b_error <= axi_bresp[1];
+    axi_bready <= rst_n;
+    b_taken <= rst_n & axi_bvalid & axi_bready;
+    b_error <= axi_bresp[1];
   end
 
   // R
-  // Read bursts go straight to the fill register, whose owner drives RREADY.
-  assign r_valid = axi_rvalid;
+  // Data go straight from the pins into the fill register, which takes the beat under an enable from its
+  // own registers. The handshake and the response are registered here, and the fill register's owner drives
+  // RREADY from a register.
+  always @(posedge clk) begin
+    r_taken <= rst_n & axi_rvalid & axi_rready;
+    r_error <= axi_rresp[1];
+  end
+
   assign r_data = axi_rdata;
-  assign r_error = axi_rresp[1];
   assign axi_rready = r_ready;
 
   wire unused_fields = &{1'b0, axi_bid, axi_bresp[0], axi_rid, axi_rresp[0], axi_rlast};

@@ -74,6 +74,17 @@ module llc_bank #(
 
   localparam DEPTH = REQ_QUEUE_DEPTH;
 
+  // PIN REGISTERS
+  // The bank resets from its own copy of rst_n, one edge after the top, so that no reset load sits on the
+  // pin. The bank index is static but still crosses a register, because the AXI4 addresses leave from the pins.
+  reg       pin_rst_n;
+  reg [2:0] pin_bank_index;
+
+  always @(posedge clk) begin
+    pin_rst_n <= rst_n;
+    pin_bank_index <= bank_index;
+  end
+
   // REQUEST QUEUE
   wire             clear_done;
   wire [3:0]       miss_busy;
@@ -104,7 +115,7 @@ module llc_bank #(
     .DEPTH (DEPTH)
   ) u_req_queue (
     .clk                  (clk),
-    .rst_n                (rst_n),
+    .rst_n                (pin_rst_n),
     .req_valid            (req_valid),
     .req_write            (req_write),
     .req_last             (req_last),
@@ -202,7 +213,6 @@ module llc_bank #(
   wire             slot_pick;
   wire             slot_reserve;
   wire             pipe_slot;
-  wire             pipe_busy;
   wire             slot_release;
   wire             offer_set;
   wire [1:0]       offer_port;
@@ -237,7 +247,7 @@ module llc_bank #(
     .DEPTH (DEPTH)
   ) u_tag_pipe (
     .clk                      (clk),
-    .rst_n                    (rst_n),
+    .rst_n                    (pin_rst_n),
     .clear_done               (clear_done),
     .queue_valid              (queue_valid),
     .queue_select             (queue_select),
@@ -312,7 +322,6 @@ module llc_bank #(
     .slot_pick                (slot_pick),
     .slot_reserve             (slot_reserve),
     .pipe_slot                (pipe_slot),
-    .pipe_busy                (pipe_busy),
     .slot_release             (slot_release),
     .offer_set                (offer_set),
     .offer_port               (offer_port),
@@ -345,7 +354,7 @@ module llc_bank #(
   // VICTIM SELECTOR
   llc_victim_select u_victim_select (
     .clk                  (clk),
-    .rst_n                (rst_n),
+    .rst_n                (pin_rst_n),
     .capture              (victim_capture),
     .set                  (victim_set),
     .partition            (victim_partition),
@@ -374,7 +383,7 @@ module llc_bank #(
   wire         ar_request;
   wire [30:0]  ar_line;
   wire         ar_accept;
-  wire         r_valid;
+  wire         r_taken;
   wire [127:0] r_data;
   wire         r_error;
   wire         r_ready;
@@ -383,7 +392,7 @@ module llc_bank #(
     .DEPTH (DEPTH)
   ) u_miss_unit (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (pin_rst_n),
     .alloc              (miss_alloc),
     .alloc_line         (miss_alloc_line),
     .alloc_way          (miss_alloc_way),
@@ -402,7 +411,7 @@ module llc_bank #(
     .ar_request         (ar_request),
     .ar_line            (ar_line),
     .ar_accept          (ar_accept),
-    .r_valid            (r_valid),
+    .r_taken            (r_taken),
     .r_data             (r_data),
     .r_error            (r_error),
     .r_ready            (r_ready),
@@ -433,9 +442,8 @@ module llc_bank #(
   wire [15:0]  w_strobe;
   wire         w_last;
   wire         w_accept;
-  wire         b_valid;
+  wire         b_taken;
   wire         b_error;
-  wire         b_take;
   wire         ack_request;
   wire [1:0]   ack_port;
   wire [5:0]   ack_id;
@@ -444,7 +452,7 @@ module llc_bank #(
 
   llc_writeback u_writeback (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (pin_rst_n),
     .alloc          (writeback_alloc),
     .alloc_line     (writeback_alloc_line),
     .alloc_nonalloc (writeback_alloc_nonalloc),
@@ -464,9 +472,8 @@ module llc_bank #(
     .w_strobe       (w_strobe),
     .w_last         (w_last),
     .w_accept       (w_accept),
-    .b_valid        (b_valid),
+    .b_taken        (b_taken),
     .b_error        (b_error),
-    .b_take         (b_take),
     .ack_request    (ack_request),
     .ack_port       (ack_port),
     .ack_id         (ack_id),
@@ -478,10 +485,9 @@ module llc_bank #(
   // LINE BUFFER
   llc_line_buffer u_line_buffer (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (pin_rst_n),
     .slot_available   (slot_available),
     .slot_pick        (slot_pick),
-    .pipe_busy        (pipe_busy),
     .reserve          (slot_reserve),
     .pipe_slot        (pipe_slot),
     .release_slot     (slot_release),
@@ -521,8 +527,8 @@ module llc_bank #(
   // AXI4 MASTER
   llc_axi_master u_axi_master (
     .clk         (clk),
-    .rst_n       (rst_n),
-    .bank_index  (bank_index),
+    .rst_n       (pin_rst_n),
+    .bank_index  (pin_bank_index),
     .ar_request  (ar_request),
     .ar_line     (ar_line),
     .ar_accept   (ar_accept),
@@ -534,10 +540,9 @@ module llc_bank #(
     .w_strobe    (w_strobe),
     .w_last      (w_last),
     .w_accept    (w_accept),
-    .b_valid     (b_valid),
+    .b_taken     (b_taken),
     .b_error     (b_error),
-    .b_take      (b_take),
-    .r_valid     (r_valid),
+    .r_taken     (r_taken),
     .r_data      (r_data),
     .r_error     (r_error),
     .r_ready     (r_ready),

@@ -5,7 +5,6 @@ module llc_line_buffer (
 
   output wire         slot_available,
   output wire         slot_pick,
-  input  wire         pipe_busy,
   input  wire         reserve,
   input  wire         pipe_slot,
   input  wire         release_slot,
@@ -55,34 +54,46 @@ module llc_line_buffer (
   reg         send_slot;
   reg [1:0]   send_beat;
 
-  // A write acknowledgment from a B response takes a slot only where the pipeline cannot reserve it
-  // in the same cycle: while the pipeline is busy, or when both slots are free (it then takes slot 1).
-  wire both_free;
+  // SLOT CHOICE
+  // A write acknowledgment from a B response takes a free slot, slot 1 first, ahead of a new pipeline slot
+  // in the same cycle, so that an acknowledgment waits only on the top's allocator.
   wire ack_slot;
+  wire free0;
+  wire free1;
   wire pipe_offer0;
   wire pipe_offer1;
   wire ack_offer0;
   wire ack_offer1;
   wire new_offer0;
   wire new_offer1;
-  wire grant0;
-  wire grant1;
   wire send_done;
 
-  assign slot_available = !busy[0] | !busy[1];
-  assign slot_pick = busy[0];
-  assign both_free = !busy[0] & !busy[1];
-  assign ack_accept = ack_request & (both_free | (pipe_busy & slot_available));
-  assign ack_slot = pipe_busy ? busy[0] : 1'b1;
+  assign ack_accept = ack_request & (!busy[0] | !busy[1]);
+  assign ack_slot = !busy[1];
+  assign free0 = !busy[0] & !(ack_accept & !ack_slot);
+  assign free1 = !busy[1] & !(ack_accept & ack_slot);
+  assign slot_available = free0 | free1;
+  assign slot_pick = !free0;
   assign pipe_offer0 = offer_set & !pipe_slot;
   assign pipe_offer1 = offer_set & pipe_slot;
   assign ack_offer0 = ack_accept & !ack_slot;
   assign ack_offer1 = ack_accept & ack_slot;
   assign new_offer0 = pipe_offer0 | ack_offer0;
   assign new_offer1 = pipe_offer1 | ack_offer1;
+  assign send_done = sending & (send_beat == 2'd3);
+
+  // GRANT SELECTS
+  // The grant arrives unregistered late in the cycle. It only makes these selects, which drive the last
+  // multiplexer in front of each register that it steers, and every data input of those multiplexers is a
+  // register or early logic of registers. The top holds the grant low while the bank is in reset, so the
+  // reset only needs to clear the hold select.
+  wire grant0;
+  wire grant1;
+  wire keep;
+
   assign grant0 = rsp_grant_valid & !rsp_grant_slot;
   assign grant1 = rsp_grant_valid & rsp_grant_slot;
-  assign send_done = sending & (send_beat == 2'd3);
+  assign keep = rst_n & !rsp_grant_valid;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -184,42 +195,37 @@ module llc_line_buffer (
   assign slot_line = line[pipe_slot];
 
   // RESPONSE REGISTER
-  // The grant arrives unregistered, so it only steers the last multiplexer in front of this register.
-  wire [127:0] next_beat;
+  // Beat 0 of either slot is already a register, the slot's low lane. The beats that follow come from
+  // registers selected by registers: beat 1 straight from the granted slot's line register, beats 2 and 3
+  // from next_data, which is loaded a cycle ahead. The top never grants while a response is being sent,
+  // so the grant terms and the sending terms below are never both active, and they are simply ORed.
+  reg  [127:0] next_data;
+  wire [1:0]   next_beat;
+  wire [127:0] following;
+  wire         first_beat;
 
-  assign next_beat = line[send_slot][128*send_beat +: 128];
+  assign next_beat = send_beat + 2'd1;
+  assign first_beat = sending & (send_beat == 2'd1);
+  assign following = ({128{first_beat & !send_slot}} & line[0][255:128])
+                     | ({128{first_beat & send_slot}} & line[1][255:128])
+                     | ({128{sending & !first_beat}} & next_data);
 
   always @(posedge clk) begin
-    if (!rst_n) begin
-      rsp_valid <= 1'b0;
-      rsp_last <= 1'b0;
-      rsp_port <= 2'd0;
-      rsp_id <= 6'd0;
-      rsp_write <= 1'b0;
-      rsp_error <= 1'b0;
-      sending <= 1'b0;
-      send_slot <= 1'b0;
-      send_beat <= 2'd0;
-    end else begin
-      rsp_valid <= rsp_grant_valid | sending;
-      rsp_last <= rsp_grant_valid ? single[rsp_grant_slot] : send_done;
-      if (rsp_grant_valid) begin
-        sending <= !single[rsp_grant_slot];
-        send_slot <= rsp_grant_slot;
-        send_beat <= 2'd1;
-        rsp_port <= port[rsp_grant_slot];
-        rsp_id <= id[rsp_grant_slot];
-        rsp_write <= single[rsp_grant_slot];
-        rsp_error <= error[rsp_grant_slot];
-      end else if (sending) begin
-        sending <= !send_done;
-        send_beat <= send_beat + 2'd1;
-      end
-    end
+    if (sending)
+      next_data <= line[send_slot][128*next_beat +: 128];
   end
 
   always @(posedge clk) begin
-    rsp_data <= !rsp_grant_valid ? next_beat : (rsp_grant_slot ? line[1][127:0] : line[0][127:0]);
+    rsp_data <= ({128{grant0}} & line[0][127:0]) | ({128{grant1}} & line[1][127:0]) | following;
+    rsp_port <= ({2{grant0}} & port[0]) | ({2{grant1}} & port[1]) | ({2{keep}} & rsp_port);
+    rsp_id <= ({6{grant0}} & id[0]) | ({6{grant1}} & id[1]) | ({6{keep}} & rsp_id);
+    rsp_write <= (grant0 & single[0]) | (grant1 & single[1]) | (keep & rsp_write);
+    rsp_error <= (grant0 & error[0]) | (grant1 & error[1]) | (keep & rsp_error);
+    rsp_last <= (grant0 & single[0]) | (grant1 & single[1]) | (rst_n & send_done);
+    rsp_valid <= rst_n & (rsp_grant_valid | sending);
+    sending <= (grant0 & !single[0]) | (grant1 & !single[1]) | (rst_n & sending & !send_done);
+    send_slot <= grant1 | (keep & send_slot);
+    send_beat <= ({2{rsp_grant_valid}} & 2'd1) | ({2{rst_n & sending}} & next_beat);
   end
 
 endmodule

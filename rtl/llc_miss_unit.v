@@ -25,7 +25,7 @@ module llc_miss_unit #(
   output wire [30:0]      ar_line,
   input  wire             ar_accept,
 
-  input  wire             r_valid,
+  input  wire             r_taken,
   input  wire [127:0]     r_data,
   input  wire             r_error,
   output reg              r_ready,
@@ -146,17 +146,25 @@ module llc_miss_unit #(
   assign ar_line = line[ar_pointer];
 
   // FILL REGISTER
-  // Beat k is written from the pins every cycle until its handshake, so no pin steers a wide enable.
+  // The handshake is registered (r_taken), so beat and full count the beats taken before the last edge, and
+  // the beat of the last edge is added here. Lane k captures the pins in every cycle in which it is the
+  // next lane to fill, so only registers steer its enable.
   reg  [1:0] beat;
   reg        full;
   reg        error;
-  wire       beat_accept;
+  wire [1:0] next_lane;
+  wire       line_done;
+  wire       complete;
+  wire [2:0] beats_held;
 
-  assign beat_accept = r_valid & r_ready;
+  assign next_lane = beat + {1'b0, r_taken};
+  assign line_done = r_taken & (beat == 2'd3);
+  assign complete = full | line_done;
+  assign beats_held = full ? 3'd4 : ({1'b0, beat} + {2'd0, r_taken});
 
   always @(posedge clk) begin
-    if (!full) begin
-      case (beat)
+    if (!complete) begin
+      case (next_lane)
         2'd0: fill_data[127:0] <= r_data;
         2'd1: fill_data[255:128] <= r_data;
         2'd2: fill_data[383:256] <= r_data;
@@ -165,6 +173,7 @@ module llc_miss_unit #(
     end
   end
 
+  // RREADY rises only where one more beat fits even if the current cycle takes one
   always @(posedge clk) begin
     if (!rst_n) begin
       beat <= 2'd0;
@@ -172,20 +181,22 @@ module llc_miss_unit #(
       error <= 1'b0;
       r_ready <= 1'b0;
     end else begin
-      if (beat_accept) begin
+      if (r_taken)
         beat <= beat + 2'd1;
-        error <= ((beat != 2'd0) & error) | r_error;
-      end
       if (fill_take)
         full <= 1'b0;
-      else if (beat_accept && (beat == 2'd3))
+      else if (line_done)
         full <= 1'b1;
-      r_ready <= fill_take | !(full | (beat_accept & (beat == 2'd3)));
+      if (fill_take)
+        error <= 1'b0;
+      else if (r_taken)
+        error <= error | r_error;
+      r_ready <= fill_take | ((beats_held + {2'd0, r_ready}) < 3'd4);
     end
   end
 
   // FILL TO THE PIPELINE
-  assign fill_ready = full;
+  assign fill_ready = complete;
   assign fill_index = head;
   assign fill_line = line[head];
   assign fill_way = way[head];
@@ -195,7 +206,7 @@ module llc_miss_unit #(
   assign fill_port = port[head];
   assign fill_id = id[head];
   assign fill_nonalloc = nonalloc[head];
-  assign fill_error = error;
+  assign fill_error = error | (r_taken & r_error);
   assign fill_victim_valid = victim_valid[head];
   assign fill_victim_owner = victim_owner[head];
 

@@ -66,47 +66,54 @@ module llc_req_queue #(
   wire [DEPTH*DEPTH-1:0] older;
   wire [DEPTH*DEPTH-1:0] same_line;
 
+  // PIN REGISTERS
+  // Nothing but these registers and the target entry's fields sees the request pins, and the fields load
+  // under an enable made from registers alone. The control below therefore runs one edge behind the pins.
+  reg         pin_valid;
+  reg         pin_last;
+  reg [127:0] pin_data;
+  reg [15:0]  pin_strobe;
+
+  always @(posedge clk) begin
+    pin_valid <= req_valid;
+    pin_last <= req_last;
+    pin_data <= req_data;
+    pin_strobe <= req_strobe;
+  end
+
   // CAPTURE CONTROL
-  // The target entry is chosen a cycle ahead from registered state, so the pins only steer its valid bit.
-  reg [DEPTH-1:0] target;
-  reg             mid_write;
-  reg [1:0]       beat;
-  reg [DEPTH-1:0] stage_target;
-  reg [1:0]       stage_beat;
-  reg             stage_write;
-  reg [127:0]     stage_data;
-  reg [15:0]      stage_strobe;
-
-  wire             accept_last;
+  reg  [DEPTH-1:0] target;
+  reg              mid_write;
+  reg  [1:0]       beat;
+  wire             arrived;
+  wire             in_write;
+  wire             load_fields;
+  wire [DEPTH-1:0] present;
   wire [DEPTH-1:0] free_entries;
-  wire [DEPTH-1:0] other_free;
+  wire [DEPTH-1:0] next_free;
+  wire [DEPTH-1:0] load_target;
 
-  assign accept_last = req_valid & req_last;
-  assign free_entries = ~valid;
-  assign other_free = (free_entries & ~target) & ~((free_entries & ~target) - 1'b1);
+  // A request whose last beat was taken at the previous edge sits in the target entry and counts as present
+  assign arrived = pin_valid & pin_last;
+  assign in_write = pin_valid ? !pin_last : mid_write;
+  assign present = valid | ({DEPTH{arrived}} & target);
+  assign free_entries = ~valid & ~target;
+  assign next_free = free_entries & ~(free_entries - 1'b1);
+  assign load_target = (arrived || (target == {DEPTH{1'b0}})) ? next_free : target;
+  assign load_fields = !in_write;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       target <= {DEPTH{1'b0}};
       mid_write <= 1'b0;
       beat <= 2'd0;
-      stage_write <= 1'b0;
     end else begin
-      if (accept_last || (target == {DEPTH{1'b0}}))
-        target <= other_free;
-      if (req_valid) begin
-        mid_write <= !req_last;
-        beat <= req_last ? 2'd0 : beat + 2'd1;
+      target <= load_target;
+      if (pin_valid) begin
+        mid_write <= !pin_last;
+        beat <= pin_last ? 2'd0 : beat + 2'd1;
       end
-      stage_write <= req_valid & req_write;
     end
-  end
-
-  always @(posedge clk) begin
-    stage_target <= target;
-    stage_beat <= beat;
-    stage_data <= req_data;
-    stage_strobe <= req_strobe;
   end
 
   // ENTRY REGISTERS
@@ -115,7 +122,7 @@ module llc_req_queue #(
   generate
     for (e = 0; e < DEPTH; e = e + 1) begin : entry
       always @(posedge clk) begin
-        if (target[e] && !mid_write) begin
+        if (load_target[e] && load_fields) begin
           line[e] <= req_addr;
           write[e] <= req_write;
           partition[e] <= req_partition;
@@ -124,9 +131,9 @@ module llc_req_queue #(
           port[e] <= req_port;
           id[e] <= req_id;
         end
-        if (stage_write && stage_target[e]) begin
-          data[e][128*stage_beat +: 128] <= stage_data;
-          strobe[e][16*stage_beat +: 16] <= stage_strobe;
+        if (pin_valid && target[e]) begin
+          data[e][128*beat +: 128] <= pin_data;
+          strobe[e][16*beat +: 16] <= pin_strobe;
         end
       end
 
@@ -137,14 +144,15 @@ module llc_req_queue #(
           need_miss[e] <= 1'b0;
           need_writeback[e] <= 1'b0;
         end else begin
-          if (accept_last && target[e]) begin
+          if (arrived && target[e])
             valid[e] <= 1'b1;
+          else if (pipe_entry[e] && entry_free)
+            valid[e] <= 1'b0;
+          if (load_target[e] && load_fields) begin
             wait_fill[e] <= 1'b0;
             need_miss[e] <= 1'b0;
             need_writeback[e] <= 1'b0;
           end else if (pipe_entry[e]) begin
-            if (entry_free)
-              valid[e] <= 1'b0;
             if (entry_wait_fill)
               wait_fill[e] <= 1'b1;
             if (entry_retry) begin
@@ -156,7 +164,8 @@ module llc_req_queue #(
       end
 
       // AGE ORDER AND LINE MATCH
-      // Only pairs e < f hold a register, and the entry that enters is younger than every valid one.
+      // Only pairs e < f hold a register. It is written whenever either entry loads its fields, so the entry
+      // that enters is younger than every entry present in that cycle.
       for (f = 0; f < DEPTH; f = f + 1) begin : pair
         if (f == e) begin : self
           assign older[DEPTH*e+f] = 1'b0;
@@ -165,9 +174,9 @@ module llc_req_queue #(
           reg entered_first;
 
           always @(posedge clk) begin
-            if (accept_last && target[f])
-              entered_first <= valid[e];
-            else if (accept_last && target[e])
+            if (load_target[f] && load_fields)
+              entered_first <= present[e];
+            else if (load_target[e] && load_fields)
               entered_first <= 1'b0;
           end
 
@@ -193,7 +202,7 @@ module llc_req_queue #(
       wire [DEPTH-1:0] older_eligible;
 
       for (f = 0; f < DEPTH; f = f + 1) begin : pair
-        assign same_line_older[f] = valid[f] & older[DEPTH*f+e] & same_line[DEPTH*f+e];
+        assign same_line_older[f] = present[f] & older[DEPTH*f+e] & same_line[DEPTH*f+e];
         assign older_eligible[f] = eligible[f] & older[DEPTH*f+e];
       end
 
@@ -206,7 +215,7 @@ module llc_req_queue #(
       end
 
       assign blocked[e] = (|same_line_older) | (|miss_match) | (|writeback_match);
-      assign eligible[e] = valid[e] & !wait_fill[e] & !blocked[e]
+      assign eligible[e] = present[e] & !wait_fill[e] & !blocked[e]
                            & (!need_miss[e] | miss_has_free)
                            & (!need_writeback[e] | writeback_has_free);
       assign pick[e] = eligible[e] & !(|older_eligible);
@@ -268,7 +277,7 @@ module llc_req_queue #(
 
   // CREDITS
   // The set clear ends with one credit owed for each entry, and the backlog also holds frees that meet it.
-  localparam [3:0] ALL_CREDITS = DEPTH;
+  localparam [3:0] ALL_CREDITS = DEPTH[3:0];
 
   reg  [3:0] credit_backlog;
   reg        credits_started;

@@ -84,7 +84,6 @@ module llc_tag_pipe #(
   input  wire               slot_pick,
   output wire               slot_reserve,
   output reg                pipe_slot,
-  output wire               pipe_busy,
   output wire               slot_release,
   output wire               offer_set,
   output wire [1:0]         offer_port,
@@ -437,7 +436,6 @@ module llc_tag_pipe #(
   // LINE BUFFER
   // A hit is offered at TC, before its line arrives at TW, because the grant comes three edges later.
   assign slot_reserve = issue;
-  assign pipe_busy = ph_tr | ph_tc | ph_tv;
   assign slot_release = ph_tv & !slot_fill & !out_hit;
   assign offer_set = ph_tr & (slot_fill | (|way_hit));
   assign offer_port = slot_port;

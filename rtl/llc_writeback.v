@@ -25,9 +25,8 @@ module llc_writeback (
   output wire         w_last,
   input  wire         w_accept,
 
-  input  wire         b_valid,
+  input  wire         b_taken,
   input  wire         b_error,
-  output wire         b_take,
 
   output wire         ack_request,
   output wire [1:0]   ack_port,
@@ -43,6 +42,8 @@ module llc_writeback (
   reg [1:0]   fresh;
   reg [1:0]   aw_sent;
   reg [1:0]   w_done;
+  reg [1:0]   b_done;
+  reg [1:0]   b_fault;
   reg [30:0]  line     [0:1];
   reg         nonalloc [0:1];
   reg [1:0]   port     [0:1];
@@ -53,6 +54,7 @@ module llc_writeback (
   reg         head;
   reg         aw_pointer;
   reg         w_pointer;
+  reg         b_pointer;
   reg [1:0]   w_beat;
   reg         load_pending;
   reg         load_index;
@@ -81,10 +83,12 @@ module llc_writeback (
   // CONTROL
   reg  [1:0] count;
   wire       entry_done;
+  wire       b_take;
   wire [1:0] tail_select;
   wire [1:0] head_select;
   wire [1:0] aw_select;
   wire [1:0] w_select;
+  wire [1:0] b_select;
   integer    m;
 
   assign entry_done = b_take;
@@ -92,6 +96,7 @@ module llc_writeback (
   assign head_select = {head, !head};
   assign aw_select = {aw_pointer, !aw_pointer};
   assign w_select = {w_pointer, !w_pointer};
+  assign b_select = {b_pointer, !b_pointer};
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -99,10 +104,12 @@ module llc_writeback (
       fresh <= 2'd0;
       aw_sent <= 2'd0;
       w_done <= 2'd0;
+      b_done <= 2'd0;
       tail <= 1'b0;
       head <= 1'b0;
       aw_pointer <= 1'b0;
       w_pointer <= 1'b0;
+      b_pointer <= 1'b0;
       w_beat <= 2'd0;
       load_pending <= 1'b0;
       count <= 2'd0;
@@ -124,6 +131,10 @@ module llc_writeback (
           w_done[m] <= 1'b0;
         else if (w_accept && (w_beat == 2'd3) && w_select[m])
           w_done[m] <= 1'b1;
+        if ((alloc && tail_select[m]) || (entry_done && head_select[m]))
+          b_done[m] <= 1'b0;
+        else if (b_taken && b_select[m])
+          b_done[m] <= 1'b1;
       end
       if (alloc)
         tail <= !tail;
@@ -131,6 +142,8 @@ module llc_writeback (
         head <= !head;
       if (aw_accept)
         aw_pointer <= !aw_pointer;
+      if (b_taken)
+        b_pointer <= !b_pointer;
       if (w_accept) begin
         w_beat <= w_beat + 2'd1;
         if (w_beat == 2'd3)
@@ -138,7 +151,7 @@ module llc_writeback (
       end
       count <= count + {1'b0, alloc} - {1'b0, entry_done};
       has_free <= (count + {1'b0, alloc} - {1'b0, entry_done}) != 2'd2;
-      wb_error <= entry_done & !nonalloc[head] & b_error;
+      wb_error <= entry_done & !nonalloc[head] & b_fault[head];
     end
   end
 
@@ -159,11 +172,17 @@ module llc_writeback (
   assign w_last = (w_beat == 2'd3);
 
   // B AND ACKNOWLEDGMENT
-  // A non-allocating write is acknowledged with its B response, so its B waits for a free line slot.
-  assign ack_request = b_valid & nonalloc[head];
+  // B responses return in AW order and are recorded in their entries. Entries retire in order, and a
+  // non-allocating write retires when its acknowledgment takes a line slot.
+  always @(posedge clk) begin
+    if (b_taken)
+      b_fault[b_pointer] <= b_error;
+  end
+
+  assign ack_request = b_done[head] & nonalloc[head];
   assign ack_port = port[head];
   assign ack_id = id[head];
-  assign ack_error = b_error;
-  assign b_take = b_valid & (!nonalloc[head] | ack_accept);
+  assign ack_error = b_fault[head];
+  assign b_take = b_done[head] & (!nonalloc[head] | ack_accept);
 
 endmodule
