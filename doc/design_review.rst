@@ -7,7 +7,9 @@ through it, recomputed its budgets and reported only faults that they could show
 with a failing case. Every finding was accepted, no requirement was eased, and
 Kayonza-LLC specification carries each fix. Rows DR-1 to DR-12 are that review.
 Rows SR-1 to SR-3 come from a second review of the amended plan, whose cases
-were read off the plan without running anything.
+were read off the plan without running anything. The last column names the
+testbench run (by its plusargs), protocol model, layout run or check of our own
+that covers each row, or says why the row is still open.
 
 The reviewers found sound the read-hit edge count and the macro read paths, the
 four-cycle tag slot with single-ported macros, the credit loop, the address map
@@ -17,13 +19,13 @@ synchronizer and clock-gate cells.
 
 .. list-table::
    :header-rows: 1
-   :widths: 7 33 9 39 12
+   :widths: 6 30 8 30 26
 
    * - ID
      - Failing case
      - Severity
      - Fix
-     - Covered by
+     - Test or run
    * - DR-1
      - With one in-order response lane per bank, port 3 keeps eight reads in
        flight across the banks. Each bank's line for port 3 waits up to about
@@ -33,7 +35,10 @@ synchronizer and clock-gate cells.
      - An allocator at the west end matches free ports to free banks each
        cycle. A bank holds two lines for any ports and sends the one granted,
        and the lane buffers are gone. The first beat is at edge 8 after SR-3.
-     - open
+     - ``test=workload,seed=1``. In its second window port 3 keeps eight reads
+       in flight and ports 0 to 2 get 95.0% to 97.2%. The goal of a beat each
+       cycle on every port is still open (Kayonza-LLC specification, section
+       Throughput).
    * - DR-2
      - Port 1 reads a line whose fill for port 0 is in flight. A FIFO queue
        stops at its head for the memory round trip of about 100 cycles, its
@@ -41,8 +46,11 @@ synchronizer and clock-gate cells.
      - high
      - The request queue issues its oldest unblocked entry, blocked entries
        wait in place, and one line's requests keep their age order. A miss with
-       no free fill or write-back entry is issued again later.
-     - open
+       no free fill or write-back entry waits until one frees, then issues
+       first.
+     - ``test=hazards,seed=1`` (hits to other lines go on behind a slow fill,
+       and ports 0 to 2 keep at least 90% of their rate during a shared-line
+       miss) and the tag-pipeline model.
    * - DR-3
      - Partition 3 (mask 0) reads X without allocating and sends AR. Partition 2
        then writes X without allocating and sends AW and W. AXI4 does not order
@@ -50,7 +58,9 @@ synchronizer and clock-gate cells.
      - medium
      - A non-allocating read keeps its line busy in the miss unit until its last
        R beat, and requests to the line wait.
-     - open
+     - ``test=nonalloc,seed=1``, with a memory that completes writes well ahead
+       of reads, and ``test=hazards,seed=1``. The message model fails with
+       the rule broken.
    * - DR-4
      - With the top given 60% of the cycle, a 1,100 um west-east spine hop on M4
        needs about 720 ps against 671 ps, and M7 runs north-south so it cannot
@@ -59,7 +69,9 @@ synchronizer and clock-gate cells.
      - Registers sit at each bank pin and the top gets 80% of each crossing
        (906 ps after uncertainty). West-east wires use M4 and M6, the longest on
        M6, and the spine is about 160 um high.
-     - open
+     - Open, because the top is not yet placed on its current RTL. Its placed
+       timing of the farthest request, grant, response and AXI4 hops, with their
+       layers, and our flat timing check (``own-flat-timing``) will cover it.
    * - DR-5
      - ``rst_n`` pulses while a toggle-based configuration copy is crossing. The
        acknowledgment comes back equal to the request, and the new mask never
@@ -68,7 +80,8 @@ synchronizer and clock-gate cells.
      - ``rst_n`` sets a table-needed flag, the copy is a four-phase handshake,
        no request is granted after ``rst_n`` until a table is captured, and a
        request carries the table in force at its grant.
-     - open
+     - ``test=config_copy,seed=1`` (each reset in every cycle of a copy, the
+       mask checked by allocation) and ``test=resets,seed=1``.
    * - DR-6
      - Three fills with different ARIDs are interleaved one beat each by the
        slave. The two line registers fill, ``RREADY`` falls and no burst can
@@ -78,7 +91,10 @@ synchronizer and clock-gate cells.
      - All fills use one ARID, so bursts return whole and in order into one fill
        register. A write-back entry is reserved at victim choice and filled
        before the AR is sent.
-     - open
+     - ``test=hazards,seed=1`` (W ready down to 3%, no hang),
+       ``test=random,seed=1`` and ``test=random,seed=2``. The message model
+       fails on interleaved bursts and on an ``RREADY`` that waits for a
+       burst.
    * - DR-7
      - ``rst_n`` falls just after an edge. A synchronously reset ready stays
        high until the next edge, so a requester completes a handshake that the
@@ -86,17 +102,20 @@ synchronizer and clock-gate cells.
      - medium
      - The requester readies, AXI4 valids and ``apb_pready`` follow the
        synchronized reset of their domain, which asserts asynchronously.
-     - open
+     - ``test=reset_phases,seed=1`` (each reset in every phase of a request,
+       response, AR, AW, W, R, B and APB transfer) and
+       ``test=resets,seed=1``.
    * - DR-8
      - A fill returns SLVERR. A waiting read then hits the bad line with no
        error, or the quota count is never returned and a partition with quota
        64 ends at quota owning nothing.
      - medium
-     - An errored fill is not installed, its reservation and count are
-       released and the requester gets ``rsp_error``. A write-back error sets a
-       sticky ``STATUS`` bit, and a non-allocating write's acknowledgment
-       carries its B error.
-     - open
+     - An errored fill is not installed, its reservation is released, the
+       evicted owner's count falls and the requester gets ``rsp_error``. A
+       write-back error sets a sticky ``STATUS`` bit, and a non-allocating
+       write's acknowledgment carries its B error.
+     - ``test=errors,seed=1`` (SLVERR and DECERR on R and B, counts checked by
+       later allocation, ``STATUS`` bits) and both protocol models.
    * - DR-9
      - The 1,170 um path from the west-edge clock pin to bank 3's clock pin
        costs about 455 ps at the 60 ps clock slew with SLVT buffers (630 ps with
@@ -106,7 +125,9 @@ synchronizer and clock-gate cells.
        SLVT clock buffers, wide M6 and M7 trunks, and both data macro rows'
        clock pins on their shared boundary. The estimate still lands near
        600 ps, so this stays the main timing risk.
-     - open
+     - Open until our insertion and skew check (``own-insertion-skew``) passes
+       on the routed levels. The first trial trees missed both shares
+       (Kayonza-LLC specification, section Budgets).
    * - DR-10
      - A spine trunk tapped once per bank needs about 460 ps of padding cells
        on bank 0. Cells speed up at FF and wire does not, so bank clock pins
@@ -115,14 +136,18 @@ synchronizer and clock-gate cells.
      - The top tree is an H-tree from the middle of the spine with equal wire
        length and stage count to every bank clock pin and to the spine's
        register groups.
-     - open
+     - Open until ``own-insertion-skew`` passes at SS and FF, between bank clock
+       pins and flat. The top's trial tree had 110 ps of skew on global routes,
+       against 25 ps.
    * - DR-11
      - 3.5 m of spine bus at the 90 ps slew limit needs about 20,000 to 30,000
        repeaters, which makes the top about twice its 17,000-cell estimate.
      - medium
      - The estimates count synthesized cells, and repeaters are reported
        separately. The AXI4 lock, qos, region and user signals are dropped.
-     - open
+     - ``own-cell-kinds`` after placement. The bank's first placement added
+       24,773 repeaters to 28,265 synthesized cells (Runs, section Bank first
+       placement). The top is open until it is placed.
    * - DR-12
      - Sign-off adds the analysis power to the fakeram Liberty power, about
        2.4 mW a macro with a free-running clock, which is about four times the
@@ -131,7 +156,8 @@ synchronizer and clock-gate cells.
      - Macro clocks are gated per data group and per tag or NRU macro, so the
        Liberty share follows the access rate. The limits keep the
        specification's figures, and the small excess left is conservative.
-     - open
+     - Open. Sign-off's power and IR checks on the workload run's activity,
+       and ``own-floorplan-ir``, wait for a routed bank.
    * - SR-1
      - The plan holds the live registers stable through the copy handshake.
        ``apb_rst_n`` during a copy returns them to their defaults while the core
@@ -141,16 +167,17 @@ synchronizer and clock-gate cells.
      - A separate 432-bit copy register in the APB domain, cleared by no reset,
        is loaded only while request and acknowledge are both low. APB writes
        always complete and mark another copy as due.
-     - open
+     - ``test=config_copy,seed=1`` and ``test=resets,seed=1``.
    * - SR-2
      - The grant, registered at the west end, is caught by the bank's pin
        register at the edge at which the response register should already load
        beat 0, so the bank learns which slot to send one cycle too late.
      - high
      - The grant inputs are not registered at the bank pin. They select the
-       response register's input directly within the bank's 20% of the cycle,
-       with the same timing for every response.
-     - open
+       response register's input directly, with the same timing for every
+       response, and get 60% of their crossing at the top and 40% in the bank.
+     - The workload run's latency figure (8) and the bank's placed timing of
+       the grant inputs.
    * - SR-3
      - The offer leaves its bank register and crosses the spine in 80% of the
        cycle, which leaves about 235 ps at the west end to match four ports
@@ -159,4 +186,4 @@ synchronizer and clock-gate cells.
      - Offers are registered at the west end and the allocator decides in the
        next cycle. The first beat is driven at edge 8, still inside the bound of
        9.
-     - open
+     - The workload run's latency figure (8).

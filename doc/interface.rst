@@ -181,8 +181,17 @@ A read is one beat with ``req_last`` high, and its data and strobes are ignored.
 A write is four beats in lane order with ``req_last`` high on the fourth only.
 Write, address, partition and ID are taken from the first beat, and data and
 strobes from each beat. The requester may leave idle cycles between the beats of
-a write, and ready may be low between them. A request is one line, at
-``addr[39:6]``.
+a write. A request is one line, at ``addr[39:6]``.
+
+Outside reset, ready falls only after the port has taken a beat that cannot move
+on at once:
+
+- After a write's first beat, ready stays low until the write is granted by its
+  bank's arbiter. The write's later beats are then taken as they are presented.
+- After a read for a bank for which the port already holds a read that has not
+  been granted, ready stays low until that read is granted.
+
+Reads for different banks can therefore be taken in consecutive cycles.
 
 A read is answered by four beats in lane order on four consecutive cycles, the
 last with ``rsp_last``. A write is answered by one acknowledgment beat with
@@ -216,10 +225,15 @@ Each port takes at most one request beat a cycle and drives at most one response
 beat a cycle. A bank starts at most one request every four cycles, which is one
 line, four beats, every four cycles, and it sends at most one beat a cycle. Each
 bank's request queue holds 8 requests. The top sends a request to a bank only
-while it holds a credit for that bank's queue. A port's register holds one
-request, so a port whose next request is for a bank without a credit takes no
-further beat until a credit returns. With all reads hitting and traffic spread
-over the banks, every port receives a beat each cycle.
+while it holds a credit for that bank's queue. Each port holds up to one read
+for each bank that its arbiter has not yet granted, so a read for a bank without
+a credit does not stop the port's reads to other banks. A write for such a bank,
+or a second read for it, holds the port's ready low (section Requests and
+responses).
+
+The goal is that every port receives a beat each cycle with all reads hitting
+and traffic spread over the banks. The rate that the design as built reaches,
+and what limits it, are given in Kayonza-LLC specification, section Throughput.
 
 Registers
 ---------
@@ -315,7 +329,10 @@ the strobed bytes and marks the line dirty.
 
 A miss allocates only into its partition's ways, as the request's way mask gives
 them, less the ways of the set that a fill in flight has reserved. The
-partition's count in a bank is its valid lines there plus its reserved ways.
+partition's count in a bank is its valid lines there, plus its reserved ways,
+plus its lines that fills in flight are replacing. A victim leaves its owner's
+count when the fill ends, with or without error, so a partition at quota that
+replaces its own line stands one over its quota until then.
 Below quota the victim is the lowest invalid candidate, else the lowest
 candidate whose NRU bit is 0, else the lowest candidate. At or over quota only
 valid candidates that the partition owns may be chosen, in the same order, so
@@ -343,8 +360,12 @@ strobes, and its acknowledgment follows the B response.
 Requests meeting on one line or resource
 ----------------------------------------
 
-A read sees a write either whole or not at all, never part of it, because a
-write is merged into the line in one step and a read takes the line in one step.
+A request takes effect at one point: a hit at its tag lookup, a miss that
+allocates when its fill is installed, a non-allocating read at its last R beat
+and a non-allocating write at its B response. Order between requests below means
+the order of these points. A read sees a write either whole or not at all, never
+part of it, because a write is merged into the line in one step and a read
+takes the line in one step.
 
 .. list-table::
    :header-rows: 1
@@ -356,6 +377,8 @@ write is merged into the line in one step and a read takes the line in one step.
      - They take effect in the order in which the port took them. A read
        returns the line with all earlier writes of that port and no later one.
        The order of their responses is free.
+   * - requests of one port to different banks
+     - They can be granted, and take effect, in any order.
    * - requests to one line from two ports
      - They take effect in the order of the per-bank arbiter's grants, which is
        free. Two writes leave the line as if applied in one of the two orders.
@@ -376,18 +399,26 @@ write is merged into the line in one step and a read takes the line in one step.
      - It waits until the B response, then misses and reads the line from
        memory, where the write has completed.
    * - a miss to the line just chosen as a victim
-     - It misses and, if the victim was dirty, waits for the write-back's B.
+     - It misses, because the victim's tag is written invalid before the next
+       lookup starts, and if the victim was dirty it waits for the
+       write-back's B.
    * - two misses to one set
      - The second sees the first's reserved way and count and chooses another
        way. If no candidate is left it is non-allocating.
    * - miss with no free fill or write-back entry
-     - It waits in the queue and is issued again. Hits to other lines go on.
+     - It waits in the queue until an entry frees, and then issues before
+       younger requests. Hits to other lines go on meanwhile.
    * - full request queue
-     - The bank has no credit, and a port whose next request is for that bank
-       waits. Other ports go on to other banks.
+     - The bank has no credit. A port's read for that bank waits in the port
+       while the port goes on with reads for other banks. A write for that
+       bank holds the port's ready low until it is granted, and a second read
+       for it until the first is granted. Other ports go on to other banks.
    * - response whose port is busy
      - It waits in its line slot, and the bank's other slot can be sent to
        another port meanwhile.
+   * - both line slots held
+     - The bank starts no new lookup until a slot frees. A non-allocating
+       write's acknowledgment takes the next free slot before a new lookup.
 
 Each bank holds four entries for fills and non-allocating reads, two for
 write-backs and non-allocating writes, and two response line slots.
@@ -412,8 +443,11 @@ does not change any order.
   sent. The order of that AR and the victim's AW on the port is free.
 - A bank has at most one transaction to a line outstanding, so a read and a
   write to one line are not outstanding together.
-- ``rready`` is low only while the fill register holds a whole burst that the
-  bank has not yet taken, and in reset. It does not depend on AW, W or B.
+- ``rready`` is low in reset and when the bank's fill register has no room for
+  a beat: while it holds a whole burst that the bank has not yet taken, and for
+  single cycles near the end of a burst, because the bank's ready is a register
+  that leaves room for a beat arriving as it falls. It does not depend on AW, W
+  or B.
 - ``bready`` is high whenever the core domain is out of reset.
 
 AXI4 errors
@@ -435,7 +469,8 @@ on any beat marks the whole burst. EXOKAY is taken as OKAY.
      - line not installed, victim's way left invalid
      - reservation released, victim owner's count falls
    * - R of a write miss's fill
-     - acknowledgment with ``rsp_error``, and the write is dropped
+     - acknowledgment with ``rsp_error``, and the write is dropped, so the line
+       keeps its earlier value
      - line not installed, victim's way left invalid
      - reservation released, victim owner's count falls
    * - R of a non-allocating read
@@ -444,11 +479,12 @@ on any beat marks the whole burst. EXOKAY is taken as OKAY.
      - unchanged
    * - B of a write-back
      - nothing
-     - unchanged, the victim is already gone
+     - unchanged, the victim is already gone, and the line's value is undefined
+       until it is written again
      - ``STATUS`` bit 8+b set
    * - B of a non-allocating write
      - acknowledgment with ``rsp_error``
-     - unchanged
+     - unchanged, and the line's value is undefined until it is written again
      - unchanged
 
 Requests that waited for an errored fill's line miss again and start a new fill.
@@ -504,14 +540,17 @@ may not have reached memory. The APB3 slave keeps running and the registers keep
 their values. ``STATUS`` bit 0 reads 1 from at most 3 ``apb_clk`` periods after
 ``rst_n`` falls.
 
-The synchronizer releases at the second ``clk`` edge after ``rst_n`` rises. Each
-bank then clears valid and NRU in its 64 sets, one a cycle, and returns its
-credits. The current table is copied again, and the top grants no request until
-it is captured. The copy completes inside the bank clear, so it does not
-lengthen it. ``port<n>_req_ready`` therefore rises between 66 and 80 ``clk``
-cycles after ``rst_n`` rises, about 70 cycles (two synchronizer edges, 64 set
-clears and the first credit's return). A request presented in the first cycle
-after the reset ends waits until then.
+Counting the first rising edge of ``clk`` after ``rst_n`` rises as edge 1, the
+synchronizer releases at edge 2, and the banks register their reset input high
+at edge 3 and leave reset one edge later. Each bank then clears valid and NRU in
+its 64 sets, one a cycle, and returns its first credit at edge 69. The top
+registers the credit at edge 70, sees that all banks have returned one at edge
+71 and raises the request readies at the next edge. The current table is copied
+again meanwhile, and the top grants no request until it is captured. The copy
+completes inside the bank clear, so it does not lengthen it. The request ports
+therefore become ready 72 ``clk`` cycles after ``rst_n`` rises, and the first
+request beat is taken at edge 73 at the earliest. A request presented in the
+first cycle after the reset ends waits until then.
 
 APB reset alone
 ~~~~~~~~~~~~~~~
@@ -547,7 +586,8 @@ covers the following:
 - the asynchronous assertion, which drives the domain's readies and valids low
   at once,
 - at least one edge of the domain's clock for the registers that reset
-  synchronously, and two edges to flush each two-flop synchronizer,
+  synchronously, two for the banks, which register their reset input, and two
+  edges to flush each two-flop synchronizer,
 - the copy handshake's return to idle at both ends. After ``apb_rst_n`` that is
   up to one ``apb_clk`` period for the request to fall, three ``clk`` edges for
   the acknowledgment to fall and two ``apb_clk`` periods for the APB side to see

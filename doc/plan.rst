@@ -18,13 +18,15 @@ slave and software see at the ports is specified in Kayonza-LLC interface.
 Data flow
 ---------
 
-A request is one 64-byte line. It is taken into its port register at the west
-edge. For each bank a per-bank arbiter at the west end of the spine grants one
-port a cycle, round-robin, holds the grant for the four beats of a write, and
-sends a request only while it holds a credit for that bank's request queue. At
-the grant the request picks up its partition's way mask and line quota from the
-core's copy of the register table. It then crosses the spine to the bank's pin
-register and is written into the request queue.
+A request is one 64-byte line. It is taken into its port's request register at
+the west edge. For each bank a per-bank arbiter at the west end of the spine
+grants one port a cycle, round-robin, holds the grant for the four beats of a
+write, and sends a request only while it holds a credit for that bank's request
+queue. A read that is not granted at once moves into the port's holding register
+for its bank, so the port can take its next request. At the grant the request
+picks up its partition's way mask and line quota from the core's copy of the
+register table. It then crosses the spine to the bank's pin register and is
+written into the request queue.
 
 The bank issues the oldest queued request that is not blocked into the tag
 pipeline, one every four cycles. A hit reads the whole line from four data
@@ -121,11 +123,142 @@ Bank units
      - ``llc_sram_tag``, ``llc_sram_nru``, ``llc_sram_data``
      - the only modules that instantiate macros
 
-Each bank input is captured by a register at its pin and each output leaves from
-a register at its pin, with one exception. The two grant inputs
-(``rsp_grant_valid`` and ``rsp_grant_slot``) are not registered and select the
-input of the bank's response register directly, which is why that register and
-its multiplexer sit at the pins.
+Bank boundary
+~~~~~~~~~~~~~
+
+Every bank input is captured by a register at its pin, ``rst_n`` and
+``bank_index`` included, and every output leaves from a register at its pin. The
+one exception is the grant (``rsp_grant_valid`` and ``rsp_grant_slot``). It is
+not registered and selects the input of the bank's response register directly,
+so the bank sends the granted slot's first beat at the edge that ends the
+grant's cycle. The response register and its multiplexer therefore sit at the
+pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 10 52
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - the top's synchronized core reset, active low
+   * - ``bank_index``
+     - in
+     - 3
+     - bank number, tied at the top (``u_bankN`` gets N), used in the AXI4
+       addresses
+   * - ``scan_en``
+     - in
+     - 1
+     - shift enable, and test enable of every clock gate
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8
+     - scan chains, stitched in the layout
+   * - ``req_valid``
+     - in
+     - 1
+     - request beat valid
+   * - ``req_write``, ``req_last``
+     - in
+     - 1
+     - write, and last beat
+   * - ``req_port``
+     - in
+     - 2
+     - requester port
+   * - ``req_id``
+     - in
+     - 6
+     - request ID
+   * - ``req_partition``
+     - in
+     - 4
+     - partition ID
+   * - ``req_addr``
+     - in
+     - 31
+     - address bits [39:9], tag in [30:6] and set in [5:0]
+   * - ``req_way_mask``
+     - in
+     - 16
+     - the partition's way mask at the grant
+   * - ``req_quota``
+     - in
+     - 11
+     - the partition's line quota at the grant
+   * - ``req_data``, ``req_strobe``
+     - in
+     - 128, 16
+     - write data and byte strobes of the beat
+   * - ``req_credit``
+     - out
+     - 1
+     - one-cycle pulse for each request queue entry freed
+   * - ``rsp_offer_valid``
+     - out
+     - 2
+     - bit s set while line slot s holds a response waiting for a grant
+   * - ``rsp_offer_port``
+     - out
+     - 4
+     - port of slot s in bits [2s+1:2s]
+   * - ``rsp_offer_single``
+     - out
+     - 2
+     - bit s set when slot s holds a one-beat write acknowledgment
+   * - ``rsp_offer_older``
+     - out
+     - 1
+     - slot 1 was offered before slot 0, when both are offered
+   * - ``rsp_grant_valid``, ``rsp_grant_slot``
+     - in
+     - 1
+     - grant of one slot, not registered at the pin
+   * - ``rsp_valid``
+     - out
+     - 1
+     - response beat valid
+   * - ``rsp_port``, ``rsp_id``
+     - out
+     - 2, 6
+     - port and request ID of the response
+   * - ``rsp_data``
+     - out
+     - 128
+     - response beat
+   * - ``rsp_last``, ``rsp_write``, ``rsp_error``
+     - out
+     - 1
+     - last beat, write acknowledgment, AXI4 error
+   * - ``wb_error``
+     - out
+     - 1
+     - one-cycle pulse for each B with SLVERR or DECERR to the write-back of a
+       dirty victim
+   * - ``axi_*``
+     -
+     -
+     - AXI4 master, the signals and widths of the top's ``axi<b>_*``
+
+The B error of a non-allocating write does not pulse ``wb_error``. It goes to
+the requester with ``rsp_error`` on the write's acknowledgment.
+
+The bank resets from its own register of ``rst_n``, so it follows the top's
+reset by one edge in both directions, and the top holds ``req_valid`` and the
+grant low while it is in reset. Counting edge 0 as the first rising edge at
+which ``rst_n`` is high at the pin, the bank leaves reset at edge 1 and clears
+valid and NRU in its 64 sets, one a cycle. It pulses ``req_credit`` first at
+edge 66 and then on the next seven edges, once for each queue entry. After that
+it pulses ``req_credit`` at the edge where an entry frees.
 
 Request queue
 ~~~~~~~~~~~~~
@@ -143,8 +276,12 @@ queued, or while its line has a fill, a non-allocating read or a write without
 its B response in flight, and it wakes when that ends. An entry leaves once its
 access is decided in the tag pipeline, except that a write miss that allocates
 keeps its entry and data until the fill merges them. A miss that finds no free
-fill or write-back entry stays queued and is issued again. A waiting request
-therefore never stops hits to other lines.
+fill entry, or no free write-back entry for its dirty victim or non-allocating
+write, stays queued and is blocked until such an entry frees. It then issues
+first, as the oldest unblocked entry. Younger requests to other lines issue
+meanwhile, so a waiting request never stops hits to other lines. At most one
+request enters the queue a cycle, into an entry that was free at the start of
+that cycle.
 
 Tag pipeline
 ~~~~~~~~~~~~
@@ -174,7 +311,19 @@ A request passes four stages, one cycle each.
 The next request starts its TR after the previous TW, so a bank starts at most
 one request every four cycles. That matches one line of four beats every four
 cycles, and the single-ported tag and NRU macros never see a read and a write in
-the same cycle. A completed fill takes the next slot ahead of the queue.
+the same cycle. A completed fill takes the next slot ahead of the queue, and so
+does the line of a non-allocating read, which waits in the fill register like a
+fill. A fill takes a whole slot from TR to TW, an errored one included.
+
+Every pipeline slot needs one of the two line slots of the line buffer. It
+starts its TR only while a line slot is free and holds that line slot until TV.
+A response (a hit, a fill, an errored fill or a non-allocating read) keeps it
+there, and every other outcome frees it. A hit or a fill offers its line slot to
+the top at TC. A non-allocating write's acknowledgment takes a free line slot as
+soon as its B is recorded, ahead of a new pipeline slot in that cycle. Without
+the first rule a response could find both line slots held while the top serves
+other banks, and without the second an acknowledgment could wait behind a stream
+of hits for as long as the stream lasts.
 
 NRU bits record recent use. The TW of a hit, or of the fill that installs a
 line, sets the way's bit, and if that would leave all 16 bits of the set at 1
@@ -188,16 +337,23 @@ Victim selection runs in TV in one cycle, with all of its state in flip-flops.
 
 - The candidates are the partition's way mask less the ways of this set that a
   fill in flight has reserved.
-- Below quota, where the partition's owned and reserved lines in this bank are
-  fewer than its quota, the victim is the lowest invalid candidate, else the
+- The partition's count in this bank is its valid lines, its reserved ways and
+  its lines that fills in flight are replacing. Below quota, where the count is
+  less than the quota, the victim is the lowest invalid candidate, else the
   lowest candidate whose NRU bit is 0, else the lowest candidate.
 - At or over quota, only candidates that are valid and owned by the same
   partition may be chosen, in the same order, so that its count does not grow.
 - With no candidate the access is non-allocating. A read miss returns the memory
   line without filling, and a write miss is written to memory with its strobes.
 - The choice reserves the way and counts it against the partition at once, so a
-  second miss to the same set in the next slot sees both. The victim's line is
-  gone from that point, and its owner's count falls when the fill completes.
+  second miss to the same set in the next slot sees both.
+- At TW the victim's tag word is written with the new tag and valid 0, so no
+  request hits the old line while the fill is in flight. A write that still hit
+  a clean victim would be lost when the fill lands.
+- The evicted line stays in its owner's count until the fill ends, with or
+  without error, and the count then falls by one. A partition at quota that
+  replaces its own line therefore stands one over its quota until the fill
+  ends, while its owned and reserved lines never exceed the quota.
 
 The loop cannot be split over two cycles, because the next slot's miss to the
 same set must see this slot's reservation and count.
@@ -208,24 +364,92 @@ Hazards
 The bank resolves the following hazards. Each must be covered by a testbench
 case and by the message-level and tag-pipeline protocol models.
 
-- A request to a line with a fill in flight stays queued until the fill
-  completes, then hits.
-- A request to a line with a non-allocating read in flight, or whose write-back
-  or non-allocating write has no B response yet, stays queued until that ends.
-  AXI4 does not order a read against a write, so this is the only ordering
-  between them.
+- A request to a line with a fill in flight stays queued until the fill is
+  installed, then hits. Only one AR for a line is outstanding.
+- A request to a line with a non-allocating read in flight waits until the
+  read's last R beat has been taken into the line buffer. A request to a line
+  whose write-back or non-allocating write has no B response yet waits for the
+  B, then misses and reads memory. AXI4 does not order a read against a write,
+  so this is the only ordering between them, and the bank never has an AR and
+  an AW to one line outstanding together.
 - A dirty victim needs a free write-back entry at victim choice and is read into
-  it before the AR is sent, so ``RREADY`` never waits on W or B.
+  it at TW, before the fill's AR is sent, so ``RREADY`` never waits on W or B.
 - All fills use one ARID, so R bursts return whole and in order into the one
-  fill register. ``RREADY`` is low only while that register waits for the bank
-  to take its line.
-- A fill with an error response is not installed. Its reservation and quota
-  count are released, the victim's way is left invalid, the requester gets
-  ``rsp_error`` and waiting requests to the line miss again. A write-back with
-  an error response sets the bank's sticky error flag in ``STATUS``, and a
-  non-allocating write's error goes to its requester with ``rsp_error``.
+  fill register. ``RREADY`` is a register and leaves room for a beat that
+  arrives in the cycle in which it falls. It is low while the fill register
+  holds a whole burst that waits for its pipeline slot, in reset and at the
+  first edge after it, and for single cycles near the end of a burst.
+  ``BREADY`` is high whenever the bank is out of reset, because each write-back
+  entry records its own B.
+- A fill with an error response is not installed. Its reservation is released,
+  the evicted owner's count falls as for any fill, and the victim's way is left
+  invalid. The requester gets ``rsp_error`` on every beat, or on the
+  acknowledgment of an allocating write, whose data are dropped. Waiting
+  requests to the line miss again.
+- A write-back with an error response pulses ``wb_error``, which sets the bank's
+  sticky error flag in ``STATUS``, and sends no response. A non-allocating
+  write's error goes to its requester with ``rsp_error``.
 - After reset the bank clears valid and NRU in all 64 sets, one set a cycle,
-  before it returns its first credits.
+  before it returns its first credits. A reset drops the queue and every
+  transfer in flight, and the cache content is lost, dirty lines included.
+
+Protocol models
+---------------
+
+We model-checked the bank's ordering and replay rules before the RTL was
+written, with two Murphi models at the smallest size at which requests collide
+in one set. The message model follows every message between two requesters, the
+bank and an AXI4 memory that may answer any R beat or B with SLVERR. The
+tag-pipeline model follows the request queue and the tag pipeline cycle by
+cycle, with the victim priority, reservations, counts and line slots above. Both
+check line ownership, quota counts, data, same-line order and deadlock. They run
+by ``make model``, outside CI.
+
+They found three rules missing from the first plan. Each now stands in the
+sections above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 38 24
+
+   * - Counterexample
+     - Rule
+     - Bench case
+   * - A partition at quota evicts its own dirty line for a new fill, and the
+       fill fails. The partition stays at quota owning nothing, and every later
+       miss of it is non-allocating.
+     - When a fill ends, with or without error, the evicted owner's count falls
+       by one.
+     - ``test=errors,seed=1``
+   * - A read whose victim is dirty waits for the only write-back entry, which a
+       non-allocating write holds until a slow B. The read is issued again every
+       slot as the oldest unblocked entry, and a hit to another line waits for
+       the B.
+     - An entry that finds no free miss or write-back entry is blocked until one
+       frees, then issues first.
+     - none yet
+   * - The top sends no line of this bank for a while. A fill's acknowledgment
+       and a hit hold both line slots, and a second hit finds none at TC.
+     - A slot starts TR only with a free line slot and keeps it only for a
+       response. A non-allocating write's acknowledgment takes a free line
+       slot ahead of a new slot.
+     - none yet
+
+The decisions that the models required are part of the rules above and of
+Kayonza-LLC interface, section Requests meeting on one line or resource: the
+victim's tag is written invalid at TW, the evicted line stays in its owner's
+count until the fill ends, a write whose allocating fill fails is dropped, the
+points at which a request takes effect are fixed, and a line's value is
+undefined after a failed write to memory until it is written again.
+
+The models leave out partial writes, DECERR (handled as SLVERR), the sticky
+error flags, changes of mask or quota at run time, reset with the set clear and
+the credit loop, the data macros and W beats, AR and AW back-pressure, and the
+top's arbiter and allocator, which the tag-pipeline model reduces to a free
+choice of when a line slot is released. The message model keeps one request in
+flight per requester, and the tag-pipeline model a queue of two entries, two
+miss entries and one write-back entry, so that each run ends well within five
+minutes.
 
 Top units
 ---------
@@ -239,12 +463,13 @@ Top units
      - Function
    * - port registers
      - ``llc_port_stage``
-     - one request register and one response register for each requester port
+     - one request register, a read holding register for each bank and one
+       response register for each requester port
    * - request crossbar
      - ``llc_req_xbar``
-     - per bank, round-robin among the four ports, held for a write's four
-       beats, sends only with a credit, attaches the partition's way mask and
-       quota
+     - per bank, round-robin among the four ports' heads, held for a write's
+       four beats, sends only with a credit, looks up the partition's way mask
+       and quota after the pick
    * - response crossbar
      - ``llc_rsp_xbar``
      - offer registers and allocator at the west end, and per port an 8:1
@@ -263,6 +488,38 @@ Top units
    * - wrapped cells
      - ``llc_clock_gate``, ``llc_sync``, ``llc_reset_sync``
      - the only modules that name kit cells or build synchronizers
+
+Port stage
+~~~~~~~~~~
+
+Each port has a request register, a read holding register for each bank (line,
+partition and ID, 41 bits) and a response register. A read that its bank's
+arbiter does not grant at once moves from the request register into the holding
+register of its bank, when that is free or freed at the same edge. Writes never
+enter a holding register. Each bank's arbiter sees one head from each port,
+which is the port's holding register for that bank when it is valid, else the
+request register when it holds a request for that bank. A request for a bank
+whose holding register is full stays in the request register behind it, and so
+does a write for that bank until the held read is granted. Requests of one port
+to one line therefore reach the bank in acceptance order, while requests to
+different banks can be granted in any order. The arbiters of the eight banks
+look up mask and quota after the pick, so a held read carries the table in force
+at its grant.
+
+Ready is a register, so a port only promises to take a beat that is sure to
+leave the request register. After reset ready stays low until every bank has
+returned its first credit and a table is captured. After that it falls in two
+cases only:
+
+- after a write's first beat, until that write is granted. Its later beats are
+  then taken as they come, because the bank is held for the write.
+- after a read for a bank whose holding register already holds a read of this
+  port, until the held read is granted.
+
+A read for a bank without a credit therefore waits in its holding register and
+does not stop the port's reads to other banks. The holding registers load
+through clock gates of their own and add about 1,300 flops and 32 clock gates to
+the top.
 
 Response allocation
 ~~~~~~~~~~~~~~~~~~~
@@ -331,10 +588,37 @@ the latency of 8 cycles is inside the bound of 9.
    * - 8
      - port response register (top, west), first beat driven on the port
 
-The spine hops from edge 1 to 2, 6 to 7 and 7 to 8 carry the request, the grant
-and the beats, and the hop from 4 to 5 carries the offer. Each runs up to about
-1,100 um and gets 80% of the cycle. West-east wires use M4 and M6, the longest
-on M6, while M5 and M7 run north-south to the bank pins.
+The spine hops from edge 1 to 2 and from 7 to 8 carry the request and the beats,
+the hop from 4 to 5 the offer and the hop from 6 to 7 the grant. Each runs up to
+about 1,100 um. The top gets 80% of the cycle for the request, offer and beat
+hops and 60% for the grant (section Budgets). West-east wires use M4 and M6, the
+longest on M6, while M5 and M7 run north-south to the bank pins.
+
+Throughput
+----------
+
+The goal is that every port receives a beat each cycle when all reads hit and
+the traffic is spread over the banks (``FIGURE port_beat_rate_pct``, goal 100).
+Each bank then serves half a beat a cycle on average, and the allocator matches
+free ports to free banks every cycle.
+
+The design as built falls short of the goal. The workload run (seed 1) gives
+91.3% on the lowest port in Verilator and 93.6% in the four-state simulator.
+The limit is the bank's two line slots. A line holds its slot from TR (edge 3)
+until the edge that loads beat 3 into the response register (edge 10), at least
+8 cycles, plus its wait for the port. Sixteen slots against a demand of one line
+a cycle leave on average at most eight lines waiting for the four ports, about
+two each, and these often sit in banks that are busy sending to other ports.
+The request side is not the limit. In the workload run the bank queues are full
+and the credits at zero most of the time, and the allocator never leaves a free
+port and a free bank with an eligible line unmatched.
+
+Changes in the top alone (priority to the port with the fewest lines pending,
+fewer credits, preferring banks with both slots offered, grants aligned to a
+four-cycle frame) moved the rate by less than 1%. A 512-bit send register in the
+line buffer, loaded at the grant so that the slot frees at the grant, reached
+96.9% in the workload run and 97.3% to 100% over five runs of 20,000 cycles in a
+longer bench. It is not in the design, and the throughput goal is open.
 
 Clocks, resets and modes
 ------------------------
@@ -361,11 +645,16 @@ Clocks, resets and modes
 active low, asserted asynchronously and released through a two-flop
 ``llc_reset_sync`` in their domain. The reset synchronizers are the only flops
 with an asynchronous reset, because ASAP7's scan flops have none, and all other
-registers reset synchronously or not at all. The requester readies and response
-valids, the AXI4 valids and readies, and ``apb_pready`` are ANDed with the
-synchronized reset of their domain, so no transfer completes in the cycle after
-a reset asserts. The bank's ``rst_n`` input is the top's synchronized core
-reset.
+registers reset synchronously or not at all. The bank's ``rst_n`` input is the
+top's synchronized core reset, which the bank registers at its pin.
+
+Each synchronizer has a second output from a flop of its own, which asserts
+with the reset and releases at the same edge as the synchronized reset. It
+drives only the gates on the port handshakes. The requester readies and
+response valids, the AXI4 valids and readies, and ``apb_pready``,
+``apb_prdata`` and ``apb_pslverr`` are ANDed with it, so no transfer completes
+in the cycle after a reset asserts. Because this flop drives nothing else, the
+reset tree stays off the port paths.
 
 A reset of one domain leaves the other running, and the configuration is copied
 again after each. Each reset must be held low for at least 40 ns. What each port
@@ -395,12 +684,20 @@ top (611 ps after uncertainty). The AXI4 ports get 470 ps, which leaves 706 ps
 edges.
 
 At the bank boundary the top gets 80% of each crossing (941 ps) and the bank 20%
-(235 ps), in both directions. We check this split by flat timing of the top with
-all eight banks. For a spine hop the top's 941 ps less 35 ps of uncertainty
-leaves 906 ps. The longest hop, about 1,100 um, was estimated at about 720 ps on
-M4, so it has about 186 ps in hand, and more on M6. Inside the bank the 235 ps
-covers the pin registers' clock-to-output and input wire, and for the grant
-inputs the select fanout of the 140-bit response register.
+(235 ps), in both directions, for every port but the grant. For a spine hop the
+top's 941 ps less 35 ps of uncertainty leaves 906 ps. The longest hop, about
+1,100 um, was estimated at about 720 ps on M4, so it has about 186 ps in hand,
+and more on M6. Inside the bank the 235 ps covers the pin registers'
+clock-to-output and input wire.
+
+The grant inputs get 60% of their crossing at the top (706 ps) and 40% in the
+bank (470 ps). They select the response register's input directly, through a
+select tree of about 150 loads, and at 20% that path failed by 128 ps after the
+bank's first placement, with the response registers already fenced at the pins.
+The grant is two wires a bank, so the top routes it on the upper layers (M6
+west-east, M7 down to the pins). It must, because the 720 ps estimated for the
+longest hop on M4 does not fit in the 671 ps left after uncertainty. We check
+both splits by flat timing of the top with all eight banks.
 
 Clock
 ~~~~~
@@ -411,7 +708,13 @@ ps inside the bank and 10 ps in hand. A hand estimate with SLVT buffers on a
 wide M6 trunk gives about 440 ps for the 1,178 um path to a bank pin and about
 160 ps inside, 600 ps in all. The top tree has to come in 20 ps under that
 estimate to keep the 10 ps, which makes insertion delay the block's main timing
-risk. A trial tree on the first floorplan measures it.
+risk.
+
+The first trial trees bear this out. The bank's tree inserted 350 ps at SS
+against its 160 ps share. The top's tree reached the bank clock pins in 605 ps
+at SS on global routes, where the trunk left its layers under congestion, and in
+444 ps with the trunk on M6 and M7 as planned, against 420 ps. We keep the split
+as the target, and insertion delay within 590 ps is the main open risk.
 
 Skew is within 100 ps overall, split as 50 ps inside a bank, 25 ps between bank
 clock pins and 25 ps between the top's registers and the banks' mean, measured
@@ -448,11 +751,12 @@ the 90 ps slew limit (one every 175 um), come on top and are reported
 separately. After placement we report both levels' cells by kind: synthesized,
 repeaters, clock tree, hold and scan.
 
-By the register widths a bank at depth 8 holds about 9,500 flops, of which the
-request queue takes about 5,200, the line buffer, fill register and write-back
-entries about 2,800, and the pin registers about 800. The top holds about 9,400
-flops in the core domain, of which the AXI4 slices take about 5,600, and about
-900 in the APB domain. These counts set the scan chain lengths below.
+Synthesis of the design as built, with clock gating, gives 28,330 cells for a
+bank at depth 8 and 40,799 for the top. The bank holds 10,130 flops, of which
+the request queue takes about 5,200 and the line buffer, fill register and
+write-back entries about 2,800. The top holds 12,085, of which the AXI4 slices
+take about 5,600, the read holding registers about 1,300 and the APB domain
+about 900. These counts set the scan chain lengths below.
 
 Floorplan
 ---------
@@ -489,11 +793,11 @@ um2, 52.0%). The outline is resized at the first synthesis if the cell area
 moves.
 
 Signal pins sit on the bottom edge, which faces the spine, on M5. The bank has
-815 signal and clock pins: 369 request and response pins on the west half, 424
-AXI4 pins on the east half, and the clock, reset, bank index and scan pins
-between them with the clock pin in the middle. At four M5 tracks (0.192 um) a
-pin, the request side needs 71 um and the AXI4 side 81 um of their 150 um
-halves.
+816 signal and clock pins: 369 request and response pins on the west half, 424
+AXI4 pins on the east half, and the clock, reset, bank index, scan and
+``wb_error`` pins between them with the clock pin in the middle. At four M5
+tracks (0.192 um) a pin, the request side needs 71 um and the AXI4 side 81 um
+of their 150 um halves.
 
 The data macros sit in two rows of eight against the top edge, centred. Macros
 that share a lane sit side by side, and each pair is flipped so that their pin
@@ -520,9 +824,9 @@ about the x axis so that their pin edges face the spine. Four banks of 300 um
 and three channels of 12 um make a row 1,236 um long. The channels hold no
 cells.
 
-The spine is sized for the wires that cross it. Each bank has 369 request and
-response wires to the west end and 424 AXI4 wires to the east end. At a cut
-between bank columns the crossing wires are the request and response wires of
+The spine is sized for the wires that cross it. Each bank has 370 wires to the
+west end (request, response and ``wb_error``) and 424 AXI4 wires to the east
+end. At a cut between bank columns the crossing wires are the west-end wires of
 the banks east of the cut and the AXI4 wires of the banks west of it. The count
 is highest at the east end, 8 x 424 = 3,392, or about 3,500 with scan, reset and
 bank index. M4 and M6 give 20.8 and 15.6 tracks a micron, and at 60% use the
@@ -566,13 +870,13 @@ ASAP7 ``SDFH`` flops (inverting) replace the flops after floorplan, and the
 chains are stitched by location after global placement. The reset synchronizer
 flops stay off the chains. Shift runs at 100 MHz.
 
-The bank has eight chains of equal length, about 1,190 flops each at depth 8.
+The bank has eight chains of equal length, about 1,270 flops each at depth 8.
 The top has 20 chains. Top chains 2b and 2b+1 each join four chains of bank b,
-about 4,750 flops, and their order is set at layout. Chains 16 to 18 hold the
-top's core-domain flops, about 3,100 each, and chain 19 holds the APB-domain
-flops, about 900. No top chain exceeds about 5,000 flops. In the RTL
-``scan_out`` is tied low and ``scan_in`` is unread, because the chains exist
-only in the layout.
+about 5,070 flops, and their order is set at layout. Chains 16 to 18 hold the
+top's core-domain flops, about 3,700 each, and chain 19 holds the APB-domain
+flops, about 900. The longest top chains are within 2% of the limit of about
+5,000 flops. In the RTL ``scan_out`` is tied low and ``scan_in`` is unread,
+because the chains exist only in the layout.
 
 Targets
 -------
@@ -612,7 +916,8 @@ Targets
    * - read-hit latency
      - first beat at most 9 cycles after acceptance (8 planned)
    * - port beat rate
-     - one beat per cycle on each port, with traffic spread over the banks
+     - goal of one beat per cycle on each port (100%), with traffic spread over
+       the banks
    * - victim selection
      - one cycle, with quota and reservation checks
    * - cell estimates
