@@ -364,9 +364,11 @@ module llc_top (
 
   // RESETS
   // Each synchronizer has a second output that only forces the port handshakes low. It keeps the reset tree
-  // of the registers off the path to the ports.
+  // of the registers off the path to the ports. The AXI4 ports on the east edge get a third flop of their own,
+  // because one flop cannot reach both edges of the die within a cycle.
   wire core_reset_n;
   wire core_port_reset_n;
+  wire core_east_reset_n;
   wire apb_reset_n;
   wire apb_port_reset_n;
 
@@ -374,16 +376,18 @@ module llc_top (
     .clk           (clk),
     .async_reset_n (rst_n),
     .scan_mode     (scan_mode),
-    .sync_reset_n  (core_reset_n),
-    .port_reset_n  (core_port_reset_n)
+    .sync_reset_n     (core_reset_n),
+    .port_reset_n     (core_port_reset_n),
+    .far_port_reset_n (core_east_reset_n)
   );
 
   llc_reset_sync u_apb_reset_sync (
     .clk           (apb_clk),
     .async_reset_n (apb_rst_n),
     .scan_mode     (scan_mode),
-    .sync_reset_n  (apb_reset_n),
-    .port_reset_n  (apb_port_reset_n)
+    .sync_reset_n     (apb_reset_n),
+    .port_reset_n     (apb_port_reset_n),
+    .far_port_reset_n ()
   );
 
   // REGISTER FILE AND TABLE COPY
@@ -1368,7 +1372,7 @@ module llc_top (
   // AXI4 PORTS
   // Valids and readies fall with the asynchronously asserted reset, so no transfer completes in the cycle
   // after rst_n falls.
-  assign axi0_awvalid = east_awvalid[0] && core_port_reset_n;
+  assign axi0_awvalid = east_awvalid[0] && core_east_reset_n;
   assign east_awready[0] = axi0_awready;
   assign axi0_awid = AXI_ID;
   assign axi0_awaddr = {east_awline[33:0], 6'd0};
@@ -1377,13 +1381,13 @@ module llc_top (
   assign axi0_awburst = AXI_BURST;
   assign axi0_awcache = AXI_CACHE;
   assign axi0_awprot = AXI_PROT;
-  assign axi0_wvalid = east_wvalid[0] && core_port_reset_n;
+  assign axi0_wvalid = east_wvalid[0] && core_east_reset_n;
   assign east_wready[0] = axi0_wready;
   assign {axi0_wstrb, axi0_wdata, axi0_wlast} = east_w[144:0];
   assign east_bvalid[0] = axi0_bvalid;
-  assign axi0_bready = east_bready[0] && core_port_reset_n;
+  assign axi0_bready = east_bready[0] && core_east_reset_n;
   assign east_b[5:0] = {axi0_bid, axi0_bresp};
-  assign axi0_arvalid = east_arvalid[0] && core_port_reset_n;
+  assign axi0_arvalid = east_arvalid[0] && core_east_reset_n;
   assign east_arready[0] = axi0_arready;
   assign axi0_arid = AXI_ID;
   assign axi0_araddr = {east_arline[33:0], 6'd0};
@@ -1393,10 +1397,10 @@ module llc_top (
   assign axi0_arcache = AXI_CACHE;
   assign axi0_arprot = AXI_PROT;
   assign east_rvalid[0] = axi0_rvalid;
-  assign axi0_rready = east_rready[0] && core_port_reset_n;
+  assign axi0_rready = east_rready[0] && core_east_reset_n;
   assign east_r[134:0] = {axi0_rid, axi0_rresp, axi0_rdata, axi0_rlast};
 
-  assign axi1_awvalid = east_awvalid[1] && core_port_reset_n;
+  assign axi1_awvalid = east_awvalid[1] && core_east_reset_n;
   assign east_awready[1] = axi1_awready;
   assign axi1_awid = AXI_ID;
   assign axi1_awaddr = {east_awline[67:34], 6'd0};
@@ -1405,13 +1409,13 @@ module llc_top (
   assign axi1_awburst = AXI_BURST;
   assign axi1_awcache = AXI_CACHE;
   assign axi1_awprot = AXI_PROT;
-  assign axi1_wvalid = east_wvalid[1] && core_port_reset_n;
+  assign axi1_wvalid = east_wvalid[1] && core_east_reset_n;
   assign east_wready[1] = axi1_wready;
   assign {axi1_wstrb, axi1_wdata, axi1_wlast} = east_w[289:145];
   assign east_bvalid[1] = axi1_bvalid;
-  assign axi1_bready = east_bready[1] && core_port_reset_n;
+  assign axi1_bready = east_bready[1] && core_east_reset_n;
   assign east_b[11:6] = {axi1_bid, axi1_bresp};
-  assign axi1_arvalid = east_arvalid[1] && core_port_reset_n;
+  assign axi1_arvalid = east_arvalid[1] && core_east_reset_n;
   assign east_arready[1] = axi1_arready;
   assign axi1_arid = AXI_ID;
   assign axi1_araddr = {east_arline[67:34], 6'd0};
@@ -1421,10 +1425,10 @@ module llc_top (
   assign axi1_arcache = AXI_CACHE;
   assign axi1_arprot = AXI_PROT;
   assign east_rvalid[1] = axi1_rvalid;
-  assign axi1_rready = east_rready[1] && core_port_reset_n;
+  assign axi1_rready = east_rready[1] && core_east_reset_n;
   assign east_r[269:135] = {axi1_rid, axi1_rresp, axi1_rdata, axi1_rlast};
 
-  assign axi2_awvalid = east_awvalid[2] && core_port_reset_n;
+  assign axi2_awvalid = east_awvalid[2] && core_east_reset_n;
   assign east_awready[2] = axi2_awready;
   assign axi2_awid = AXI_ID;
   assign axi2_awaddr = {east_awline[101:68], 6'd0};
@@ -1433,13 +1437,13 @@ module llc_top (
   assign axi2_awburst = AXI_BURST;
   assign axi2_awcache = AXI_CACHE;
   assign axi2_awprot = AXI_PROT;
-  assign axi2_wvalid = east_wvalid[2] && core_port_reset_n;
+  assign axi2_wvalid = east_wvalid[2] && core_east_reset_n;
   assign east_wready[2] = axi2_wready;
   assign {axi2_wstrb, axi2_wdata, axi2_wlast} = east_w[434:290];
   assign east_bvalid[2] = axi2_bvalid;
-  assign axi2_bready = east_bready[2] && core_port_reset_n;
+  assign axi2_bready = east_bready[2] && core_east_reset_n;
   assign east_b[17:12] = {axi2_bid, axi2_bresp};
-  assign axi2_arvalid = east_arvalid[2] && core_port_reset_n;
+  assign axi2_arvalid = east_arvalid[2] && core_east_reset_n;
   assign east_arready[2] = axi2_arready;
   assign axi2_arid = AXI_ID;
   assign axi2_araddr = {east_arline[101:68], 6'd0};
@@ -1449,10 +1453,10 @@ module llc_top (
   assign axi2_arcache = AXI_CACHE;
   assign axi2_arprot = AXI_PROT;
   assign east_rvalid[2] = axi2_rvalid;
-  assign axi2_rready = east_rready[2] && core_port_reset_n;
+  assign axi2_rready = east_rready[2] && core_east_reset_n;
   assign east_r[404:270] = {axi2_rid, axi2_rresp, axi2_rdata, axi2_rlast};
 
-  assign axi3_awvalid = east_awvalid[3] && core_port_reset_n;
+  assign axi3_awvalid = east_awvalid[3] && core_east_reset_n;
   assign east_awready[3] = axi3_awready;
   assign axi3_awid = AXI_ID;
   assign axi3_awaddr = {east_awline[135:102], 6'd0};
@@ -1461,13 +1465,13 @@ module llc_top (
   assign axi3_awburst = AXI_BURST;
   assign axi3_awcache = AXI_CACHE;
   assign axi3_awprot = AXI_PROT;
-  assign axi3_wvalid = east_wvalid[3] && core_port_reset_n;
+  assign axi3_wvalid = east_wvalid[3] && core_east_reset_n;
   assign east_wready[3] = axi3_wready;
   assign {axi3_wstrb, axi3_wdata, axi3_wlast} = east_w[579:435];
   assign east_bvalid[3] = axi3_bvalid;
-  assign axi3_bready = east_bready[3] && core_port_reset_n;
+  assign axi3_bready = east_bready[3] && core_east_reset_n;
   assign east_b[23:18] = {axi3_bid, axi3_bresp};
-  assign axi3_arvalid = east_arvalid[3] && core_port_reset_n;
+  assign axi3_arvalid = east_arvalid[3] && core_east_reset_n;
   assign east_arready[3] = axi3_arready;
   assign axi3_arid = AXI_ID;
   assign axi3_araddr = {east_arline[135:102], 6'd0};
@@ -1477,10 +1481,10 @@ module llc_top (
   assign axi3_arcache = AXI_CACHE;
   assign axi3_arprot = AXI_PROT;
   assign east_rvalid[3] = axi3_rvalid;
-  assign axi3_rready = east_rready[3] && core_port_reset_n;
+  assign axi3_rready = east_rready[3] && core_east_reset_n;
   assign east_r[539:405] = {axi3_rid, axi3_rresp, axi3_rdata, axi3_rlast};
 
-  assign axi4_awvalid = east_awvalid[4] && core_port_reset_n;
+  assign axi4_awvalid = east_awvalid[4] && core_east_reset_n;
   assign east_awready[4] = axi4_awready;
   assign axi4_awid = AXI_ID;
   assign axi4_awaddr = {east_awline[169:136], 6'd0};
@@ -1489,13 +1493,13 @@ module llc_top (
   assign axi4_awburst = AXI_BURST;
   assign axi4_awcache = AXI_CACHE;
   assign axi4_awprot = AXI_PROT;
-  assign axi4_wvalid = east_wvalid[4] && core_port_reset_n;
+  assign axi4_wvalid = east_wvalid[4] && core_east_reset_n;
   assign east_wready[4] = axi4_wready;
   assign {axi4_wstrb, axi4_wdata, axi4_wlast} = east_w[724:580];
   assign east_bvalid[4] = axi4_bvalid;
-  assign axi4_bready = east_bready[4] && core_port_reset_n;
+  assign axi4_bready = east_bready[4] && core_east_reset_n;
   assign east_b[29:24] = {axi4_bid, axi4_bresp};
-  assign axi4_arvalid = east_arvalid[4] && core_port_reset_n;
+  assign axi4_arvalid = east_arvalid[4] && core_east_reset_n;
   assign east_arready[4] = axi4_arready;
   assign axi4_arid = AXI_ID;
   assign axi4_araddr = {east_arline[169:136], 6'd0};
@@ -1505,10 +1509,10 @@ module llc_top (
   assign axi4_arcache = AXI_CACHE;
   assign axi4_arprot = AXI_PROT;
   assign east_rvalid[4] = axi4_rvalid;
-  assign axi4_rready = east_rready[4] && core_port_reset_n;
+  assign axi4_rready = east_rready[4] && core_east_reset_n;
   assign east_r[674:540] = {axi4_rid, axi4_rresp, axi4_rdata, axi4_rlast};
 
-  assign axi5_awvalid = east_awvalid[5] && core_port_reset_n;
+  assign axi5_awvalid = east_awvalid[5] && core_east_reset_n;
   assign east_awready[5] = axi5_awready;
   assign axi5_awid = AXI_ID;
   assign axi5_awaddr = {east_awline[203:170], 6'd0};
@@ -1517,13 +1521,13 @@ module llc_top (
   assign axi5_awburst = AXI_BURST;
   assign axi5_awcache = AXI_CACHE;
   assign axi5_awprot = AXI_PROT;
-  assign axi5_wvalid = east_wvalid[5] && core_port_reset_n;
+  assign axi5_wvalid = east_wvalid[5] && core_east_reset_n;
   assign east_wready[5] = axi5_wready;
   assign {axi5_wstrb, axi5_wdata, axi5_wlast} = east_w[869:725];
   assign east_bvalid[5] = axi5_bvalid;
-  assign axi5_bready = east_bready[5] && core_port_reset_n;
+  assign axi5_bready = east_bready[5] && core_east_reset_n;
   assign east_b[35:30] = {axi5_bid, axi5_bresp};
-  assign axi5_arvalid = east_arvalid[5] && core_port_reset_n;
+  assign axi5_arvalid = east_arvalid[5] && core_east_reset_n;
   assign east_arready[5] = axi5_arready;
   assign axi5_arid = AXI_ID;
   assign axi5_araddr = {east_arline[203:170], 6'd0};
@@ -1533,10 +1537,10 @@ module llc_top (
   assign axi5_arcache = AXI_CACHE;
   assign axi5_arprot = AXI_PROT;
   assign east_rvalid[5] = axi5_rvalid;
-  assign axi5_rready = east_rready[5] && core_port_reset_n;
+  assign axi5_rready = east_rready[5] && core_east_reset_n;
   assign east_r[809:675] = {axi5_rid, axi5_rresp, axi5_rdata, axi5_rlast};
 
-  assign axi6_awvalid = east_awvalid[6] && core_port_reset_n;
+  assign axi6_awvalid = east_awvalid[6] && core_east_reset_n;
   assign east_awready[6] = axi6_awready;
   assign axi6_awid = AXI_ID;
   assign axi6_awaddr = {east_awline[237:204], 6'd0};
@@ -1545,13 +1549,13 @@ module llc_top (
   assign axi6_awburst = AXI_BURST;
   assign axi6_awcache = AXI_CACHE;
   assign axi6_awprot = AXI_PROT;
-  assign axi6_wvalid = east_wvalid[6] && core_port_reset_n;
+  assign axi6_wvalid = east_wvalid[6] && core_east_reset_n;
   assign east_wready[6] = axi6_wready;
   assign {axi6_wstrb, axi6_wdata, axi6_wlast} = east_w[1014:870];
   assign east_bvalid[6] = axi6_bvalid;
-  assign axi6_bready = east_bready[6] && core_port_reset_n;
+  assign axi6_bready = east_bready[6] && core_east_reset_n;
   assign east_b[41:36] = {axi6_bid, axi6_bresp};
-  assign axi6_arvalid = east_arvalid[6] && core_port_reset_n;
+  assign axi6_arvalid = east_arvalid[6] && core_east_reset_n;
   assign east_arready[6] = axi6_arready;
   assign axi6_arid = AXI_ID;
   assign axi6_araddr = {east_arline[237:204], 6'd0};
@@ -1561,10 +1565,10 @@ module llc_top (
   assign axi6_arcache = AXI_CACHE;
   assign axi6_arprot = AXI_PROT;
   assign east_rvalid[6] = axi6_rvalid;
-  assign axi6_rready = east_rready[6] && core_port_reset_n;
+  assign axi6_rready = east_rready[6] && core_east_reset_n;
   assign east_r[944:810] = {axi6_rid, axi6_rresp, axi6_rdata, axi6_rlast};
 
-  assign axi7_awvalid = east_awvalid[7] && core_port_reset_n;
+  assign axi7_awvalid = east_awvalid[7] && core_east_reset_n;
   assign east_awready[7] = axi7_awready;
   assign axi7_awid = AXI_ID;
   assign axi7_awaddr = {east_awline[271:238], 6'd0};
@@ -1573,13 +1577,13 @@ module llc_top (
   assign axi7_awburst = AXI_BURST;
   assign axi7_awcache = AXI_CACHE;
   assign axi7_awprot = AXI_PROT;
-  assign axi7_wvalid = east_wvalid[7] && core_port_reset_n;
+  assign axi7_wvalid = east_wvalid[7] && core_east_reset_n;
   assign east_wready[7] = axi7_wready;
   assign {axi7_wstrb, axi7_wdata, axi7_wlast} = east_w[1159:1015];
   assign east_bvalid[7] = axi7_bvalid;
-  assign axi7_bready = east_bready[7] && core_port_reset_n;
+  assign axi7_bready = east_bready[7] && core_east_reset_n;
   assign east_b[47:42] = {axi7_bid, axi7_bresp};
-  assign axi7_arvalid = east_arvalid[7] && core_port_reset_n;
+  assign axi7_arvalid = east_arvalid[7] && core_east_reset_n;
   assign east_arready[7] = axi7_arready;
   assign axi7_arid = AXI_ID;
   assign axi7_araddr = {east_arline[271:238], 6'd0};
@@ -1589,7 +1593,7 @@ module llc_top (
   assign axi7_arcache = AXI_CACHE;
   assign axi7_arprot = AXI_PROT;
   assign east_rvalid[7] = axi7_rvalid;
-  assign axi7_rready = east_rready[7] && core_port_reset_n;
+  assign axi7_rready = east_rready[7] && core_east_reset_n;
   assign east_r[1079:945] = {axi7_rid, axi7_rresp, axi7_rdata, axi7_rlast};
 
   // SCAN
