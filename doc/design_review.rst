@@ -187,3 +187,97 @@ synchronizer and clock-gate cells.
        next cycle. The first beat is driven at edge 8, still inside the bound of
        9.
      - The workload run's latency figure (8).
+
+Review of the revised architecture
+----------------------------------
+
+The later changes (read holding registers at the ports, the grant's own 60/40
+budget, offers registered at the west end, the reset copy for the port gates
+and the rules from the protocol models) were reviewed in the same way, by a
+reviewer who had no part in them and read only the requirements and the plan.
+Timing figures in these rows are the reviewer's estimates from the kit's slow
+Liberty and layer resistance, not layout results.
+
+The reviewer found sound the same-line order through the holding registers
+(read after read, read after write, write after read), the offer and grant
+timing with its two-cycle window against stale offers, that no grant can reach
+a bank in reset, the line-slot and blocked-entry rules (no deadlock), and the
+holding registers' flop count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - RR-1
+     - The lowest port's beat rate is 91.3% where the requirement asks for a
+       beat each cycle. A line holds its slot from TR to beat 3, so two slots a
+       bank cannot keep four ports busy.
+     - high
+     - Not fixed yet. A send register loaded one edge after the grant frees the
+       slot earlier; an experiment reached 96.9% in the workload run.
+     - ``test=workload,seed=1``; open.
+   * - RR-2
+     - One gate flop forced the requester ports on the west edge and the
+       AXI4 ports on the east edge, about 1,300 um apart, which repeated M6
+       covers in about 665 ps at SS against 671 ps.
+     - medium
+     - A third flop of the synchronizer gates the AXI4 ports and is placed at
+       the east end. It is fed from the first stage and releases at the same
+       edge.
+     - Top placement timing and ``test=reset_phases``.
+   * - RR-3
+     - The grant's budget leaves out the clock-path derate of the unshared
+       trunk (about 72 ps), which leaves only SLVT repeaters on M6 with about
+       18 ps in hand.
+     - medium
+     - Kept at 60/40 until flat timing of the routed top measures it. A 65/35
+       split, or a pin register with the first beat at edge 9, are the
+       fallbacks.
+     - ``own-flat-timing``; open.
+   * - RR-4
+     - A core reset in the middle of a write's beats leaves a requester that is
+       not reset presenting beat 2, which the port then takes as a first beat.
+     - medium
+     - The requesters must share ``rst_n`` with the cache, and a response in
+       progress at a reset ends without its last beat. Stated in Kayonza-LLC
+       interface, resets.
+     - ``test=resets`` (requesters reset with the cache).
+   * - RR-5
+     - Cells are well above the estimates (bank 28,330, top 40,799 synthesized),
+       and repeaters at the 90 ps slew need about 115 um spacing on M4.
+     - medium
+     - The counts are reported by kind and the misses stand in the targets
+       table. Queue depth 6 would bring the bank to about 26,000 but was not
+       taken, because the workload is short of credits already.
+     - ``own-cell-kinds``; the top's count is open.
+   * - RR-6
+     - The plan's ready rule (a read waits when its bank's holding register
+       holds a read) let a third read overrun the request register.
+     - low
+     - The plan now uses the interface's wording, a read that has not been
+       granted, which is what the design does.
+     - ``test=random,seed=1`` and ``test=random,seed=2``.
+   * - RR-7
+     - Four bank chains of 1,266 flops make top chains of 5,065, just over the
+       plan's guide of about 5,000.
+     - low
+     - Accepted. The guide sets the tester's shift time, and 1.3% over it
+       costs nothing else.
+     - ``own-scan-shift``.
+   * - RR-8
+     - Two counterexamples of the tag-pipeline model have no bench case.
+     - low
+     - Not added yet.
+     - Open.
+   * - RR-9
+     - A miss that stays queued for want of a write-back entry must not
+       reserve, count or invalidate its victim, or its dirty data are lost.
+     - low
+     - The bank takes no victim, reservation or tag write for a miss that
+       stays queued; stated in Kayonza-LLC specification, victim selection.
+     - ``test=hazards`` and the tag-pipeline model.

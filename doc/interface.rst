@@ -498,7 +498,9 @@ asserted asynchronously and released through a two-flop synchronizer in its
 domain. The requester readies and response valids, the AXI4 valids and readies,
 and ``apb_pready`` follow the synchronized reset of their domain at once, so no
 port takes or gives a transfer while the logic behind it is in reset. The AXI4
-slaves must share ``rst_n``.
+slaves and the requesters must share ``rst_n``, because a write whose beats are
+cut by a reset cannot be resumed, and a response in progress at a reset ends
+without its last beat.
 
 .. list-table::
    :header-rows: 1

@@ -277,8 +277,9 @@ its B response in flight, and it wakes when that ends. An entry leaves once its
 access is decided in the tag pipeline, except that a write miss that allocates
 keeps its entry and data until the fill merges them. A miss that finds no free
 fill entry, or no free write-back entry for its dirty victim or non-allocating
-write, stays queued and is blocked until such an entry frees. It then issues
-first, as the oldest unblocked entry. Younger requests to other lines issue
+write, stays queued and is blocked until such an entry frees. Such a miss takes
+no victim, reserves and counts nothing, and writes no tag or NRU bit. It then
+issues first, as the oldest unblocked entry. Younger requests to other lines issue
 meanwhile, so a waiting request never stops hits to other lines. At most one
 request enters the queue a cycle, into an entry that was free at the start of
 that cycle.
@@ -513,8 +514,8 @@ cases only:
 
 - after a write's first beat, until that write is granted. Its later beats are
   then taken as they come, because the bank is held for the write.
-- after a read for a bank whose holding register already holds a read of this
-  port, until the held read is granted.
+- after a read for a bank for which the port already holds a read that has not
+  been granted, until the held read is granted.
 
 A read for a bank without a credit therefore waits in its holding register and
 does not stop the port's reads to other banks. The holding registers load
