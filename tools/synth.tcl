@@ -27,8 +27,14 @@ foreach box $::env(SYNTH_BLACKBOXES) {
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 
 # CLOCK GATING
+# Registers whose load enable is an input handshake keep their multiplexer: a gate's enable is checked
+# against the clock at the gate, ahead of the tree below it, and the bank leaves an input only 20% of the cycle.
 if {$::env(SYNTH_CLOCK_GATE) ne ""} {
-  set_clock_gating -cells $::env(SYNTH_CLOCK_GATE) -min_bits $::env(SYNTH_CLOCK_GATE_MIN_BITS)
+  set gating_except {}
+  if {[info exists ::env(SYNTH_CLOCK_GATE_EXCEPT)] && $::env(SYNTH_CLOCK_GATE_EXCEPT) ne ""} {
+    set gating_except [list -except $::env(SYNTH_CLOCK_GATE_EXCEPT)]
+  }
+  set_clock_gating -cells $::env(SYNTH_CLOCK_GATE) -min_bits $::env(SYNTH_CLOCK_GATE_MIN_BITS) {*}$gating_except
 }
 
 # BUILD

@@ -32,7 +32,7 @@ SYNTH_EFFORT := medium
 SYNTH_CLOCK_GATE := ICGx1_ASAP7_75t_R
 SYNTH_CLOCK_GATE_MIN_BITS := 64
 SYNTH_SETTINGS = $(SYNTH) $(SYNTH_VT) $(SYNTH_DONT_USE) $(SYNTH_EFFORT) $(SYNTH_CLOCK_GATE) $(SYNTH_CLOCK_GATE_MIN_BITS) \
-  $(THREADS) $(TOOL_VERSIONS) $(LEVEL_TOP) $(LEVEL_SDC) $(LEVEL_BLACKBOXES) $(LEVEL_MACRO_LIBS) $(value synthesize_level)
+  $(THREADS) $(TOOL_VERSIONS) $(LEVEL_TOP) $(LEVEL_SDC) $(LEVEL_GATE_EXCEPT) $(LEVEL_BLACKBOXES) $(LEVEL_MACRO_LIBS) $(value synthesize_level)
 
 # SYNTHESIS RULE
 # One level a run, read from the environment by the script. The macros and the black boxes are the level's own.
@@ -44,7 +44,7 @@ define synthesize_level
 	SYNTH_BLACKBOXES='$(LEVEL_BLACKBOXES)' SYNTH_MACRO_LIBS='$(LEVEL_MACRO_LIBS)' SYNTH_OUT='$(@D)' \
 	SYNTH_LIBS='$(SYNTH_LIBS)' SYNTH_LEFS='$(SYNTH_LEFS)' SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
 	SYNTH_EFFORT='$(SYNTH_EFFORT)' SYNTH_CLOCK_GATE='$(SYNTH_CLOCK_GATE)' \
-	SYNTH_CLOCK_GATE_MIN_BITS='$(SYNTH_CLOCK_GATE_MIN_BITS)' SYNTH_THREADS='$(THREADS)' \
+	SYNTH_CLOCK_GATE_MIN_BITS='$(SYNTH_CLOCK_GATE_MIN_BITS)' SYNTH_CLOCK_GATE_EXCEPT='$(LEVEL_GATE_EXCEPT)' SYNTH_THREADS='$(THREADS)' \
 	$(SYNTH) --run-record $(@D)/run.json tools/synth.tcl > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	@grep -E 'FLOW-040|SDC-00|ERROR' $(@D)/synth.log || true
 	@cat $(@D)/threshold.txt
