@@ -58,6 +58,7 @@ $(BANK_NETLIST): LEVEL_RTL = $(BANK_RTL)
 $(BANK_NETLIST): LEVEL_SDC = constraints/$(BANK)_func.sdc
 $(BANK_NETLIST): LEVEL_MACRO_LIBS = $(SYNTH_MACRO_LIBS)
 $(BANK_NETLIST): LEVEL_BLACKBOXES =
+$(BANK_NETLIST): LEVEL_GATE_EXCEPT = u_axi_master.axi_*
 $(BANK_NETLIST): $(BUILD)/$(BANK)/synth.sum
 	$(synthesize_level)
 
