@@ -3,6 +3,7 @@ BANK_NETLIST ?= $(BANK_BUILD)/synth/llc_bank.v
 BANK_SDC     ?= constraints/llc_bank_func.sdc
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 OPENROAD     ?= openroad
+PYTHON_EXE   ?= python3
 
 export BANK_BUILD BANK_NETLIST BANK_SDC PLATFORM_DIR
 export FLOW_DIR = $(CURDIR)/flow
@@ -11,6 +12,8 @@ export FLOW_DIR = $(CURDIR)/flow
 export BANK_MACROS        = fakeram_256x128 fakeram7_64x256 fakeram7_64x28
 export BANK_DONT_USE      = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASRHQN*
 export BANK_CORNER        = ss
+BANK_REPAIR_CORNERS       = ss ff
+BANK_VIEW_CORNERS         = ss tt ff
 
 # FLOORPLAN
 # A lane channel keeps 14 um of tapped rows between the macro halos, room for the hold
@@ -20,15 +23,17 @@ export BANK_ASPECT        = 1.5
 export BANK_CORE_MARGIN   = 1.08
 export BANK_LANE_CHANNEL  = 16.2
 export BANK_MACRO_HALO    = 1.08
-export BANK_TAG_BOTTOM    = 14.04
+export BANK_MACRO_GAP     = 0.216
 export BANK_TAP_DISTANCE  = 25
 export BANK_PIN_BAND      = 8.1
 export BANK_PIN_CONES     = rsp_grant_*
+export BANK_PIN_CAPTURES  = 8
 
 # POWER GRID
 export BANK_STRAP_PITCH   = 5.4
 
 # ROUTING LAYERS
+# M1 carries only the wires into cell pins.
 export BANK_SIGNAL_LAYERS = M2-M6
 
 # SCAN
@@ -38,12 +43,61 @@ export BANK_SCAN_EXCLUDE  = *reset_sync*
 # PLACEMENT
 export BANK_PLACE_DENSITY = 0.70
 
+# REPAIR
+# Setup from the ports in BANK_REPAIR_SKIP is left to the RTL where an input reaches logic
+# that no layout can make fast enough. None is needed since every input is registered at
+# its pin.
+export BANK_REPAIR_SKIP   =
+# Hold at the fast corner lost 15 to 20 ps from global routes to extraction, so repair keeps
+# that much in hand before routing. Margins are in ps.
+export BANK_SETUP_MARGIN  = 10
+# Routed wires gave slews up to twice the estimate on long nets, so slew and load are
+# repaired with this share of their limits in hand, in percent.
+export BANK_SLEW_MARGIN   = 25
+export BANK_HOLD_MARGIN   = 15
+
 # CLOCK TREE
+# The trunk is built by the flow (own) or by the tree builder (builder). In the flow's tree
+# every gate is an SLVT cell that drives its registers directly, copied where they load it
+# beyond the leaf load or spread beyond the leaf span, and ungated registers get a buffer
+# for each such group, at the depth of the gates. Trunk levels above them group their
+# loads within the trunk load, over spans that double a level. Loads count pins and an
+# estimate of the wire, in fF. The gates and buffers of the registers that capture input
+# ports join the trunk a level early, about 40 ps ahead of the others.
+export BANK_CLOCK_TRUNK   = own
 export BANK_CLOCK_BUFFERS = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
-export BANK_CLOCK_CLUSTER = 64
+export BANK_CLOCK_ROOT    = BUFx24_ASAP7_75t_SL
+export BANK_CLOCK_GATE    = ICGx8DC_ASAP7_75t_SL
+export BANK_CLOCK_UNGATED_BUFFER = BUFx16f_ASAP7_75t_SL
+export BANK_CLOCK_MACRO_DRIVER = BUFx12f_ASAP7_75t_SL
+export BANK_CLOCK_LEAF_LOAD = 32
+export BANK_CLOCK_LEAF_SPAN = 35
+export BANK_CLOCK_TRUNK_LOAD = 55
+export BANK_CLOCK_TRUNK_SPAN = 40
+export BANK_CLOCK_TRUNK_GROWTH = 2
+export BANK_CLOCK_LEAF_TREES = 0
+export BANK_CLOCK_ADVANCE_INPUTS = 1
+export BANK_CLOCK_CLUSTER = 48
+export BANK_CLOCK_DIAMETER = 60
+export BANK_CLOCK_DISTANCE = 150
+export BANK_CLOCK_MAX_SKEW = 40
+export BANK_CLOCK_TRUNK_RULE = 2
 
-BANK_COMMON = $(wildcard flow/common/bank_*.tcl)
+# ROUTING
+export BANK_ROUTE_ADJUSTMENT  = 0.1
+export BANK_ROUTE_UPPER_ADJUSTMENT = 0.02
+export BANK_ROUTE_ITERATIONS  = 100
+export BANK_ROUTE_SLACK_LIMIT = 40
+export BANK_ROUTE_THREADS     = 8
 
+# FILL
+export BANK_FILL_CELLS    = $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+
+BANK_COMMON = flow/common/bank_setup.tcl flow/common/bank_pins.tcl
+BANK_FINAL  = $(BANK_BUILD)/final
+BANK_VIEWS  = $(BANK_BUILD)/views
+
+# PLACEMENT STAGES
 $(BANK_BUILD)/1_floorplan.odb: flow/bank/floorplan.tcl $(BANK_COMMON) $(BANK_NETLIST) $(BANK_SDC)
 	mkdir -p $(BANK_BUILD)/logs $(BANK_BUILD)/reports
 	$(PNR) $< > $(BANK_BUILD)/logs/1_floorplan.log 2>&1
@@ -57,28 +111,109 @@ $(BANK_BUILD)/3_scan_swap.odb: flow/bank/scan_swap.tcl $(BANK_COMMON) flow/scan/
 $(BANK_BUILD)/4_global_place.odb: flow/bank/global_place.tcl $(BANK_COMMON) flow/scan/stitch_chains.tcl $(BANK_BUILD)/3_scan_swap.odb
 	$(PNR) $< > $(BANK_BUILD)/logs/4_global_place.log 2>&1
 
-$(BANK_BUILD)/5_detail_place.odb: flow/bank/detail_place.tcl $(BANK_COMMON) $(BANK_BUILD)/4_global_place.odb
+$(BANK_BUILD)/5_detail_place.odb $(BANK_BUILD)/5_detail_place.def $(BANK_BUILD)/5_detail_place.v &: flow/bank/detail_place.tcl \
+  $(BANK_COMMON) $(BANK_BUILD)/4_global_place.odb
 	$(PNR) $< > $(BANK_BUILD)/logs/5_detail_place.log 2>&1
 
-$(BANK_BUILD)/6_clock_trial.odb: flow/bank/clock_trial.tcl $(BANK_COMMON) $(BANK_BUILD)/5_detail_place.odb
-	$(PNR) $< > $(BANK_BUILD)/logs/6_clock_trial.log 2>&1
+# CLOCK TREE AND ROUTING STAGES
+$(BANK_BUILD)/6_clock_tree.odb: flow/bank/clock_tree.tcl $(BANK_COMMON) flow/common/bank_clock.tcl $(BANK_BUILD)/5_detail_place.odb
+	$(PNR) $< > $(BANK_BUILD)/logs/6_clock_tree.log 2>&1
+
+$(BANK_BUILD)/7_timing_repair.odb: flow/bank/timing_repair.tcl $(BANK_COMMON) $(BANK_BUILD)/6_clock_tree.odb
+	BANK_CORNERS='$(BANK_REPAIR_CORNERS)' $(PNR) $< > $(BANK_BUILD)/logs/7_timing_repair.log 2>&1
+
+$(BANK_BUILD)/8_global_route.odb: flow/bank/global_route.tcl $(BANK_COMMON) $(BANK_BUILD)/7_timing_repair.odb
+	BANK_CORNERS='$(BANK_REPAIR_CORNERS)' $(PNR) $< > $(BANK_BUILD)/logs/8_global_route.log 2>&1
+
+$(BANK_BUILD)/9_detail_route.odb: flow/bank/detail_route.tcl $(BANK_COMMON) $(BANK_BUILD)/8_global_route.odb
+	BANK_CORNERS='$(BANK_REPAIR_CORNERS)' $(PNR) $< > $(BANK_BUILD)/logs/9_detail_route.log 2>&1
+
+$(BANK_BUILD)/10_finish.odb $(BANK_FINAL)/llc_bank.def $(BANK_FINAL)/llc_bank.v $(BANK_FINAL)/llc_bank.lef &: \
+  flow/bank/finish.tcl $(BANK_COMMON) $(BANK_BUILD)/9_detail_route.odb
+	$(PNR) $< > $(BANK_BUILD)/logs/10_finish.log 2>&1
+
+# GDS
+# The kit ships no layout of the fakeram macros, which stay black boxes.
+BANK_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavor,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+  $(foreach macro,$(BANK_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+BANK_CELL_GDS = $(foreach flavor,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+
+$(BANK_FINAL)/llc_bank.gds: flow/bank/stream.py $(BANK_FINAL)/llc_bank.def
+	$(PYTHON_EXE) $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --def $(BANK_FINAL)/llc_bank.def --top llc_bank \
+	  --lef $(BANK_LEFS) --gds $(BANK_CELL_GDS) --black-boxes 'fakeram.*' --out $@ > $(BANK_BUILD)/logs/stream.log 2>&1 \
+	  || { tail -20 $(BANK_BUILD)/logs/stream.log; exit 1; }
+
+# VIEWS FOR THE TOP
+# Each corner's timing model and parasitics come from a session that holds that corner alone,
+# read from constraints without the driving cells.
+# The copy keeps the grade set-up beside it, which the constraints source from their own folder.
+BANK_VIEW_SDC = $(BANK_BUILD)/constraints/llc_bank_views.sdc
+
+$(BANK_VIEW_SDC): $(BANK_SDC) constraints/grade.tcl
+	mkdir -p $(@D)
+	cp constraints/grade.tcl $(@D)/grade.tcl
+	grep -v '^ *set_driving_cell' $< > $@
+
+$(BANK_VIEWS)/llc_bank.sdc: $(BANK_SDC)
+	mkdir -p $(@D)
+	cp $< $@
+
+$(BANK_VIEWS)/llc_bank.lef $(BANK_VIEWS)/llc_bank.v: $(BANK_VIEWS)/%: $(BANK_FINAL)/%
+	mkdir -p $(@D)
+	cp $< $@
+
+$(BANK_VIEWS)/llc_bank_%.lib $(BANK_VIEWS)/llc_bank_%.spef: flow/bank/views.tcl $(BANK_COMMON) $(BANK_BUILD)/10_finish.odb \
+  $(BANK_VIEW_SDC)
+	mkdir -p $(BANK_VIEWS)
+	BANK_CORNER=$* BANK_SDC=$(BANK_VIEW_SDC) $(PNR) $< > $(BANK_BUILD)/logs/views_$*.log 2>&1
+
+BANK_VIEW_FILES = $(BANK_VIEWS)/llc_bank.lef $(BANK_VIEWS)/llc_bank.v $(BANK_VIEWS)/llc_bank.sdc \
+  $(foreach corner,$(BANK_VIEW_CORNERS),$(BANK_VIEWS)/llc_bank_$(corner).lib $(BANK_VIEWS)/llc_bank_$(corner).spef)
 
 # REPORTS AND CHECKS
-$(BANK_BUILD)/reports/6_clock_trial.clock.ff.rpt: flow/bank/clock_report.tcl $(BANK_COMMON) $(BANK_BUILD)/6_clock_trial.odb
-	BANK_CORNER=ff $(PNR) $< > $(BANK_BUILD)/logs/6_clock_report_ff.log 2>&1
+# Timing, insertion and skew of a stage at one corner, in a session of its own.
+BANK_REPORTED = 6_clock_tree 7_timing_repair 9_detail_route 10_finish
+bank_report = $(foreach stage,$(1),$(foreach corner,$(BANK_REPAIR_CORNERS),$(BANK_BUILD)/reports/$(stage).$(corner).rpt))
 
-bank-check: $(BANK_BUILD)/5_detail_place.odb
+$(BANK_BUILD)/reports/%.ss.rpt: flow/bank/report.tcl flow/common/bank_clock.tcl $(BANK_BUILD)/%.odb
+	BANK_REPORT_STAGE=$* BANK_CORNER=ss $(PNR) $< > $(BANK_BUILD)/logs/$*.ss.log 2>&1
+
+$(BANK_BUILD)/reports/%.ff.rpt: flow/bank/report.tcl flow/common/bank_clock.tcl $(BANK_BUILD)/%.odb
+	BANK_REPORT_STAGE=$* BANK_CORNER=ff $(PNR) $< > $(BANK_BUILD)/logs/$*.ff.log 2>&1
+
+bank-check: $(BANK_BUILD)/5_detail_place.def
 	python3 scripts/check_floorplan.py flow/bank.mk $(BANK_BUILD)/1_floorplan.def $(BANK_BUILD)/5_detail_place.def \
 	  $(PLATFORM_DIR)/lef
 
+# PICTURES
 BANK_IMAGE ?= doc/images/bank_placed.png
-$(BANK_IMAGE): flow/bank/image.tcl $(BANK_BUILD)/5_detail_place.odb
+BANK_ROUTED_IMAGE ?= doc/images/bank_routed.png
+
+$(BANK_IMAGE): flow/bank/image.tcl $(BANK_BUILD)/5_detail_place.def
 	mkdir -p $(@D)
 	BANK_IMAGE_DEF=$(abspath $(BANK_BUILD)/5_detail_place.def) BANK_IMAGE=$(abspath $@) BANK_IMAGE_RESOLUTION=0.4 \
-	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_init $< > $(BANK_BUILD)/logs/image.log 2>&1
+	  QT_QPA_PLATFORM=offscreen timeout 1200 $(OPENROAD) -gui -no_init $< > $(BANK_BUILD)/logs/image.log 2>&1
 
+$(BANK_ROUTED_IMAGE): flow/bank/image.tcl $(BANK_FINAL)/llc_bank.def
+	mkdir -p $(@D)
+	BANK_IMAGE_DEF=$(abspath $(BANK_FINAL)/llc_bank.def) BANK_IMAGE=$(abspath $@) BANK_IMAGE_RESOLUTION=0.6 \
+	  BANK_IMAGE_ROUTES=1 QT_QPA_PLATFORM=offscreen timeout 1200 $(OPENROAD) -gui -no_init $< > $(BANK_BUILD)/logs/image_routed.log 2>&1
+
+# TARGETS
 bank-place: $(BANK_BUILD)/5_detail_place.odb
-bank-clock: $(BANK_BUILD)/6_clock_trial.odb $(BANK_BUILD)/reports/6_clock_trial.clock.ff.rpt
-bank-image: $(BANK_IMAGE)
+bank-clock: $(BANK_BUILD)/6_clock_tree.odb $(call bank_report,6_clock_tree)
+bank-repair: $(BANK_BUILD)/7_timing_repair.odb $(call bank_report,7_timing_repair)
+bank-route: $(BANK_BUILD)/9_detail_route.odb $(call bank_report,9_detail_route)
+bank-final: $(BANK_FINAL)/llc_bank.def $(BANK_FINAL)/llc_bank.gds $(call bank_report,10_finish)
+bank-views: bank-final $(BANK_VIEW_FILES)
+bank-images: $(BANK_IMAGE) $(BANK_ROUTED_IMAGE)
 
-.PHONY: bank-check bank-place bank-clock bank-image
+.PHONY: bank-check bank-place bank-clock bank-repair bank-route bank-final bank-views bank-images
+
+# LEVEL INTERFACE
+# CI takes the bank through placement and its floorplan check; sign-off takes it to its views.
+CI_LAYOUT := bank-place bank-check
+SIGNOFF_LAYOUT := bank-views
+BANK_EARLY := $(BANK_BUILD)/5_detail_place.def
+BANK_EQUIV_NETLIST := $(BANK_BUILD)/5_detail_place.v

@@ -5,17 +5,20 @@ estimate_parasitics -placement
 
 # ELECTRICAL REPAIR
 # Slew, load and fanout, the scan enable's buffer tree among them.
-repair_design
+repair_design -slew_margin $::env(BANK_SLEW_MARGIN) -cap_margin $::env(BANK_SLEW_MARGIN)
 detailed_placement
 
 # SETUP REPAIR
+set skipped [bank_repair_skip]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0
 detailed_placement
 check_placement
+bank_repair_restore $skipped
 
 estimate_parasitics -placement
 bank_report_timing 5_detail_place
 bank_count_cells 5_detail_place
 bank_report_cells 5_detail_place
 bank_save 5_detail_place
+write_verilog $::env(BANK_BUILD)/5_detail_place.v

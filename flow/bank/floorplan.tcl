@@ -92,7 +92,11 @@ set macro_width [um [$data_master getWidth]]
 set macro_height [um [$data_master getHeight]]
 set channel $::env(BANK_LANE_CHANNEL)
 set lane_count [llength $lane_list]
-set block_width [expr {$lane_count * (2 * $macro_width + $channel)}]
+# Neighbouring lanes and the two rows keep a small gap, since abutting macros put their M4
+# obstructions closer than the wide-metal spacing.
+set gap $::env(BANK_MACRO_GAP)
+set lane_pitch [expr {2 * $macro_width + $channel + $gap}]
+set block_width [expr {$lane_count * $lane_pitch - $gap}]
 set block_left [expr {$core_left + ($core_width - $block_width) / 2.0}]
 set block_left [expr {$core_left + round(($block_left - $core_left) / $site_width) * $site_width}]
 
@@ -101,14 +105,14 @@ set block_left [expr {$core_left + round(($block_left - $core_left) / $site_widt
 set m4_pitch 0.048
 set upper_bottom [expr {$core_top - $macro_height}]
 set upper_bottom [expr {floor(($upper_bottom - 0.024) / $m4_pitch) * $m4_pitch + 0.024}]
-set lower_bottom [expr {floor(($upper_bottom - $macro_height) / $m4_pitch) * $m4_pitch}]
+set lower_bottom [expr {floor(($upper_bottom - $macro_height - $gap) / $m4_pitch) * $m4_pitch}]
 
 set lane_index 0
 foreach members $lane_list {
   if {[llength $members] != 4} {
     error "lane [lindex $members 0] has [llength $members] macros, not 4"
   }
-  set left [expr {$block_left + $lane_index * (2 * $macro_width + $channel)}]
+  set left [expr {$block_left + $lane_index * $lane_pitch}]
   set right [expr {$left + $macro_width + $channel}]
   lassign $members lower_left lower_right upper_left upper_right
   place_macro -macro_name [$lower_left getName] -location [list $left $lower_bottom] -orientation MY -exact
@@ -123,14 +127,16 @@ foreach members $lane_list {
 }
 
 # TAG AND NRU MACROS
-# Stacked flush with the west edge near the request pins, pins facing east towards the tag
-# pipeline and the request queue.
-set column_bottom [expr {$core_bottom + $::env(BANK_TAG_BOTTOM)}]
-set column_bottom [expr {ceil($column_bottom / $m4_pitch) * $m4_pitch}]
+# Stacked in the north-west corner, flush with the top and west edges, pins facing east into
+# the gap beside the first lane. The west column below them is left to the request queue and
+# the tag pipeline, next to the request pins, and no logic sits beyond the macros, whose
+# traffic would otherwise have to squeeze past them.
+set column_top $core_top
 foreach inst [concat [macros_of fakeram7_64x256] [macros_of fakeram7_64x28]] {
-  place_macro -macro_name [$inst getName] -location [list $core_left $column_bottom] -orientation MY -exact
   set height [um [[$inst getMaster] getHeight]]
-  set column_bottom [expr {ceil(($column_bottom + $height) / $m4_pitch) * $m4_pitch}]
+  set column_top [expr {floor(($column_top - $height) / $m4_pitch) * $m4_pitch}]
+  place_macro -macro_name [$inst getName] -location [list $core_left $column_top] -orientation MY -exact
+  set column_top [expr {$column_top - $gap}]
 }
 
 foreach inst [$block getInsts] {

@@ -3,7 +3,7 @@ source $::env(FLOW_DIR)/common/bank_pins.tcl
 source $::env(FLOW_DIR)/scan/stitch_chains.tcl
 
 bank_open 3_scan_swap
-bank_pin_register_regions $::env(BANK_PIN_BAND) $::env(BANK_PIN_CONES)
+bank_pin_register_regions $::env(BANK_PIN_BAND) $::env(BANK_PIN_CONES) $::env(BANK_PIN_CAPTURES)
 
 # FIRST PLACEMENT
 # By wire length alone, to find where the flops and the logic behind each pin stand.

@@ -119,11 +119,11 @@ proc bank_pin_cone {net limit} {
 }
 
 # PIN REGISTERS
-# The bank keeps 20% of each crossing, so the one register behind each pin is fenced into
-# a band along the bottom edge under its pins' span. The inputs that select a register's
+# The bank keeps 20% of each crossing, so the registers behind each pin are fenced into a
+# band along the bottom edge under its pins' span. The inputs that select a register's
 # input directly bring their logic into the band too. The placer keeps all other cells out
 # of a fence, so a band stays a few rows high.
-proc bank_pin_register_regions {band_height cone_patterns} {
+proc bank_pin_register_regions {band_height cone_patterns capture_limit} {
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
   set die_width [bank_die_width]
@@ -136,14 +136,15 @@ proc bank_pin_register_regions {band_height cone_patterns} {
       if {$net eq "NULL" || [string match scan_* [$bterm getName]]} {
         continue
       }
-      # A pin whose value several registers take, such as the entries of a queue, leaves
-      # them to the placer.
+      # A pin whose value several registers take, such as the entries of a queue or the
+      # beats of a line, brings them all into the band, up to the capture limit. Their
+      # input paths have only the bank's 20% of the cycle, less the clock's spread.
       if {[$bterm getIoType] eq "INPUT"} {
         set found [bank_pin_flops_forward $net 3]
       } else {
         set found [bank_pin_flops_backward $net 3]
       }
-      if {[llength $found] > 1} {
+      if {[llength $found] > $capture_limit} {
         set found {}
       }
       foreach pattern $cone_patterns {

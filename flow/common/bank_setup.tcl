@@ -33,8 +33,18 @@ proc bank_read_libraries {} {
   foreach macro $::env(BANK_MACROS) {
     read_lef $platform/lef/$macro.lef
   }
-  foreach file [bank_library_files [env_or BANK_CORNER ss]] {
-    read_liberty $file
+  set corners [env_or BANK_CORNERS [env_or BANK_CORNER ss]]
+  if {[llength $corners] == 1} {
+    foreach file [bank_library_files $corners] {
+      read_liberty $file
+    }
+    return
+  }
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach file [bank_library_files $corner] {
+      read_liberty -corner $corner $file
+    }
   }
 }
 
@@ -60,12 +70,92 @@ proc bank_open {stage} {
   bank_set_layers
 }
 
+# TREE-RELATIVE BUDGETS
+# The port budgets count from the registers' mean clock arrival, which the constraints can
+# only measure once the clock is propagated over estimated or extracted wires. A stage
+# behind the tree therefore reads them first as before the tree, times its wires, and reads
+# them again with the tree marked as built. The new output loads need the wires timed again.
+proc bank_follow_tree {parasitics} {
+  set_propagated_clock [all_clocks]
+  bank_time_wires $parasitics
+  set ::clock_tree_built 1
+  read_sdc $::env(BANK_SDC)
+  set_propagated_clock [all_clocks]
+  bank_time_wires $parasitics
+}
+
+proc bank_time_wires {parasitics} {
+  switch $parasitics {
+    placement {
+      estimate_parasitics -placement
+    }
+    global_routing {
+      estimate_parasitics -global_routing
+    }
+    extracted {
+      set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+      extract_parasitics -for_timing
+    }
+    default {
+      error "no parasitics of kind $parasitics"
+    }
+  }
+}
+
 proc bank_save {stage} {
   write_db $::env(BANK_BUILD)/$stage.odb
   write_def $::env(BANK_BUILD)/$stage.def
 }
 
+# REPAIR EXCLUSIONS
+# Setup from the ports in BANK_REPAIR_SKIP misses by more than any layout can recover and is
+# fixed in the RTL, so repair leaves it alone instead of filling the die with buffers. Hold
+# on those paths is still repaired.
+proc bank_repair_skip {} {
+  set ports [get_ports -quiet -filter "direction == input" [env_or BANK_REPAIR_SKIP ""]]
+  if {[llength $ports]} {
+    set_false_path -setup -from $ports
+    puts "Repair: setup from [llength $ports] ports is left to the RTL"
+  }
+  return $ports
+}
+
+proc bank_repair_restore {ports} {
+  if {[llength $ports]} {
+    unset_path_exceptions -setup -from $ports
+  }
+}
+
 # REPORTS
+# Worst setup and hold slack of each corner in a session that holds several.
+proc bank_corner_slack {corner delay} {
+  set file $::env(BANK_BUILD)/reports/corner_slack.txt
+  report_checks -corner $corner -path_delay $delay -format end -group_path_count 1 -digits 1 > $file
+  set channel [open $file r]
+  set text [read $channel]
+  close $channel
+  file delete $file
+  set worst ""
+  foreach {match slack} [regexp -all -inline {(-?[0-9.]+)\s+\((?:VIOLATED|MET)\)} $text] {
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc bank_report_corners {stage} {
+  set line "Timing at $stage:"
+  foreach corner [env_or BANK_CORNERS [env_or BANK_CORNER ss]] {
+    append line " $corner setup [bank_corner_slack $corner max] hold [bank_corner_slack $corner min];"
+  }
+  append line [format " tns setup %.1f hold %.1f" [total_negative_slack -max] [total_negative_slack -min]]
+  puts $line
+  set channel [open $::env(BANK_BUILD)/reports/$stage.corners.rpt w]
+  puts $channel $line
+  close $channel
+}
+
 proc bank_report_timing {stage} {
   set report $::env(BANK_BUILD)/reports/$stage.timing.rpt
   report_worst_slack -max -digits 1 > $report
@@ -171,6 +261,23 @@ proc bank_report_clock_tree {stage} {
   }
   set line [format "Clock tree at %s, corner %s: insertion %.1f ps (%s), earliest late %.1f ps (%s), skew %.1f ps, earliest early %.1f ps" \
     $stage [env_or BANK_CORNER ss] $latest $latest_pin $first $first_pin [expr {$latest - $first}] $earliest]
+  if {[info commands clock_report_stages] ne ""} {
+    set register_latest ""
+    foreach pin [get_pins -of_objects [all_registers -edge_triggered -cells] -filter "is_register_clock"] {
+      set late [get_property $pin arrival_max_rise]
+      if {[string match *fakeram* [get_property [get_property $pin instance] ref_name]] || $late eq "" || $late < -1e6} {
+        continue
+      }
+      if {$register_latest eq "" || $late > $register_latest} {
+        set register_latest $late
+        set register_pin [get_full_name $pin]
+      }
+    }
+    append line "\n" [clock_report_stages $register_pin]
+    if {$register_pin ne $latest_pin} {
+      append line "\n" [clock_report_stages $latest_pin]
+    }
+  }
   puts $line
   set report $::env(BANK_BUILD)/reports/$stage.clock.[env_or BANK_CORNER ss].rpt
   set channel [open $report w]

@@ -63,3 +63,55 @@ proc scan_swap_flops {enable_port exclude_patterns} {
   puts "Scan: $swapped flops swapped to scan flops, $kept left off the chains"
   return $swapped
 }
+
+# CLOCK GATE TEST ENABLES
+# Gates that synthesis adds come with their test enable tied low, so in shift mode the flops
+# behind them would never clock. Every gate takes the scan enable, and tie cells left with
+# nothing to drive go.
+proc scan_connect_clock_gates {enable_port} {
+  set block [ord::get_db_block]
+  set enable_net [[$block findBTerm $enable_port] getNet]
+  set connected 0
+  set freed {}
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set pin [$inst findITerm SE]
+    set net [$pin getNet]
+    if {$net eq $enable_net} {
+      continue
+    }
+    $pin disconnect
+    $pin connect $enable_net
+    if {$net ne "NULL"} {
+      lappend freed $net
+    }
+    incr connected
+  }
+
+  set ties 0
+  foreach net [lsort -unique $freed] {
+    set loads 0
+    set drivers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads || [llength [$net getBTerms]]} {
+      continue
+    }
+    foreach driver $drivers {
+      if {[string match TIE* [[$driver getMaster] getName]]} {
+        odb::dbInst_destroy $driver
+        incr ties
+      }
+    }
+    odb::dbNet_destroy $net
+  }
+  puts "Scan: $connected clock gates take $enable_port as test enable, $ties tie cells removed"
+  return $connected
+}
