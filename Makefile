@@ -29,7 +29,6 @@ include tools/tools.mk
 -include flow/bank.mk
 -include flow/top.mk
 -include model/murphi/model.mk
--include tb/bench.mk
 -include tools/bench.mk
 
 # CONTENT STAMPS
@@ -175,7 +174,7 @@ ifeq ($(wildcard model/murphi/model.mk),)
 model:
 	@echo "model: model/murphi/model.mk is missing" >&2; exit 1
 endif
-ifeq ($(wildcard tb/bench.mk tools/bench.mk),)
+ifeq ($(wildcard tools/bench.mk),)
 bench:
 	@echo "bench: no make file for the testbench" >&2; exit 1
 endif
