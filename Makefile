@@ -145,12 +145,12 @@ early: early-bank early-top
 # CONTINUOUS INTEGRATION
 # Function checks at the top, the bank through global placement with its equivalence, and both levels early.
 # CI_LAYOUT names the layout's targets for that, from the flow's make files.
-CI_CHECKS := lock,design,bench
+CI_CHECKS := lock,design,bench,mutants
 CI_LAYOUT ?=
 
 ci:
 	@test -n "$(CI_LAYOUT)" || { echo "ci: the layout flow names no CI_LAYOUT targets" >&2; exit 1; }
-	signoff run signoff/$(TOP).toml --only $(CI_CHECKS)
+	signoff run signoff/$(TOP).toml --only $(CI_CHECKS) -j $(THREADS)
 	$(MAKE) --no-print-directory $(CI_LAYOUT) equiv-bank early
 .PHONY: ci
 
