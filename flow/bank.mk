@@ -48,13 +48,15 @@ export BANK_PLACE_DENSITY = 0.70
 # that no layout can make fast enough. None is needed since every input is registered at
 # its pin.
 export BANK_REPAIR_SKIP   =
-# Hold at the fast corner lost 15 to 20 ps from global routes to extraction, so repair keeps
-# that much in hand before routing. Margins are in ps.
+# Margins are in ps. Hold at the fast corner loses 15 to 20 ps from global routes to
+# extraction, but a larger margin filled the input paths with delay cells that cost them
+# 150 ps of setup at the slow corner.
 export BANK_SETUP_MARGIN  = 10
 # Routed wires gave slews up to twice the estimate on long nets, so slew and load are
 # repaired with this share of their limits in hand, in percent.
 export BANK_SLEW_MARGIN   = 25
-export BANK_HOLD_MARGIN   = 15
+export BANK_HOLD_MARGIN   = 5
+export BANK_PORT_BUFFER   = BUFx2_ASAP7_75t_SL
 
 # CLOCK TREE
 # The trunk is built by the flow (own) or by the tree builder (builder). In the flow's tree
@@ -62,7 +64,8 @@ export BANK_HOLD_MARGIN   = 15
 # beyond the leaf load or spread beyond the leaf span, and ungated registers get a buffer
 # for each such group, at the depth of the gates. Trunk levels above them group their
 # loads within the trunk load, over spans that double a level. Loads count pins and an
-# estimate of the wire, in fF. The gates and buffers of the registers that capture input
+# estimate of the wire, in fF per um of half perimeter. At 0.35 fF/um, nearer what routed
+# nets carry, the tree grew a level and its routed insertion rose from 311 to 372 ps. The gates and buffers of the registers that capture input
 # ports join the trunk a level early, about 40 ps ahead of the others.
 export BANK_CLOCK_TRUNK   = own
 export BANK_CLOCK_BUFFERS = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
@@ -75,7 +78,7 @@ export BANK_CLOCK_LEAF_SPAN = 35
 export BANK_CLOCK_TRUNK_LOAD = 55
 export BANK_CLOCK_TRUNK_SPAN = 40
 export BANK_CLOCK_TRUNK_GROWTH = 2
-export BANK_CLOCK_LEAF_TREES = 0
+export BANK_CLOCK_WIRE_CAPACITANCE = 0.2
 export BANK_CLOCK_ADVANCE_INPUTS = 1
 export BANK_CLOCK_CLUSTER = 48
 export BANK_CLOCK_DIAMETER = 60
@@ -87,7 +90,10 @@ export BANK_CLOCK_TRUNK_RULE = 2
 export BANK_ROUTE_ADJUSTMENT  = 0.1
 export BANK_ROUTE_UPPER_ADJUSTMENT = 0.02
 export BANK_ROUTE_ITERATIONS  = 100
-export BANK_ROUTE_SLACK_LIMIT = 40
+# Detailed routing starts from no worse setup slack than this, in ps. The input paths of the
+# pin registers miss by 30 to 45 ps on global routes, because the tree's spread between
+# early and late arrivals takes that much of their 20% of the cycle.
+export BANK_ROUTE_SLACK_LIMIT = 50
 export BANK_ROUTE_THREADS     = 8
 
 # FILL

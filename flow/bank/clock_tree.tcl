@@ -26,11 +26,6 @@ dict for {name pins} $macro_clocks {
   }
 }
 
-set buffers $::env(BANK_CLOCK_BUFFERS)
-set tree_options [list -root_buf $::env(BANK_CLOCK_ROOT) -buf_list $buffers \
-  -sink_clustering_size $::env(BANK_CLOCK_CLUSTER) -sink_clustering_max_diameter $::env(BANK_CLOCK_DIAMETER) \
-  -max_skew $::env(BANK_CLOCK_MAX_SKEW) -apply_ndr none]
-
 if {$::env(BANK_CLOCK_TRUNK) eq "own"} {
   # GATE COPIES AND UNGATED GROUPS
   set register_gates {}
@@ -46,37 +41,18 @@ if {$::env(BANK_CLOCK_TRUNK) eq "own"} {
   puts "Clock: [dict size $inputs] input registers under [llength $advanced] gates and buffers"
   detailed_placement
 
-  # LEAF TREES
-  # Below each gate and each ungated buffer alone.
-  set leaf_nets {}
-  foreach iterm [clock_loads $clock_net] {
-    set inst [$iterm getInst]
-    foreach out [$inst getITerms] {
-      if {[$out isOutputSignal] && [$out getNet] ne "NULL" && [llength [clock_loads [$out getNet]]]} {
-        lappend leaf_nets [[$out getNet] getName]
-      }
-    }
-  }
-  if {$::env(BANK_CLOCK_LEAF_TREES)} {
-    clock_tree_synthesis -clk_nets $leaf_nets {*}$tree_options
-  }
-
   # TRUNK
   if {!$::env(BANK_CLOCK_ADVANCE_INPUTS)} {
     set advanced {}
   }
   clock_build_trunk $clock_net $::env(BANK_CLOCK_ROOT) $::env(BANK_CLOCK_TRUNK_LOAD) $::env(BANK_CLOCK_TRUNK_SPAN) \
     $::env(BANK_CLOCK_TRUNK_GROWTH) $advanced
-
-  # The top levels span the die, and their routed wire was slower than estimated, so long
-  # trunk nets get repeaters.
-  if {[env_or BANK_CLOCK_MAX_WIRE ""] ne ""} {
-    repair_clock_nets -max_wire_length $::env(BANK_CLOCK_MAX_WIRE)
-  }
 } else {
   # REGISTER TREE
   detailed_placement
-  clock_tree_synthesis -distance_between_buffers $::env(BANK_CLOCK_DISTANCE) {*}$tree_options
+  clock_tree_synthesis -root_buf $::env(BANK_CLOCK_ROOT) -buf_list $::env(BANK_CLOCK_BUFFERS) \
+    -sink_clustering_size $::env(BANK_CLOCK_CLUSTER) -sink_clustering_max_diameter $::env(BANK_CLOCK_DIAMETER) \
+    -distance_between_buffers $::env(BANK_CLOCK_DISTANCE) -max_skew $::env(BANK_CLOCK_MAX_SKEW) -apply_ndr none
 }
 
 # MACRO BRANCHES

@@ -4,8 +4,9 @@ bank_open 4_global_place
 estimate_parasitics -placement
 
 # ELECTRICAL REPAIR
-# Slew, load and fanout, the scan enable's buffer tree among them.
-repair_design -slew_margin $::env(BANK_SLEW_MARGIN) -cap_margin $::env(BANK_SLEW_MARGIN)
+# Slew, load and fanout, the scan enable's buffer tree among them, which its case analysis
+# would otherwise leave out.
+repair_design -slew_margin $::env(BANK_SLEW_MARGIN) -cap_margin $::env(BANK_SLEW_MARGIN) -case_ports
 detailed_placement
 
 # SETUP REPAIR

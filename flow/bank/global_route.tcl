@@ -24,6 +24,7 @@ global_route -start_incremental
 # Setup and hold are repaired in one call. Setup repair alone was taken back here, because it
 # cost hold slack that the hold repair after it would have won back.
 repair_timing -setup_margin $::env(BANK_SETUP_MARGIN) -hold_margin $::env(BANK_HOLD_MARGIN)
+bank_buffer_inputs
 detailed_placement
 global_route -end_incremental
 check_placement

@@ -4,7 +4,7 @@ bank_open 6_clock_tree
 bank_follow_tree placement
 
 # ELECTRICAL REPAIR
-repair_design -slew_margin $::env(BANK_SLEW_MARGIN) -cap_margin $::env(BANK_SLEW_MARGIN)
+repair_design -slew_margin $::env(BANK_SLEW_MARGIN) -cap_margin $::env(BANK_SLEW_MARGIN) -case_ports
 detailed_placement
 
 # SETUP AND HOLD REPAIR

@@ -98,6 +98,12 @@ proc clock_hang_gates {gate_macros root_net dbu} {
     set gate_clock [$gate findITerm CLK]
     $gate_clock disconnect
     $gate_clock connect $best
+    # The gate moves half way towards the driver of its net, so that neither its input nor
+    # its output runs the whole way alone.
+    if {$best ne $root_net} {
+      lassign [clock_center [[clock_output_of_net $best] getInst]] dx dy
+      $gate setLocation [expr {($gx + $dx) / 2}] [expr {($gy + $dy) / 2}]
+    }
     puts [format "Clock: %s drives its macros %.1f ps after its clock pin, hung on %s for %.1f ps" \
       $gate_name $own_delay [$best getName] $target]
   }
@@ -146,7 +152,7 @@ proc clock_loads_center {loads} {
 # GATE SIZE AND PLACE
 # A gate is sized to drive its own registers with no subtree, and stands at their middle,
 # so that the tree below it is one net.
-proc clock_place_gates {gates master_name {place sinks}} {
+proc clock_place_gates {gates master_name} {
   set master [[ord::get_db] findMaster $master_name]
   if {$master eq "NULL"} {
     error "no clock gate cell $master_name"
@@ -157,12 +163,7 @@ proc clock_place_gates {gates master_name {place sinks}} {
       continue
     }
     $gate swapMaster $master
-    if {$place eq "root"} {
-      lassign [clock_loads_center [clock_loads [[$gate findITerm CLK] getNet]]] x y
-      set y [expr {$y + 5000}]
-    } else {
-      lassign [clock_loads_center $loads] x y
-    }
+    lassign [clock_loads_center $loads] x y
     $gate setLocation $x $y
     $gate setPlacementStatus PLACED
   }
@@ -501,8 +502,19 @@ proc clock_input_registers {} {
       if {![$master isSequential] || [string match ICG* [$master getName]] || [$inst findITerm D] eq "NULL"} {
         continue
       }
-      set pin [get_pins [regsub -all {[][$]} [$inst getName] {\\&}]/D]
-      foreach start [get_fanin -to $pin -startpoints_only -levels 8] {
+      # A register that also drives an output port stays at the mean, where its output
+      # path wants it.
+      set name [regsub -all {[][$]} [$inst getName] {\\&}]
+      set drives_port 0
+      foreach end [get_fanout -from [get_pins $name/QN] -endpoints_only -levels 6] {
+        if {[string first / [get_full_name $end]] < 0} {
+          set drives_port 1
+        }
+      }
+      if {$drives_port} {
+        continue
+      }
+      foreach start [get_fanin -to [get_pins $name/D] -startpoints_only -levels 8] {
         if {[string first / [get_full_name $start]] < 0} {
           dict set found [$inst getName] 1
           break
@@ -524,16 +536,6 @@ proc clock_split_inputs {iterms inputs} {
     }
   }
   return [list $captures $others]
-}
-
-proc clock_loads_inputs {inst} {
-  set found {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [lsearch {A CLK} [[$iterm getMTerm] getName]] >= 0} {
-      lappend found $iterm
-    }
-  }
-  return $found
 }
 
 # IDLE BUFFERS

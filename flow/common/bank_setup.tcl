@@ -120,6 +120,38 @@ proc bank_repair_skip {} {
   return $ports
 }
 
+# PORT BUFFERS
+# An input that reaches logic before any register gets a buffer of its own at the pin, which
+# sign-off asks of every switching port.
+proc bank_buffer_inputs {} {
+  set block [ord::get_db_block]
+  set added 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} {
+      continue
+    }
+    set bare 0
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {![$master isSequential] && ![regexp {^(BUF|HB)} [$master getName]]} {
+        set bare 1
+      }
+    }
+    if {$bare} {
+      set name [regsub -all {[^A-Za-z0-9_]+} [$bterm getName] _]
+      set pin [lindex [$bterm getBPins] 0]
+      set box [$pin getBBox]
+      set dbu [$block getDefUnits]
+      insert_buffer -buffer_cell $::env(BANK_PORT_BUFFER) -net [get_nets -of_objects [get_ports [$bterm getName]]] \
+        -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMax]) / $dbu + 1.0}]] \
+        -buffer_name ${name}_port_buffer -net_name ${name}_port
+      incr added
+    }
+  }
+  puts "Ports: $added inputs get a buffer at the pin"
+}
+
 proc bank_repair_restore {ports} {
   if {[llength $ports]} {
     unset_path_exceptions -setup -from $ports
