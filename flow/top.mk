@@ -6,7 +6,11 @@ TOP_THREADS   ?= 4
 BANK_LEF      ?= build/llc_bank/views/llc_bank.lef
 BANK_LIB_SLOW ?= build/llc_bank/views/llc_bank_ss.lib
 BANK_LIB_FAST ?= build/llc_bank/views/llc_bank_ff.lib
+BANK_GDS      ?= build/llc_bank/final/llc_bank.gds
+TOP_FINAL     ?= $(TOP_BUILD)/final
+TOP_ROUTE_THREADS ?= 8
 OPENROAD      ?= openroad
+PYTHON_EXE    ?= python3
 
 TOP_SCRIPTS := flow/top
 TOP_COMMON  := $(TOP_SCRIPTS)/setup.tcl $(TOP_SDC) constraints/grade.tcl $(BANK_LIB_SLOW) $(BANK_LIB_FAST)
@@ -23,25 +27,31 @@ define top_stage
 	  { tail -20 $(TOP_BUILD)/logs/$(1)$(3).log; exit 1; }
 endef
 
-.PHONY: top-floorplan top-grid top-place top-spine-report top-htree top-tree top-clock-reports top-picture
+.PHONY: top-floorplan top-grid top-place top-spine-report top-htree top-tree top-repair top-route top-detail-route \
+  top-final top-gds top-clock-reports top-pictures
 top-floorplan: $(TOP_BUILD)/1_floorplan.odb
 top-grid: $(TOP_BUILD)/2_grid.odb
 top-place: $(TOP_BUILD)/3_place.odb
 top-spine-report: $(TOP_BUILD)/reports/place_spine_hops.rpt
 top-htree: $(TOP_BUILD)/4_htree.odb
 top-tree: $(TOP_BUILD)/5_tree.odb
-top-clock-reports: $(foreach corner,ss ff,$(foreach trunk,routed planned,$(TOP_BUILD)/reports/clock_$(corner)_$(trunk).rpt))
-top-picture: doc/images/top_placed.png
+top-repair: $(TOP_BUILD)/6_repair.odb
+top-route: $(TOP_BUILD)/7_global_route.odb
+top-detail-route: $(TOP_BUILD)/8_detail_route.odb
+top-final: $(TOP_FINAL)/llc_top.def
+top-gds: $(TOP_FINAL)/llc_top.gds
+top-clock-reports: $(foreach corner,ss ff,$(foreach stage,planned tree route final,$(TOP_BUILD)/reports/clock_$(corner)_$(stage).rpt))
+top-pictures: doc/images/top_placed.png doc/images/top_routed.png
 
-$(TOP_BUILD)/1_floorplan.odb: $(TOP_SCRIPTS)/floorplan.tcl $(TOP_SCRIPTS)/pin_order.tcl $(TOP_COMMON) \
+$(TOP_BUILD)/1_floorplan.odb: $(TOP_SCRIPTS)/floorplan.tcl $(TOP_SCRIPTS)/pin_order.tcl flow/scan/swap_flops.tcl $(TOP_COMMON) \
   $(TOP_NETLIST) $(BANK_LEF)
 	$(call top_stage,floorplan)
 
 $(TOP_BUILD)/2_grid.odb: $(TOP_SCRIPTS)/grid.tcl $(TOP_SCRIPTS)/bumps.tcl $(TOP_COMMON) $(TOP_BUILD)/1_floorplan.odb
 	$(call top_stage,grid)
 
-$(TOP_BUILD)/3_place.odb: $(TOP_SCRIPTS)/place.tcl $(TOP_SCRIPTS)/repeaters.tcl $(TOP_SCRIPTS)/reports.tcl $(TOP_COMMON) \
-  $(TOP_BUILD)/2_grid.odb
+$(TOP_BUILD)/3_place.odb: $(TOP_SCRIPTS)/place.tcl $(TOP_SCRIPTS)/repeaters.tcl $(TOP_SCRIPTS)/scan.tcl flow/scan/stitch_chains.tcl \
+  $(TOP_SCRIPTS)/reports.tcl $(TOP_COMMON) $(TOP_BUILD)/2_grid.odb
 	$(call top_stage,place)
 
 $(TOP_BUILD)/reports/place_spine_hops.rpt: $(TOP_SCRIPTS)/spine_report.tcl $(TOP_SCRIPTS)/reports.tcl $(TOP_COMMON) \
@@ -54,16 +64,59 @@ $(TOP_BUILD)/4_htree.odb: $(TOP_SCRIPTS)/htree.tcl $(TOP_COMMON) $(TOP_BUILD)/3_
 $(TOP_BUILD)/5_tree.odb: $(TOP_SCRIPTS)/tree.tcl $(TOP_SCRIPTS)/reports.tcl $(TOP_COMMON) $(TOP_BUILD)/4_htree.odb
 	$(call top_stage,tree)
 
-# Insertion and skew are read with one corner loaded at a time, on the trunk's global routes and on the
-# wire that the trunk was planned for.
-$(TOP_BUILD)/reports/clock_%_routed.rpt: $(TOP_SCRIPTS)/clock_report.tcl $(TOP_COMMON) $(TOP_BUILD)/5_tree.odb
-	$(call top_stage,clock_report,TOP_CORNER=$*,_$*_routed)
+# The constraints are read again behind the tree, so that the port budgets count from its mean arrival.
+$(TOP_BUILD)/6_repair.odb: $(TOP_SCRIPTS)/repair.tcl $(TOP_SCRIPTS)/reports.tcl $(TOP_COMMON) $(TOP_BUILD)/5_tree.odb
+	$(call top_stage,repair)
 
-$(TOP_BUILD)/reports/clock_%_planned.rpt: $(TOP_SCRIPTS)/clock_report.tcl $(TOP_COMMON) $(TOP_BUILD)/5_tree.odb
-	$(call top_stage,clock_report,TOP_CORNER=$* TRUNK_AS_PLANNED=1,_$*_planned)
+$(TOP_BUILD)/7_global_route.odb: $(TOP_SCRIPTS)/global_route.tcl $(TOP_SCRIPTS)/reports.tcl $(TOP_COMMON) \
+  $(TOP_BUILD)/6_repair.odb
+	$(call top_stage,global_route)
 
+$(TOP_BUILD)/8_detail_route.odb: $(TOP_SCRIPTS)/detail_route.tcl $(TOP_COMMON) $(TOP_BUILD)/7_global_route.odb
+	$(call top_stage,detail_route,THREADS=$(TOP_ROUTE_THREADS))
+
+$(TOP_BUILD)/9_finish.odb $(TOP_FINAL)/llc_top.def $(TOP_FINAL)/llc_top.v &: $(TOP_SCRIPTS)/finish.tcl $(TOP_SCRIPTS)/reports.tcl $(TOP_COMMON) \
+  $(TOP_BUILD)/8_detail_route.odb
+	$(call top_stage,finish)
+
+# GDS
+# The banks' own layout comes in with the kit's cells; the fakeram macros inside them have none. The reader
+# takes LEF paths from the DEF's folder, so they are given in full.
+TOP_LEFS = $(abspath $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavor,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) $(BANK_LEF))
+TOP_CELL_GDS = $(abspath $(foreach flavor,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds) $(BANK_GDS))
+
+$(TOP_FINAL)/llc_top.gds: flow/bank/stream.py $(TOP_FINAL)/llc_top.def $(BANK_GDS)
+	$(PYTHON_EXE) $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --def $(TOP_FINAL)/llc_top.def --top llc_top \
+	  --lef $(TOP_LEFS) --gds $(TOP_CELL_GDS) --black-boxes 'fakeram.*' --out $@ > $(TOP_BUILD)/logs/stream.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/logs/stream.log; exit 1; }
+
+# CLOCK REPORTS
+# Insertion and skew are read with one corner loaded at a time: after the tree on the wire that the trunk was
+# planned for and on placement estimates, on global routes, and extracted from the routed design.
+define top_clock_report
+$(TOP_BUILD)/reports/clock_$(1)_$(2).rpt: $(TOP_SCRIPTS)/clock_report.tcl $(TOP_COMMON) $(TOP_BUILD)/$(3)
+	$$(call top_stage,clock_report,TOP_CORNER=$(1) TOP_REPORT_STAGE=$(4) $(5),_$(1)_$(2))
+endef
+$(foreach corner,ss ff,\
+  $(eval $(call top_clock_report,$(corner),planned,5_tree.odb,tree,TRUNK_AS_PLANNED=1)) \
+  $(eval $(call top_clock_report,$(corner),tree,5_tree.odb,tree)) \
+  $(eval $(call top_clock_report,$(corner),route,7_global_route.odb,route)) \
+  $(eval $(call top_clock_report,$(corner),final,9_finish.odb,final)))
+
+# PICTURES
 doc/images/top_placed.png: $(TOP_SCRIPTS)/picture.tcl $(TOP_BUILD)/3_place.odb
 	@mkdir -p doc/images
 	PICTURE_DEF=$(TOP_BUILD)/3_place.def PLATFORM_DIR=$(PLATFORM_DIR) BANK_LEF=$(BANK_LEF) PICTURE=$@ \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init $(TOP_SCRIPTS)/picture.tcl > $(TOP_BUILD)/logs/picture.log 2>&1
 	@test $$(stat -c %s $@) -lt 300000 || { echo "$@ is over 300 KB" >&2; exit 1; }
+
+doc/images/top_routed.png: $(TOP_SCRIPTS)/picture.tcl $(TOP_FINAL)/llc_top.def
+	@mkdir -p doc/images
+	PICTURE_DEF=$(TOP_FINAL)/llc_top.def PICTURE_ROUTES=1 PLATFORM_DIR=$(PLATFORM_DIR) BANK_LEF=$(BANK_LEF) PICTURE=$@ \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init $(TOP_SCRIPTS)/picture.tcl > $(TOP_BUILD)/logs/picture_routed.log 2>&1
+	@test $$(stat -c %s $@) -lt 300000 || { echo "$@ is over 300 KB" >&2; exit 1; }
+
+# LEVEL INTERFACE
+# Sign-off takes the top to its GDS with the clock reports of the routed design.
+SIGNOFF_LAYOUT += top-gds $(foreach corner,ss ff,$(TOP_BUILD)/reports/clock_$(corner)_final.rpt)

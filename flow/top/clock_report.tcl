@@ -1,23 +1,28 @@
-set checkpoint 5_tree.odb
+# A stage's tree on its own wires: placement estimates after the tree, global routes, or extraction of the
+# routed design.
+set stage $::env(TOP_REPORT_STAGE)
+set checkpoint [dict get {tree 5_tree.odb route 7_global_route.odb final 9_finish.odb} $stage]
+set parasitics [dict get {tree placement route global_routing final placement} $stage]
 source [file join [file dirname [info script]] setup.tcl]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set_propagated_clock [all_clocks]
-estimate_parasitics -global_routing
+if {$stage eq "final"} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+}
 
 # PLANNED TRUNK
-# With TRUNK_AS_PLANNED set, the H-tree nets take the wire they were built for instead of their global
-# routes: straight M6 and M7 at 0.16 um, 2.4 ohm/um and about 0.2 fF/um (the platform's least-width
-# figures scaled by width, capacitance by a fifth more). This shows what the tree gives once routing
-# keeps it on its layers.
-set variant routed
+# With TRUNK_AS_PLANNED set, the nets of the H-tree and of the local trees above the leaves take the wire
+# they were built for instead of their estimates or global routes: straight M6 and M7 at 0.16 um, 2.4 ohm/um
+# and about 0.2 fF/um (the platform's least-width figures scaled by width, capacitance by a fifth more).
+# This shows what the tree gives once routing keeps it on its layers.
+set variant $stage
 if {[info exists ::env(TRUNK_AS_PLANNED)]} {
   set variant planned
   set spef [open $results/htree_planned.spef w]
   puts $spef "*SPEF \"IEEE 1481-1998\"\n*DESIGN \"llc_top\"\n*DATE \"\"\n*VENDOR \"\"\n*PROGRAM \"\"\n*VERSION \"\"\n*DESIGN_FLOW \"\"\n*DIVIDER /\n*DELIMITER :\n*BUS_DELIMITER \[ \]\n*T_UNIT 1 PS\n*C_UNIT 1 FF\n*R_UNIT 1 OHM\n*L_UNIT 1 HENRY\n"
   foreach net [$block getNets] {
-    if {![regexp {^htree_(trunk|west|east|column|tap_west_[0-9]|tap_east_[0-9])} [$net getName]]} continue
+    if {![string match htree_* [$net getName]] || [string match *_leaf* [$net getName]]} continue
     set driver ""
     set loads {}
     foreach term [$net getITerms] {
@@ -73,10 +78,15 @@ foreach pin [get_pins -filter "direction == input" */clk] {
   }
 }
 set register_arrivals {}
+set side_arrivals {west {} east {}}
+set die_middle [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
 foreach pin [all_registers -clock clk -clock_pins] {
   set master [get_property [get_property $pin instance] ref_name]
   if {$master ne "llc_bank" && ![string match ICG* $master]} {
-    lappend register_arrivals [get_property $pin arrival_max_rise]
+    set arrival [get_property $pin arrival_max_rise]
+    lappend register_arrivals $arrival
+    set x [lindex [[$block findITerm [get_full_name $pin]] getAvgXY] 1]
+    dict lappend side_arrivals [expr {$x < $die_middle ? "west" : "east"}] $arrival
   }
 }
 set bank_values [dict values $bank_arrivals]
@@ -118,6 +128,10 @@ puts $channel [format "%-40s %10.1f %10s" "banks' mean" $bank_mean ""]
 puts $channel [format "%-40s %10.1f %10s" "top registers, earliest" $register_min ""]
 puts $channel [format "%-40s %10.1f %10s" "top registers, latest" $register_max ""]
 puts $channel [format "%-40s %10.1f %10s" "top registers from the banks' mean" $register_offset 25]
+dict for {side values} $side_arrivals {
+  if {![llength $values]} continue
+  puts $channel [format "%-40s %10.1f %10s" "$side registers, mean" [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] ""]
+}
 puts $channel [format "%-40s %10.1f %10s" "clock slew, largest" $worst_slew 60]
 puts $channel "largest slew at $worst_pin, [llength $register_arrivals] top registers"
 close $channel

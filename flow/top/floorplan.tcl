@@ -97,9 +97,30 @@ foreach {bottom top} [list 0 $bank_height $spine_top $die_height] {
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x 0 -halo_width_y 0
 
+# SCAN FLOPS
+# Every top flop but the reset synchronizers' becomes a scan flop before placement, so that the groups
+# below and the placer see the cells that will be stitched.
+source [file join [file dirname [info script]] .. scan swap_flops.tcl]
+scan_swap_flops scan_en {*reset_sync*}
+
+# CLOCK GATES
+# Synthesis maps every inferred gate to the smallest cell. Each drives 45 to 140 registers through its own
+# small tree, and behind an x1 gate that tree began at over 140 ps of slew, so the gates take the largest
+# SLVT cell with the same pins.
+set gate_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_SL]
+set gates 0
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [[$inst getMaster] getName] ne [$gate_master getName]} {
+    $inst swapMaster $gate_master
+    incr gates
+  }
+}
+puts "clock gates resized: $gates"
+
 # SPINE END GROUPS
-# Registers found from the data flow: those at the AXI4 ports and the banks' AXI4 pins form the east group;
-# those at the requester and APB ports and the banks' request and response pins form the west group.
+# Registers found from the data flow: those at the AXI4 ports and the banks' AXI4 pins form the east group,
+# one band a bank. Everything else sits in the west group with the requester and APB ports and the
+# crossbars. The groups hold the cells only through global placement.
 set registers {}
 foreach cell [all_registers -cells] {
   if {[get_property $cell ref_name] ne "llc_bank"} {
@@ -122,41 +143,152 @@ proc registers_at {ports pins} {
   return [dict keys $found]
 }
 
-# A register that serves both ends, such as a reset synchronizer, joins neither group.
+# A register that serves both ends stays in the west group.
 set east_found [registers_at [get_ports axi*] [get_pins u_bank*/axi_*]]
 set west_found [registers_at [get_ports {port* apb_p*}] [get_pins {u_bank*/req_* u_bank*/rsp_*}]]
 set east_registers [lmap name $east_found {if {$name in $west_found} continue; set name}]
-set west_registers [lmap name $west_found {if {$name in $east_found} continue; set name}]
-set both_ends [expr {[llength $east_found] - [llength $east_registers]}]
-puts "registers at both ends, left to the placer: $both_ends"
+puts "registers at both ends, placed with the west group: [expr {[llength $east_found] - [llength $east_registers]}]"
 
-# Each group gets a full-height strip at its end of the spine, sized for its registers at 10% density.
-# The buses of all eight banks converge on these strips, so routes rather than cells fill them: at 30%
-# the east strip was 36 um wide and its corner by bank 3 asked for over five times the tracks there.
-proc group_region {name registers side} {
+# EAST BANDS
+# The east strip is cut into one band a bank, stacked in the order of the east edge's ports. Each bank's
+# bus then runs along the spine at the height of its band and ends in its own slice beside its ports, and a
+# slice's select and clock nets stay within its band. With the slices mixed over the whole strip, global
+# routing asked for five to seven times the tracks at the strip's corners under u_bank3 and u_bank7.
+set east_order {}
+foreach {group patterns} $east_edge {
+  regexp {^axi(\d+)$} $group -> bank
+  lappend east_order $bank
+}
+set area 0.0
+foreach register $east_registers {
+  set master [[$block findInst $register] getMaster]
+  set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set usable_height [expr {$spine_height - 2 * $row_halo}]
+set strip_width [expr {max(30.0, ceil($area / (0.1 * $usable_height) / $grid) * $grid)}]
+set band_height [expr {floor($usable_height / [llength $east_order] / $row_height) * $row_height}]
+set east_set [dict create {*}[concat {*}[lmap name $east_registers {list $name 1}]]]
+set placed_east 0
+foreach bank $east_order {
+  set members {}
+  foreach name [registers_at [get_ports axi${bank}_*] [get_pins u_bank${bank}/axi_*]] {
+    if {[dict exists $east_set $name]} {
+      lappend members $name
+    }
+  }
+  set bottom [expr {$spine_top - $row_halo - ([lsearch $east_order $bank] + 1) * $band_height}]
+  set box [list [expr {$die_width - $strip_width}] $bottom $die_width [expr {$bottom + $band_height}]]
+  set region [odb::dbRegion_create $block spine_east_$bank]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $dbu)}}]
+  set group [odb::dbGroup_create $region spine_east_$bank]
+  foreach register $members {
+    $group addInst [$block findInst $register]
+  }
+  incr placed_east [llength $members]
+
+  # The slice's multiplexers and enables join its band too. Those that drive the bank's inputs were drawn
+  # west to the bank pins, out of the strip, with the select and entry wires of all eight slices behind them.
+  set logic 0
+  foreach cell [concat \
+    [get_fanin -to [get_pins -filter "direction == input" u_bank${bank}/axi_*] -only_cells] \
+    [get_fanout -from [get_pins -filter "direction == output" u_bank${bank}/axi_*] -only_cells] \
+    [get_fanout -from [get_ports -filter "direction == input" axi${bank}_*] -only_cells] \
+    [get_fanin -to [get_ports -filter "direction == output" axi${bank}_*] -only_cells]] {
+    set inst [$block findInst [get_full_name $cell]]
+    if {$inst eq "NULL" || [$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
+    if {[dict exists $registers [get_full_name $cell]] || [string match ICG* [[$inst getMaster] getName]]} continue
+    $group addInst $inst
+    incr logic
+  }
+  puts [format "spine_east_%s: %d registers and %d other cells, band %.1f to %.1f um, strip %.1f um wide" \
+    $bank [llength $members] $logic [lindex $box 1] [lindex $box 3] $strip_width]
+}
+# The slices' own state (pointers and flags that meet no port or pin) and their clock gates join the band
+# that holds most of the cells that they share nets with, over as many passes as the slice has levels of
+# logic. Left to the west group, a pointer and its gates sat 1,200 um from their slice.
+proc neighbor_groups {inst} {
+  set counts {}
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 64} continue
+    foreach other [$net getITerms] {
+      set neighbor [$other getInst]
+      if {$neighbor eq $inst || [[$neighbor getMaster] isBlock]} continue
+      set group [$neighbor getGroup]
+      dict incr counts [expr {$group eq "NULL" ? "" : [$group getName]}]
+    }
+  }
+  return $counts
+}
+for {set pass 0} {$pass < 3} {incr pass} {
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] getType] ne "CORE"} continue
+    set counts [neighbor_groups $inst]
+    set best ""
+    set most 0
+    dict for {name count} $counts {
+      if {$name ne "" && $count > $most} {
+        set best $name
+        set most $count
+      }
+    }
+    set others [expr {[tcl::mathop::+ 0 {*}[dict values $counts]] - $most}]
+    if {$best ne "" && $most > $others} {
+      [$block findGroup $best] addInst $inst
+      incr joined
+    }
+  }
+  puts "east bands, pass $pass: $joined more cells"
+}
+if {$placed_east != [llength $east_registers]} {
+  puts "east registers in no bank's band, left to the placer: [expr {[llength $east_registers] - $placed_east}]"
+}
+
+# WEST GROUP
+# The west group's strip holds its registers at 10% density, as the east strip does, and beside them all
+# the logic that no east band took: the port stages, both crossbars, the register file and the table copy,
+# at 25%. Left outside, that logic was kept out of the strip by the placer and packed against its inner
+# edge at four times the density, where global routing then overflowed on every layer.
+proc cell_area {names} {
   set area 0.0
-  foreach register $registers {
-    set master [[$::block findInst $register] getMaster]
+  foreach name $names {
+    set master [[$::block findInst $name] getMaster]
     set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
   }
-  set usable [expr {$::spine_height - 2 * $::row_halo}]
-  set width [expr {max(30.0, ceil($area / (0.1 * $usable) / $::grid) * $::grid)}]
-  if {$side eq "west"} {
-    set box [list 0 $::spine_bottom $width $::spine_top]
-  } else {
-    set box [list [expr {$::die_width - $width}] $::spine_bottom $::die_width $::spine_top]
-  }
-  set region [odb::dbRegion_create $::block $name]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $::dbu)}}]
-  set group [odb::dbGroup_create $region $name]
-  foreach register $registers {
-    $group addInst [$::block findInst $register]
-  }
-  puts [format "%s: %d registers, %.0f um2, strip %.1f um wide" $name [llength $registers] $area $width]
+  return $area
 }
-group_region spine_west $west_registers west
-group_region spine_east $east_registers east
+# The reset synchronizers and the few registers that serve both ends join it too, beside the reset pins:
+# left to the placer, the core synchronizer's second stage went to the middle of the die.
+set register_insts {}
+foreach name [dict keys $registers] {
+  dict set register_insts [[$block findInst $name] getName] 1
+}
+set west_registers {}
+set west_logic {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE" || [$inst getGroup] ne "NULL"} continue
+  if {[dict exists $register_insts [$inst getName]]} {
+    lappend west_registers [$inst getName]
+  } else {
+    lappend west_logic [$inst getName]
+  }
+}
+set usable_height [expr {$spine_height - 2 * $row_halo}]
+set west_width [expr {max(30.0, ceil(([cell_area $west_registers] / 0.1 + [cell_area $west_logic] / 0.25) \
+  / $usable_height / $grid) * $grid)}]
+set region [odb::dbRegion_create $block spine_west]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region 0 [expr {round($spine_bottom * $dbu)}] [expr {round($west_width * $dbu)}] \
+  [expr {round($spine_top * $dbu)}]
+set west_group [odb::dbGroup_create $region spine_west]
+foreach name [concat $west_registers $west_logic] {
+  $west_group addInst [$block findInst $name]
+}
+puts [format "spine_west: %d registers and %d other cells, strip %.1f um wide" \
+  [llength $west_registers] [llength $west_logic] $west_width]
 
 # PINS
 # Pins take M4 and M6 tracks across the spine's height. The ports of each edge keep the order of the

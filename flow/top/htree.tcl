@@ -37,9 +37,12 @@ if {[llength $column_x] != 4} {
 # A branch starts with a buffer at its node and is repeated at equal steps up to its end, so that
 # branches of one level have equal wire and stage count.
 set tree_nets {}
-proc tree_buffer {name input x y} {
-  set inst [odb::dbInst_create $::block $::trunk_master $name]
-  $inst setLocation [expr {[dbu $x] - [$::trunk_master getWidth] / 2}] [expr {[dbu $y] - [$::trunk_master getHeight] / 2}]
+proc tree_buffer {name input x y {master ""}} {
+  if {$master eq ""} {
+    set master $::trunk_master
+  }
+  set inst [odb::dbInst_create $::block $master $name]
+  $inst setLocation [expr {[dbu $x] - [$master getWidth] / 2}] [expr {[dbu $y] - [$master getHeight] / 2}]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input
   set output [odb::dbNet_create $::block ${name}_net]
@@ -49,17 +52,19 @@ proc tree_buffer {name input x y} {
   return $output
 }
 
-proc branch {name input x0 y0 x1 y1 {limit ""}} {
+proc branch {name input x0 y0 x1 y1 {limit ""} {master ""} {steps ""}} {
   if {$limit eq ""} {
     set limit $::segment_limit
   }
   set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-  set steps [expr {max(1, int(ceil($length / $limit)))}]
+  if {$steps eq ""} {
+    set steps [expr {max(1, int(ceil($length / $limit)))}]
+  }
   set net $input
   for {set step 0} {$step < $steps} {incr step} {
     set x [expr {$x0 + ($x1 - $x0) * $step / double($steps)}]
     set y [expr {$y0 + ($y1 - $y0) * $step / double($steps)}]
-    set net [tree_buffer ${name}_$step $net $x $y]
+    set net [tree_buffer ${name}_$step $net $x $y $master]
   }
   return $net
 }
@@ -101,66 +106,196 @@ foreach pair {0 1} {
 }
 
 # LEAVES: UP AND DOWN TO THE BANK PINS
+# The last buffer sits at the bank's edge, so that the 80 um up or down belong to the column's net and take
+# M7 at the trunk's width. With the buffer in the middle of the spine, the net into the bank's clock pin
+# counted as a leaf and took M3 or M5 at the least width.
 foreach x $column_x net $column_nets column {0 1 2 3} {
   foreach sink [dict get $columns [format %.3f $x]] {
     lassign $sink term y
     set side [expr {$y > $root_y ? "north" : "south"}]
-    set leaf [branch htree_column${column}_$side $net $x $root_y $x $y]
-    $term connect $leaf
+    set edge_y [expr {$y > $root_y ? $y - 2.0 : $y + 2.0}]
+    $term connect [tree_buffer htree_column${column}_$side $net $x $edge_y]
   }
 }
 
 # REGISTER TAPS
-# Each spine register group takes its clock from the trunk's end, as the first split does, over a branch
-# of the same buffers to the middle of its strip. Its registers then sit as deep in wire and stages as the
-# bank pins, the local tree below the tap taking the place of the last levels. The branch takes segments
-# of up to 210 um, three for the 615 um to either end, one stage fewer than the banks' four after the split.
-set tap_limit 210.0
-set tap_nets {}
-foreach side {west east} {
-  set group [$block findGroup spine_$side]
-  set box [lindex [[$group getRegion] getBoundaries] 0]
-  set tap_x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
-  dict set tap_nets $side [branch htree_tap_$side $trunk $middle_x $root_y $tap_x $root_y $tap_limit]
+# The registers of both strips take their clock from the trunk's first buffer over branches of their own, of
+# equal length and stage count: the east one runs straight along the spine to the east strip, and the west one
+# runs east and back by the same length, so that both track each other at both corners. Segments of 300 um of
+# the largest SLVT buffer reach the strips in about 300 ps at the slow corner, where the H-tree takes about
+# 400 ps to the bank pins, and the local trees below take the difference and more: taken from the trunk's end
+# instead, the taps put the top's registers 170 ps after the banks' clock pins. The few registers placed
+# between the strips get a branch of the same length. The taps run 3 um off the trunk's line, since three wide
+# wires on one row of gcells pushed one of them down to M4. Registers are sorted by quarters of the die's width.
+set die_width [um [[$block getDieArea] dx]]
+set groups {west {} middle {} east {}}
+foreach term $top_registers {
+  set x [um [lindex [$term getAvgXY] 1]]
+  set side [expr {$x < $die_width / 4 ? "west" : $x > 3 * $die_width / 4 ? "east" : "middle"}]
+  dict lappend groups $side $term
 }
-# At each tap, one buffer feeds the free registers and one the clock gates. The gates' own small tree
-# and the gate's delay then stand level with the free registers' deeper tree, so gated registers are
-# clocked with the rest rather than a gate's delay and tree later.
-set sink_nets {}
-foreach side {west east} {
-  lassign [lrange [[[lindex [[dict get $tap_nets $side] getITerms] 0] getInst] getLocation] 0 1] x y
-  foreach kind {registers gates} {
-    dict set sink_nets $side $kind [tree_buffer htree_tap_${side}_$kind [dict get $tap_nets $side] [um $x] [um $y]]
+
+# LOCAL TREES
+# Below each tap the registers get a tree built here from their places, in place of the tree builder's five
+# to seven levels, which put the top's registers 180 to 255 ps after the banks' clock pins. The group is cut
+# into equal parts by x and y, with one buffer for each part, and each part into leaf buffers of up to 24
+# registers or 8 clock gates. The gates drive leaf buffers of their own, so gated registers are a gate and a
+# buffer later than the rest. Gates straight on the part buffers took those to 350 ps of slew.
+set leaf_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+set node_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
+set register_group 24
+set gate_group 8
+set local_levels 1
+
+proc center {terms} {
+  set x 0.0
+  set y 0.0
+  foreach term $terms {
+    lassign [lrange [$term getAvgXY] 1 2] tx ty
+    set x [expr {$x + $tx}]
+    set y [expr {$y + $ty}]
+  }
+  return [list [um [expr {$x / [llength $terms]}]] [um [expr {$y / [llength $terms]}]]]
+}
+
+# Splits terms into about count parts of equal size: columns by x, then rows by y in each.
+proc split_terms {terms count} {
+  set xs [lmap term $terms {lindex [$term getAvgXY] 1}]
+  set ys [lmap term $terms {lindex [$term getAvgXY] 2}]
+  set width [expr {max(1, [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])}]
+  set height [expr {max(1, [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+  set columns [expr {max(1, min($count, round(sqrt($count * double($width) / $height))))}]
+  set rows [expr {int(ceil($count / double($columns)))}]
+  set parts {}
+  set by_x [lsort -integer -index 0 [lmap term $terms {list [lindex [$term getAvgXY] 1] $term}]]
+  for {set c 0} {$c < $columns} {incr c} {
+    set column [lrange $by_x [expr {$c * [llength $by_x] / $columns}] [expr {($c + 1) * [llength $by_x] / $columns - 1}]]
+    set by_y [lsort -integer -index 0 [lmap entry $column {list [lindex [[lindex $entry 1] getAvgXY] 2] [lindex $entry 1]}]]
+    for {set r 0} {$r < $rows} {incr r} {
+      set part [lmap entry [lrange $by_y [expr {$r * [llength $by_y] / $rows}] [expr {($r + 1) * [llength $by_y] / $rows - 1}]] {lindex $entry 1}]
+      if {[llength $part]} {
+        lappend parts $part
+      }
+    }
+  }
+  return $parts
+}
+
+proc is_gate {term} {
+  return [string match ICG* [[[$term getInst] getMaster] getName]]
+}
+
+proc leaves {name net terms size} {
+  set index 0
+  foreach part [split_terms $terms [expr {int(ceil([llength $terms] / double($size)))}]] {
+    set leaf [tree_buffer ${name}_leaf[incr index] $net {*}[center $part] $::leaf_master]
+    foreach term $part {
+      $term connect $leaf
+    }
   }
 }
-set die_middle [um [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]]
-foreach term $top_registers {
-  lassign [lrange [$term getAvgXY] 1 2] x y
-  set side [expr {[um $x] < $die_middle ? "west" : "east"}]
-  set kind [expr {[string match ICG* [[[$term getInst] getMaster] getName]] ? "gates" : "registers"}]
-  $term connect [dict get $sink_nets $side $kind]
+
+proc local_tree {name net terms levels fanout} {
+  if {$levels == 0} {
+    set registers {}
+    set gates {}
+    foreach term $terms {
+      if {[is_gate $term]} {
+        lappend gates $term
+        set inst [$term getInst]
+        set gated_net [[$inst findITerm GCLK] getNet]
+        if {$gated_net eq "NULL"} continue
+        set gated [lmap load [$gated_net getITerms] {
+          if {[$load isInputSignal]} {set load} else continue
+        }]
+        foreach load $gated {
+          $load disconnect
+        }
+        leaves [$inst getName]_gclk $gated_net $gated $::register_group
+      } else {
+        lappend registers $term
+      }
+    }
+    if {[llength $registers]} {
+      leaves $name $net $registers $::register_group
+    }
+    if {[llength $gates]} {
+      leaves ${name}_gates $net $gates $::gate_group
+    }
+    return
+  }
+  set index 0
+  foreach part [split_terms $terms $fanout] {
+    set node [tree_buffer ${name}_[incr index] $net {*}[center $part] $::node_master]
+    local_tree ${name}_$index $node $part [expr {$levels - 1}] $fanout
+  }
+}
+
+# A tap's buffers sit at the ends of its segments, so that the last one stands at the middle of its group and
+# drives one buffer for each half of the group, which drive the first level. Each tap also starts on a buffer
+# of its own beside the trunk's first buffer, which drove the first segments of all three taps at 190 ps of
+# slew. Ending the tap 300 um short of the group, on the halves' buffers, gave 320 ps of slew once routed.
+proc chain {name input points master} {
+  set net $input
+  set index 0
+  foreach point $points {
+    set net [tree_buffer ${name}_[incr index] $net {*}$point $master]
+  }
+  return $net
+}
+
+set tap_source [$block findNet htree_trunk_0_net]
+set tap_x [expr {$root_x + 2.0}]
+set tap_limit 300.0
+set targets [dict map {side terms} $groups {if {[llength $terms]} {center $terms} else continue}]
+set tap_length [expr {[lindex [dict get $targets east] 0] - $tap_x}]
+set stages [expr {int(ceil($tap_length / $tap_limit))}]
+dict for {side terms} $groups {
+  if {![llength $terms]} continue
+  set fanout [expr {max(2, int(ceil(sqrt([llength $terms] / double($register_group)))))}]
+  lassign [dict get $targets $side] target_x target_y
+  set tap_y [expr {$root_y + [dict get {west 3.0 middle 0.0 east -3.0} $side]}]
+
+  # Out along the spine and back by the same length, in equal steps.
+  set turn [expr {($tap_length + $tap_x + $target_x) / 2}]
+  set step [expr {$tap_length / $stages}]
+  set points [list [list $tap_x $tap_y]]
+  for {set i 1} {$i <= $stages} {incr i} {
+    set along [expr {$i * $step}]
+    set x [expr {$along <= $turn - $tap_x ? $tap_x + $along : 2 * $turn - $tap_x - $along}]
+    lappend points [list $x $tap_y]
+  }
+  lset points end [list $target_x $target_y]
+  set tap [chain htree_tap_$side $tap_source $points $node_master]
+  set half 0
+  foreach part [split_terms $terms 2] {
+    set last [tree_buffer htree_tap_${side}_end[incr half] $tap {*}[center $part] $node_master]
+    local_tree htree_local_${side}_$half $last $part $local_levels [expr {max(2, ($fanout + 1) / 2)}]
+  }
+  puts [format "local tree %s: %d registers and gates, tap of %.0f um in %d stages, %d level of up to %d buffers" \
+    $side [llength $terms] $tap_length $stages $local_levels $fanout]
 }
 
 # TRUNK WIRES
 # Trunk nets route on M6 west-east and M7 north-south at 0.16 um, the widest step of the layers' width
-# table short of 0.288, with twice the spacing.
+# table short of 0.288, with twice the spacing. The local trees' nets above the leaves take the same rule:
+# at the least width (12 ohm/um) their 100 to 300 um of wire cost 60 to 90 ps a level.
 create_ndr -name clock_trunk -width {M6 0.16 M7 0.16} -spacing {M6 0.064 M7 0.064}
-set local_roots [concat {*}[lmap side {west east} {dict values [dict get $sink_nets $side]}]]
 foreach net $tree_nets {
-  if {$net in $local_roots} continue
+  if {[string match *_leaf* [$net getName]]} continue
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
 
 detailed_placement
 foreach net $tree_nets {
   foreach term [$net getITerms] {
-    if {[[[$term getInst] getMaster] getName] eq [$trunk_master getName]} {
+    if {[regexp {^htree_(trunk|west|east|column|tap)} [[$term getInst] getName]]} {
       [$term getInst] setPlacementStatus FIRM
     }
   }
 }
 global_connect
-puts "H-tree: [llength $tree_nets] nets, [llength $top_registers] top registers on two taps"
+puts "H-tree: [llength $tree_nets] nets, [llength $top_registers] top registers and gates on the register taps"
 
 write_db $results/4_htree.odb
 write_def $results/4_htree.def

@@ -28,8 +28,10 @@ set west_edge [list \
 ]
 
 # EAST EDGE, NORTH TO SOUTH
-# Mirrored about the middle of the spine, as the bank rows are: the ports of the west banks lie outermost.
+# Mirrored about the middle of the spine, as the bank rows are. The ports of u_bank3 and u_bank7 lie outermost,
+# next to their own AXI4 pins above and below the east strip, and those of the west banks innermost, where their
+# buses run along the middle of the spine. Each bank's slice sits in the band of the strip beside its ports.
 set east_edge {}
-foreach bank {0 1 2 3 7 6 5 4} {
+foreach bank {3 2 1 0 4 5 6 7} {
   lappend east_edge axi$bank [lmap field $axi_fields {string cat axi${bank}_ $field}]
 }

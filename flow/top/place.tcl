@@ -16,6 +16,28 @@ set_global_routing_layer_adjustment M3-M7 0.25
 # rather than packing them against the inner edge, under the AXI4 pins of u_bank3 and u_bank7.
 global_placement -timing_driven -density 0.2 -keep_resize_below_overflow 0
 
+# SCAN CHAINS
+# Stitched by location once the flops have their places, in bands as high as one bank's band of the
+# east strip.
+source [file join [file dirname [info script]] scan.tcl]
+scan_stitch_top 20.0
+
+# END GROUPS RELEASED
+# The legalizer keeps every cell outside a group out of the group's region, so the regions go once the
+# registers have their places. Left in place, the spine repeaters, repair buffers and multiplexers of the
+# strips piled up along their inner edges, 28,000 cells within 30 um of the east strip, where global
+# routing then asked for two to four times the tracks on every layer.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+  foreach inst [$group getInsts] {
+    $group removeInst $inst
+  }
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 # SPINE REPEATERS
 # At the slow corner, derated, on the mean of M4 and M6 (16 ohm/um), a chain of BUFx12f LVT takes
 # 0.54 ps/um at a 100 um pitch with 57 ps of slew, within 15% of the best of the x4 to x16 buffers; the
@@ -26,11 +48,17 @@ global_placement -timing_driven -density 0.2 -keep_resize_below_overflow 0
 plan_repeaters [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] 100.0 160.0
 detailed_placement
 
+# The repeaters and the wires between them are kept from here on. The repairs below time the spine on
+# placement estimates, which leave out the detours of global routing: they resized the repeaters down to
+# RVT BUFx6f and strung rebuffers between them, and an 844 um hop took 1,170 ps instead of about 560.
+set_dont_touch [get_cells spine_rep_*]
+set_dont_touch [get_nets spine_rep_net_*]
+
 # SIZING AND REPAIR
 # repair_design mends slew with the smallest buffer that meets the limit, which on the spine strings a
 # BUFx5 every 55 um at about 1 ps/um. Without the buffers under x6 its chains come out near the planned ones.
 estimate_parasitics -placement
-set_dont_use {BUFx2_* BUFx3_* BUFx4_* BUFx4f_* BUFx5_*}
+set_dont_use $small_buffers
 repair_design
 repair_timing -setup -skip_buffer_removal
 detailed_placement

@@ -145,3 +145,89 @@ proc pin_x {pin} {
 proc pin_y {pin} {
   return [lindex [pin_location $pin] 1]
 }
+
+# STAGE TIMING
+# Setup at the slow corner and hold at both, with the worst paths of each, for the run table.
+proc report_stage_timing {stage} {
+  set figures [list \
+    setup_ss [worst_slack -max -scene ss] tns_ss [total_negative_slack -max -scene ss] \
+    hold_ss [worst_slack -min -scene ss] hold_ff [worst_slack -min -scene ff] \
+    hold_tns_ff [total_negative_slack -min -scene ff]]
+  set channel [open $::reports/${stage}_timing.rpt w]
+  dict for {figure value} $figures {
+    puts $channel [format "%-12s %12.1f" $figure $value]
+  }
+  close $channel
+  report_checks -path_delay max -group_path_count 10 -scenes ss -format full -fields {fanout cap slew} \
+    > $::reports/${stage}_setup.rpt
+  report_checks -path_delay min -group_path_count 10 -scenes ff -format full -fields {fanout cap slew} \
+    > $::reports/${stage}_hold.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $::reports/${stage}_limits.rpt
+  puts "$stage: [join [dict values [dict map {figure value} $figures {format "%s %.1f" $figure $value}]] {, }]"
+}
+
+# CLOCK TRUNK LAYERS
+# Guide length by layer of each H-tree net, and the share of trunk wire off the trunk's layers. Nets into
+# the clock pins of banks and registers are leaves, listed apart; the rest are the trunk.
+proc report_trunk_layers {file} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set total 0
+  set off 0
+  set channel [open $file w]
+  foreach net [[ord::get_db_block] getNets] {
+    if {![string match htree* [$net getName]]} continue
+    set leaf 0
+    foreach term [$net getITerms] {
+      if {[$term isInputSignal] && ![regexp {^(BUF|ICG)} [[[$term getInst] getMaster] getName]]} {
+        set leaf 1
+      }
+    }
+    set lengths [net_layer_lengths $net]
+    set ndr [$net getNonDefaultRule]
+    puts $channel [format "%-36s %-5s %-12s %s" [$net getName] [expr {$leaf ? "leaf" : "trunk"}] \
+      [expr {$ndr eq "NULL" ? "none" : [$ndr getName]}] \
+      [join [lmap {layer length} $lengths {format "%s %.0f" $layer [expr {$length / double($dbu)}]}] ", "]]
+    if {$leaf} continue
+    dict for {layer length} $lengths {
+      incr total $length
+      if {$layer ni $::clock_trunk_layers} {
+        incr off $length
+      }
+    }
+  }
+  set share [expr {$total ? 100.0 * $off / $total : 0.0}]
+  puts $channel [format "trunk wire off %s: %.1f%% of %.0f um" $::clock_trunk_layers $share [expr {$total / double($dbu)}]]
+  close $channel
+  puts [format "trunk wire off %s: %.1f%% of %.0f um" $::clock_trunk_layers $share [expr {$total / double($dbu)}]]
+}
+
+# OVERFLOW
+# The router keeps the congested places of its last route as markers of the database; the count goes to
+# route_overflow.txt for the routing gate.
+proc clear_overflow {} {
+  set category [[ord::get_db_block] findMarkerCategory "Global route"]
+  if {$category ne "NULL"} {
+    odb::dbMarkerCategory_destroy $category
+  }
+}
+
+proc overflow_count {} {
+  set category [[ord::get_db_block] findMarkerCategory "Global route"]
+  return [expr {$category eq "NULL" ? 0 : [$category getMarkerCount]}]
+}
+
+proc report_overflow {} {
+  set markers [overflow_count]
+  set worst 0
+  if {$markers && [file exists $::reports/route_congestion.rpt]} {
+    set channel [open $::reports/route_congestion.rpt]
+    foreach {match tracks} [regexp -all -inline {congestion:(\d+)} [read $channel]] {
+      set worst [expr {max($worst, $tracks)}]
+    }
+    close $channel
+  }
+  set channel [open $::reports/route_overflow.txt w]
+  puts $channel "$markers $worst"
+  close $channel
+  puts "global route: $markers congested places, at most $worst tracks over"
+}

@@ -33,7 +33,6 @@ if {[info exists checkpoint]} {
   read_verilog $::env(TOP_NETLIST)
   link_design llc_top
 }
-read_sdc $::env(TOP_SDC)
 
 # WIRE MODEL
 # Spine wires run west-east on M4 and M6 and north-south on M5 and M7, so the estimate before routing
@@ -45,3 +44,26 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 set_wire_rc -signal -layers {M4 M5 M6 M7}
 set_wire_rc -clock -layers {M6 M7}
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+
+# Buffers under x6 make slow chains on the spine's long wires; setup and slew repairs go without them, hold
+# repair may use them.
+set small_buffers {BUFx2_* BUFx3_* BUFx4_* BUFx4f_* BUFx5_*}
+
+# Fill for the rows, largest first, in each threshold voltage's implant.
+set fill_cells [concat {*}[lmap vt {R L SL} {
+  list DECAPx10_ASAP7_75t_$vt DECAPx6_ASAP7_75t_$vt DECAPx4_ASAP7_75t_$vt DECAPx2_ASAP7_75t_$vt \
+    DECAPx1_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}]]
+
+# CONSTRAINTS
+# Behind the tree the port budgets count from a register at the mean clock arrival, which the constraints pick
+# when they are read. A stage past the tree therefore names the wires that it starts from, and the constraints
+# are read once those are estimated: a delay with a reference pin can't be read twice in one session.
+if {[info exists parasitics]} {
+  set ::clock_tree_built 1
+  estimate_parasitics -$parasitics
+}
+read_sdc $::env(TOP_SDC)
+if {[info exists parasitics]} {
+  set_propagated_clock [all_clocks]
+}

@@ -1,0 +1,24 @@
+set checkpoint 8_detail_route.odb
+set parasitics placement
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] reports.tcl]
+
+# FILL
+# The rows were filled before routing; this finds any gap left and joins every cell to the supplies.
+filler_placement $fill_cells
+global_connect
+check_placement
+
+# FINAL DATABASE
+set final $results/final
+file mkdir $final
+write_db $results/9_finish.odb
+write_def $final/llc_top.def
+write_verilog -remove_cells $fill_cells $final/llc_top.v
+
+# ROUTED TIMING
+# The kit has one set of extraction rules, so one SPEF serves both corners.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $final/llc_top.spef
+report_stage_timing final
+report_cell_kinds $reports/final_cells.rpt
