@@ -47,3 +47,19 @@ input_pct = [0.0, 80.0]
 output_pct = [0.0, 80.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
+
+# AXI4 fields that the bank's protocol fixes: one ID each direction, 4-beat INCR bursts of 16 bytes, line-aligned
+# addresses, one cache and protection setting.
+[[allow]]
+what = "constant_output"
+names = ["axi_arid", "axi_arlen", "axi_arsize", "axi_arburst", "axi_arcache", "axi_arprot",
+         "axi_awid", "axi_awlen", "axi_awsize", "axi_awburst", "axi_awcache", "axi_awprot",
+         "axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]", "axi_araddr[5]", "axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]", "axi_awaddr[5]"]
+reason = "fixed by the bank's AXI4 use: IDs 0, len 3, size 4, INCR, cache 0011, prot 0, line-aligned addresses"
+
+# With one ID each direction and whole bursts in order, the response IDs and RLAST carry nothing that the bank
+# does not know, and bit 1 of a response alone tells an error (SLVERR, DECERR) from OKAY and EXOKAY.
+[[allow]]
+what = "unread_input"
+names = ["axi_bid", "axi_rid", "axi_rlast", "axi_bresp[0]", "axi_rresp[0]"]
+reason = "one ID each direction with bursts returned whole and in order; bit 1 of a response tells an error"
