@@ -155,6 +155,46 @@ first placement, recorded below.
      - 48 tracks before detailed route (1 track each)
      - 0
      - 64,146 logic cells, 35,684 um2 with macros, 60%; tree 316.3 ps SS / 239.0 ps FF routed
+   * - B11s
+     - run 11
+     - whole sign-off (build/signoff/llc_bank)
+     - SIGNOFF FAIL: 23 passed; failed structure, slack, electrical, record; open mutants
+     - -35.8 SS (267 endpoints, axi_rdata to fill registers)
+     - -2,879
+     - -21.1 FF (581 endpoints, bank_index and other inputs)
+     - (none)
+     - drc, lvs, routing pass
+     - slew 5,207 pins over (4,420 scan-enable pins of gate copies, 2.03 ns)
+   * - B12
+     - 01:50
+     - scan enable's case analysis lifted during repair_design so its tree is buffered
+     - final DEF, GDS and views
+     - -32.5
+     - -4,775
+     - -41.1 (FF)
+     - (none)
+     - 0
+     - (none)
+   * - B13
+     - 01:50
+     - input buffers before timing repair, dont_touch
+     - final
+     - -26.8
+     - -2,133
+     - -34.0 (FF, TNS -6,572)
+     - (none)
+     - 0
+     - dropped: hold worse
+   * - B12q
+     - run 12
+     - sign-off --only slack,electrical,clocks
+     - sign-off
+     - -31.3 SS (302 endpoints)
+     - -4,006
+     - -43.4 FF (210 endpoints, bank_index)
+     - (none)
+     - (none)
+     - slew 1,434 pins over: 1,033 scan-enable pins; a 356 um scan-enable net routed low reaches 1.3 ns
 
 Top
 ---
@@ -206,6 +246,56 @@ figures are estimates.
      - 10,255 places, all at the west strip's inner edge (x 50-100), where the crossbar logic piled up outside the west region
      - not routed
      - 24,770 um2, 12.6%
+   * - TP1
+     - 01:40 synthesis / bank views of 01:25 (bank run 5)
+     - production run in build/llc_top: whole flow; west group holds all logic outside the bands; groups released after global placement; own local trees; clock-first global route
+     - final DEF (3 router violations on one local clock net, M7 RectOnly / RightWayOnGridOnly)
+     - -352 global route, -299 extracted
+     - -155,083 GR, -78,115 extracted
+     - -43 FF extracted (+3 on global routes)
+     - 1 gcell one track over
+     - 3
+     - 23,388 um2 movable, 11.9%; 6.1 M fillers
+   * - TF
+     - 01:40 synthesis / bank views of 01:25
+     - spine repeaters kept (dont_touch) from placement on; no buffers under x6 in setup repair
+     - global route
+     - -543 (rst_n to the AXI4 valids)
+     - -188,298
+     - +2.4 FF
+     - 0
+     - not routed
+     - -
+   * - TP2
+     - 01:40 synthesis / bank views of 02:37 (bank run 11)
+     - production run in build/llc_top: run F's repeater handling; tap chains end at the group's middle; rows filled with decap and filler cells before detailed routing; violating nets rerouted
+     - final DEF, GDS, pictures
+     - -427 GR, -428 extracted (rst_n to the AXI4 valids)
+     - -158,065 GR, -23,532 extracted
+     - -12.7 FF extracted (TNS -480), +9.9 on global routes
+     - 0
+     - 0 (router)
+     - 24,142 um2 movable, 12.3%; 697,447 fill, decap and tap cells
+   * - TG1
+     - as P2
+     - hold margin 25 ps in the repair on global routes
+     - global route, stopped by the routing gate
+     - -427
+     - -157,389
+     - +11.3 FF (GR)
+     - 11 gcells, one track over
+     - not routed
+     - -
+   * - TG2
+     - as P2
+     - hold margin 18 ps
+     - final DEF
+     - -428 extracted
+     - -21,763 extracted
+     - -53.1 FF extracted (TNS -25,830): worse than P2's -12.7, not kept
+     - 0
+     - 0
+     - -
 
 Bank first placement
 --------------------
