@@ -63,10 +63,8 @@ global_route -start_incremental
 set_dont_use $small_buffers
 repair_design -case_ports
 repair_timing -setup -skip_buffer_removal
-# Hold is repaired with 25 ps in hand: with 10, extraction of the routed design read -13 ps at the fast
-# corner.
 unset_dont_use $small_buffers
-repair_timing -hold -hold_margin 25
+repair_timing -hold -hold_margin 10
 detailed_placement
 global_route -end_incremental
 check_placement

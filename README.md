@@ -45,7 +45,9 @@ Open, each listed in `signoff/pending` or below:
   RTL (the row starts with `tool:`); the bench's own table of 14 injected faults, each caught, stands in.
 - The port beat rate (91.3% against 100%), limited by the bank's two line slots.
 - The top: timing (-428 ps from `rst_n` to the east-edge AXI4 valids), the clock tree's insertion and skew, and
-  its whole sign-off run, which was not started.
+  its whole sign-off. A whole run on database P2 hit its time limit without a verdict; before that it reported
+  unlisted constant outputs and crossings, scan inputs that differ from the synthesized netlist, slew misses and
+  -409 ps setup, and never reached routing, DRC, LVS, clocks or levels.
 - The project's own checks (`make own-checks`) were written and each seen to fail on a bad input, but were not
   run on the final databases.
 - The `record` check needs `runs/signoff.csv`, written by a whole run with `--record`.
