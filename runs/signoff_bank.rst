@@ -31,3 +31,12 @@ Diagnosis and what follows:
   response IDs, RLAST and low response bits that it does not need. They are now listed with their reasons, and a
   run of the structure check alone passes.
 - Not run on this database: the project's own checks (``make own-checks``).
+
+Run 17, not adopted
+-------------------
+
+A later run on the same netlist (gates driving their registers from an own trunk, a buffer feeding each macro
+gate) cut the slew misses from 5,207 to 588 pins and passed the structure check, but failed IR (VDD 0.795% and VSS
+0.706% against 0.7%) and kept setup at -34.2 ps (313 endpoints) and hold at -25.2 ps. Its tree inserted 331.8 ps
+at SS with 100.1 ps of skew. Its scripts are not committed, because they did not pass CI before the end of the
+session; the committed flow is that of run 11.
