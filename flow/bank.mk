@@ -48,14 +48,19 @@ export BANK_PLACE_DENSITY = 0.70
 # that no layout can make fast enough. None is needed since every input is registered at
 # its pin.
 export BANK_REPAIR_SKIP   =
-# Margins are in ps. Hold at the fast corner loses 15 to 20 ps from global routes to
-# extraction, but a larger margin filled the input paths with delay cells that cost them
-# 150 ps of setup at the slow corner.
+
+# Margins in ps. Hold at the fast corner loses 15 to 20 ps from global routes to extraction,
+# but a larger margin filled the input paths with delay cells that cost them 150 ps of setup
+# at the slow corner.
 export BANK_SETUP_MARGIN  = 10
-# Routed wires gave slews up to twice the estimate on long nets, so slew and load are
-# repaired with this share of their limits in hand, in percent.
-export BANK_SLEW_MARGIN   = 25
 export BANK_HOLD_MARGIN   = 5
+
+# Routed wires gave slews up to twice the estimate on long nets, so slew and load are
+# repaired with this share of their limits in hand, in percent, and no net runs longer than
+# the longest wire, in um. A 356 um scan-enable net that met its slew on estimates was
+# routed low and reached 1.3 ns.
+export BANK_SLEW_MARGIN   = 35
+export BANK_MAX_WIRE      = 60
 export BANK_PORT_BUFFER   = BUFx2_ASAP7_75t_SL
 
 # CLOCK TREE
@@ -65,8 +70,9 @@ export BANK_PORT_BUFFER   = BUFx2_ASAP7_75t_SL
 # for each such group, at the depth of the gates. Trunk levels above them group their
 # loads within the trunk load, over spans that double a level. Loads count pins and an
 # estimate of the wire, in fF per um of half perimeter. At 0.35 fF/um, nearer what routed
-# nets carry, the tree grew a level and its routed insertion rose from 311 to 372 ps. The gates and buffers of the registers that capture input
-# ports join the trunk a level early, about 40 ps ahead of the others.
+# nets carry, the tree grew a level and its routed insertion rose from 311 to 372 ps.
+# The gates and buffers of the registers that capture input ports join the trunk a level
+# early, about 40 ps ahead of the others.
 export BANK_CLOCK_TRUNK   = own
 export BANK_CLOCK_BUFFERS = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 export BANK_CLOCK_ROOT    = BUFx24_ASAP7_75t_SL

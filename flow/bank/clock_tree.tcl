@@ -78,7 +78,7 @@ detailed_placement
 bank_follow_tree placement
 
 # GATES ON THE REGISTER TREE
-clock_hang_gates $gate_macros $clock_net $dbu
+clock_hang_gates $gate_macros $clock_net $dbu $::env(BANK_CLOCK_ROOT)
 clock_remove_idle_buffers $clock_net
 detailed_placement
 check_placement

@@ -4,9 +4,11 @@ bank_open 4_global_place
 estimate_parasitics -placement
 
 # ELECTRICAL REPAIR
-# Slew, load and fanout, the scan enable's buffer tree among them, which its case analysis
-# would otherwise leave out.
-repair_design -slew_margin $::env(BANK_SLEW_MARGIN) -cap_margin $::env(BANK_SLEW_MARGIN) -case_ports
+# Slew, load and fanout, the scan enable's buffer tree among them. The functional mode holds
+# the scan enable constant, which hides its loads from repair, so that is lifted meanwhile.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $::env(BANK_SLEW_MARGIN) -cap_margin $::env(BANK_SLEW_MARGIN) -max_wire_length $::env(BANK_MAX_WIRE)
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 
 # SETUP REPAIR

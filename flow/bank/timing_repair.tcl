@@ -4,7 +4,11 @@ bank_open 6_clock_tree
 bank_follow_tree placement
 
 # ELECTRICAL REPAIR
-repair_design -slew_margin $::env(BANK_SLEW_MARGIN) -cap_margin $::env(BANK_SLEW_MARGIN) -case_ports
+# The gate copies of the tree load the scan enable anew. Its case analysis hides them from
+# repair, so it is lifted meanwhile.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $::env(BANK_SLEW_MARGIN) -cap_margin $::env(BANK_SLEW_MARGIN) -max_wire_length $::env(BANK_MAX_WIRE)
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 
 # SETUP AND HOLD REPAIR

@@ -59,7 +59,7 @@ proc clock_mean_register_latency {} {
 # MACRO GATES ON THE TREE
 # A gate is hung on the tree net whose arrival leaves just the gate's own delay to its
 # macros before the registers' mean arrival, and of those on the nearest.
-proc clock_hang_gates {gate_macros root_net dbu} {
+proc clock_hang_gates {gate_macros root_net dbu feed_master} {
   set block [ord::get_db_block]
   set target_mean [clock_mean_register_latency]
   set candidates {}
@@ -98,11 +98,12 @@ proc clock_hang_gates {gate_macros root_net dbu} {
     set gate_clock [$gate findITerm CLK]
     $gate_clock disconnect
     $gate_clock connect $best
-    # The gate moves half way towards the driver of its net, so that neither its input nor
-    # its output runs the whole way alone.
+    # The gate stays by its macros and a buffer half way from the driver of its net takes
+    # the long run in two, which one stage alone drives too slowly for the clock's slew limit.
     if {$best ne $root_net} {
       lassign [clock_center [[clock_output_of_net $best] getInst]] dx dy
-      $gate setLocation [expr {($gx + $dx) / 2}] [expr {($gy + $dy) / 2}]
+      set feed [clock_driver_for $feed_master [regsub -all {[^A-Za-z0-9_]+} $gate_name _]_feed [list $gate_clock] $best]
+      $feed setLocation [expr {($gx + $dx) / 2}] [expr {($gy + $dy) / 2}]
     }
     puts [format "Clock: %s drives its macros %.1f ps after its clock pin, hung on %s for %.1f ps" \
       $gate_name $own_delay [$best getName] $target]

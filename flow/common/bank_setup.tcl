@@ -122,7 +122,7 @@ proc bank_repair_skip {} {
 
 # PORT BUFFERS
 # An input that reaches logic before any register gets a buffer of its own at the pin, which
-# sign-off asks of every switching port.
+# sign-off asks of every switching port. It comes after the last repair, which could take it out.
 proc bank_buffer_inputs {} {
   set block [ord::get_db_block]
   set added 0
@@ -207,7 +207,8 @@ proc bank_report_cells {stage} {
 
 # CELL COUNTS BY KIND
 # Cells of the synthesized netlist are told apart from those that placement and the tree
-# added by the list of names written at the floorplan.
+# added by the list of names written at the floorplan. Clock cells are the tree's buffers,
+# the gate copies and the macros' clock drivers and feeds.
 proc bank_write_netlist_names {} {
   set channel [open $::env(BANK_BUILD)/reports/synth_instances.txt w]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -246,7 +247,7 @@ proc bank_count_cells {stage} {
     }
     if {[dict exists $synthesized $name]} {
       dict incr counts synthesized
-    } elseif {[regexp {^(clkbuf|clkload|cts|clock_)} $name]} {
+    } elseif {[regexp {^(clkbuf|clkload|cts|clock_)|_copy[0-9]+$|_clock_driver$|_feed$} $name]} {
       dict incr counts clock
     } elseif {[regexp {^hold} $name]} {
       dict incr counts hold

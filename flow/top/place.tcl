@@ -50,9 +50,24 @@ detailed_placement
 
 # The repeaters and the wires between them are kept from here on. The repairs below time the spine on
 # placement estimates, which leave out the detours of global routing: they resized the repeaters down to
-# RVT BUFx6f and strung rebuffers between them, and an 844 um hop took 1,170 ps instead of about 560.
+# RVT BUFx6f and strung rebuffers between them, and an 844 um hop took 1,170 ps instead of about 560. The
+# last net of each chain, to the loads, stays free for repair: kept, it left 4,000 pins over the slew limit.
 set_dont_touch [get_cells spine_rep_*]
-set_dont_touch [get_nets spine_rep_net_*]
+foreach net [get_nets spine_rep_net_*] {
+  set inner 1
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    if {![string match spine_rep_* [get_full_name [get_property $pin instance]]]} {
+      set inner 0
+    }
+  }
+  if {$inner} {
+    set_dont_touch $net
+  }
+}
+
+# PORT BUFFERS
+# Every port gets a buffer of its own, as the sign-off's electrical check asks.
+buffer_ports
 
 # SIZING AND REPAIR
 # repair_design mends slew with the smallest buffer that meets the limit, which on the spine strings a
