@@ -272,8 +272,15 @@ holding registers' flop count.
    * - RR-8
      - Two counterexamples of the tag-pipeline model have no bench case.
      - low
-     - Not added yet.
-     - Open.
+     - Both scenarios are repeated on the RTL. Misses wait for a write-back
+       entry (both held by non-allocating writes with a slow B) or a fill
+       entry (four fills with a slow R), and every hit beside them must answer
+       within 12 cycles, the read-hit latency of 8 plus one slot of 4. Two
+       busy ports leave bank 3's acknowledgment and hit in both line slots
+       while more reads of the line wait, and every response must arrive
+       once with its data.
+     - ``test=hazards,seed=1``. Each check failed on a copy of the RTL with
+       its rule broken.
    * - RR-9
      - A miss that stays queued for want of a write-back entry must not
        reserve, count or invalidate its victim, or its dirty data are lost.
@@ -281,3 +288,46 @@ holding registers' flop count.
      - The bank takes no victim, reservation or tag write for a miss that
        stays queued; stated in Kayonza-LLC specification, victim selection.
      - ``test=hazards`` and the tag-pipeline model.
+
+Findings from layout
+--------------------
+
+These came from sign-off reports of the routed design, not from the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - LR-1
+     - The assertion of ``rst_n`` reaches the AXI4 valids and readies on the
+       east edge 1.11 ns after the pin at the slow corner (37 repeaters over
+       the die), against 706 ps that one period leaves after the 470 ps
+       output budget. Missed by 407 ps in top run H.
+     - medium
+     - The east-edge AXI4 ports follow ``rst_n`` within two periods. Their
+       slaves share ``rst_n`` and are in reset from its fall, so no AXI4
+       transfer can complete meanwhile. The requester and APB3 ports keep
+       the one-period bound. Stated in Kayonza-LLC interface, section Resets.
+     - Top sign-off, slack ``output_setup``; ``test=resets`` (valids and
+       readies low while ``rst_n`` is low).
+   * - LR-2
+     - The first stage of each reset synchronizer fed the second stage and
+       both port-gate flops. A metastable first stage could release a port
+       gate one edge before the logic behind it (top crossings check).
+     - medium
+     - The port-gate flops take the second stage and release one edge after
+       it, so ``pready`` and the AXI4 readies open one edge later.
+     - Top sign-off, ``crossings``; ``test=registers`` and ``test=resets``
+       (the ``pready`` release edge).
+   * - LR-3
+     - Scan chain 19 ended on the first stage of a write-back error flag's
+       synchronizer, which then fed ``scan_out[19]`` (top crossings check).
+     - low
+     - The stitching moves the last flop of a chain that is no first stage to
+       the end.
+     - Top sign-off, ``crossings``.

@@ -497,7 +497,11 @@ Resets
 asserted asynchronously and released through a two-flop synchronizer in its
 domain. The requester readies and response valids, the AXI4 valids and readies,
 and ``apb_pready`` follow the synchronized reset of their domain at once, so no
-port takes or gives a transfer while the logic behind it is in reset. The AXI4
+port takes or gives a transfer while the logic behind it is in reset. At the
+requester and APB3 ports that takes less than one period from the reset pin. The
+AXI4 ports on the east edge follow within two ``clk`` periods, the time the
+assertion takes to cross the die, and their slaves are in reset from the fall
+of the shared ``rst_n``. The AXI4
 slaves and the requesters must share ``rst_n``, because a write whose beats are
 cut by a reset cannot be resumed, and a response in progress at a reset ends
 without its last beat.
@@ -530,8 +534,8 @@ without its last beat.
      - unaffected, ``STATUS`` bit 0 reads 1
      - bit 0 falls once the table is captured
      - ``pready`` low, ``prdata`` and ``pslverr`` 0
-     - ``pready`` low until the synchronizer releases, registers at reset
-       values
+     - ``pready`` low until one edge after the synchronizer releases,
+       registers at reset values
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -543,7 +547,7 @@ their values. ``STATUS`` bit 0 reads 1 from at most 3 ``apb_clk`` periods after
 ``rst_n`` falls.
 
 Counting the first rising edge of ``clk`` after ``rst_n`` rises as edge 1, the
-synchronizer releases at edge 2, and the banks register their reset input high
+synchronizer releases at edge 2 and the port gates at edge 3, and the banks register their reset input high
 at edge 3 and leave reset one edge later. Each bank then clears valid and NRU in
 its 64 sets, one a cycle, and returns its first credit at edge 69. The top
 registers the credit at edge 70, sees that all banks have returned one at edge
@@ -564,7 +568,7 @@ holds. A copy in progress still delivers a whole table, because the copy
 register is cleared by no reset.
 
 The synchronizer releases at the second ``apb_clk`` edge after ``apb_rst_n``
-rises, and ``pready`` stays low until then. A transfer whose access phase falls
+rises and the port gate at the third, and ``pready`` stays low until then. A transfer whose access phase falls
 in that time is held in wait states and completes after it, against the reset
 values. A copy of the default table follows at once and is in force at most 8
 ``apb_clk`` periods after the release. Requests granted before then carry the

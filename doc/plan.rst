@@ -650,12 +650,15 @@ registers reset synchronously or not at all. The bank's ``rst_n`` input is the
 top's synchronized core reset, which the bank registers at its pin.
 
 Each synchronizer has a second output from a flop of its own, which asserts
-with the reset and releases at the same edge as the synchronized reset. It
-drives only the gates on the port handshakes. The requester readies and
+with the reset and releases one edge after the synchronized reset, so that the
+first stage feeds one flop alone and no port opens before the logic behind it.
+It drives only the gates on the port handshakes. The requester readies and
 response valids, the AXI4 valids and readies, and ``apb_pready``,
 ``apb_prdata`` and ``apb_pslverr`` are ANDed with it, so no transfer completes
-in the cycle after a reset asserts. Because this flop drives nothing else, the
-reset tree stays off the port paths.
+in the cycle after a reset asserts. The east-edge AXI4 ports are the exception.
+The assertion needs about 1.1 ns to cross the die, so they follow within two
+periods, while their slaves, which share ``rst_n``, are already in reset.
+Because this flop drives nothing else, the reset tree stays off the port paths.
 
 A reset of one domain leaves the other running, and the configuration is copied
 again after each. Each reset must be held low for at least 40 ns. What each port

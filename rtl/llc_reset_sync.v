@@ -10,26 +10,29 @@ module llc_reset_sync (
 
   reg stage1;
   reg stage2;
-  reg stage2_port;                         // drives only the gates on the port handshakes
-  reg stage2_far_port;                     // the same, for ports on the far edge of the die
+  reg port_stage;                          // drives only the gates on the port handshakes
+  reg far_port_stage;                      // the same, for ports on the far edge of the die
 
   always @(posedge clk or negedge async_reset_n) begin
     if (!async_reset_n) begin
       stage1 <= 1'b0;
       stage2 <= 1'b0;
-      stage2_port <= 1'b0;
-      stage2_far_port <= 1'b0;
+      port_stage <= 1'b0;
+      far_port_stage <= 1'b0;
     end else begin
       stage1 <= 1'b1;
       stage2 <= stage1;
-      stage2_port <= stage1;
-      stage2_far_port <= stage1;
+      port_stage <= stage2;
+      far_port_stage <= stage2;
     end
   end
 
+  // The port gates follow the synchronized reset, one edge later, so that the first stage feeds one flop
+  // alone and no port opens before the logic behind it leaves reset.
+
   // Scan mode hands the tester the raw reset, since these flops stay off the chains.
   assign sync_reset_n = scan_mode ? async_reset_n : stage2;
-  assign port_reset_n = scan_mode ? async_reset_n : stage2_port;
-  assign far_port_reset_n = scan_mode ? async_reset_n : stage2_far_port;
+  assign port_reset_n = scan_mode ? async_reset_n : port_stage;
+  assign far_port_reset_n = scan_mode ? async_reset_n : far_port_stage;
 
 endmodule

@@ -19,6 +19,8 @@ module llc_tb_apb (
   localparam int SETUP  = 1;
   localparam int ACCESS = 2;
 
+  localparam int PORT_GATE_EDGE = 3;                // apb_clk edge after apb_rst_n rises that opens pready
+
   apb_transfer current;
   int          state;
   longint      release_edge;                      // first apb_clk edge after apb_rst_n rose
@@ -74,6 +76,14 @@ module llc_tb_apb (
       was_in_reset = 0;
     end
 
+    // PORT GATE
+    // The value seen at an edge is the one from before it, so pready must read low up to and including the gate's
+    // own edge, whether or not a transfer is in its access phase.
+    if (apb_rst_n && apb_cycle < release_edge + PORT_GATE_EDGE)
+      if (!(pready === 1'b0))
+        fail($sformatf("APB: pready %b at the %0d. edge after apb_rst_n rose, before the port gate released", pready,
+                        apb_cycle - release_edge + 1));
+
     case (state)
       IDLE:
         if (apb_queue.size() > 0)
@@ -85,9 +95,6 @@ module llc_tb_apb (
       end
       default:
         if (apb_rst_n && pready === 1'b1) begin
-          if (!(apb_cycle >= release_edge + 2))
-            fail($sformatf("APB: pready high at the %0d. edge after apb_rst_n rose, before the synchronizer released",
-                            apb_cycle - release_edge + 1));
           complete();
           psel <= 0;
           penable <= 0;
@@ -95,8 +102,8 @@ module llc_tb_apb (
         end else begin
           current.wait_states++;
           if (apb_rst_n && checks_armed)
-            if (!(apb_cycle < release_edge + 2))
-              fail($sformatf("APB: wait state on the %s of 0x%03h outside reset (pready %b)",
+            if (!(apb_cycle < release_edge + PORT_GATE_EDGE))
+              fail($sformatf("APB: wait state on the %s of 0x%03h after the port gate released (pready %b)",
                               current.write ? "write" : "read", current.addr, pready));
         end
     endcase

@@ -47,6 +47,8 @@ module llc_tb_axi_memory (
   localparam bit [1:0] SLVERR = 2'b10;
   localparam bit [1:0] DECERR = 2'b11;
 
+  localparam int PORT_GATE_EDGE = 3;                // clk edge after rst_n rises that opens the readies
+
   typedef struct {
     line_t      line;
     longint     address_cycle;
@@ -277,7 +279,11 @@ module llc_tb_axi_memory (
       if (checks_armed && requests_taken == 0)
         if (!(arvalid === 1'b0 && awvalid === 1'b0 && wvalid === 1'b0))
           fail($sformatf("%s: a valid is high before any request was taken since reset", where()));
-      if (checks_armed && cycle >= core_release_cycle + 3)
+      if (checks_armed && cycle < core_release_cycle + PORT_GATE_EDGE)
+        if (!(rready === 1'b0 && bready === 1'b0))
+          fail($sformatf("%s: rready %b bready %b at the %0d. edge after rst_n rose, before the port gate released",
+                          where(), rready, bready, cycle - core_release_cycle + 1));
+      if (checks_armed && cycle >= core_release_cycle + PORT_GATE_EDGE)
         if (!(bready === 1'b1))
           fail($sformatf("%s: bready is %b while the core is out of reset", where(), bready));
 
@@ -374,7 +380,7 @@ module llc_tb_axi_memory (
         end else
           r_beat++;
       end
-      if (checks_armed && cycle >= core_release_cycle + 3 && rready === 1'b0) begin
+      if (checks_armed && cycle >= core_release_cycle + PORT_GATE_EDGE && rready === 1'b0) begin
         if (!(bursts_taken > 0))
           fail($sformatf("%s: rready low before any whole burst was taken since reset", where()));
         if (rvalid_q)
