@@ -67,6 +67,11 @@ set_false_path -hold -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency -from [get_ports apb_rst_n] 10000
 set_false_path -hold -from [get_ports apb_rst_n]
 
+# The assertion crosses the die to the AXI4 ports on the east edge, about 1.1 ns of repeated wire at the slow
+# corner, against the 706 ps that one period leaves after the output budget. Those ports get two periods. Their
+# slaves share rst_n, so no AXI4 transfer can complete meanwhile.
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] -to [get_ports -filter "direction == output" axi*] 2352
+
 # CLOCK CROSSINGS
 # The core and APB clocks are asynchronous. The configuration table and the status flags cross through
 # synchronizers while the four-phase handshake holds the data still, so every path between the two clocks is
