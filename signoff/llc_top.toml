@@ -1,4 +1,4 @@
-include = "signoff/llc_top.limits.toml"
+include = ["signoff/llc_top.limits.toml", "signoff/llc_top.power.toml"]
 design = "designs/llc_top.json"
 patience = 4
 
@@ -58,6 +58,61 @@ model = ["model/sram/fakeram7_64x28.v"]
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_bank*/scan_in*"]
 stage = "layout"
-reason = "scan flops are swapped after the floorplan and stitched after global placement"
+reason = "scan flops are swapped after the floorplan and stitched after global placement, where the bank chains join the top's"
+
+# AXI4 fields that the banks' protocol fixes: one ID each direction, 4-beat INCR bursts of 16 bytes, line-aligned
+# addresses, one cache and protection setting.
+[[allow]]
+what = "constant_output"
+names = ["axi*_arid*", "axi*_arlen*", "axi*_arsize*", "axi*_arburst*", "axi*_arcache*", "axi*_arprot*",
+         "axi*_awid*", "axi*_awlen*", "axi*_awsize*", "axi*_awburst*", "axi*_awcache*", "axi*_awprot*",
+         "axi*_araddr[0]", "axi*_araddr[1]", "axi*_araddr[2]", "axi*_araddr[3]", "axi*_araddr[4]", "axi*_araddr[5]",
+         "axi*_awaddr[0]", "axi*_awaddr[1]", "axi*_awaddr[2]", "axi*_awaddr[3]", "axi*_awaddr[4]", "axi*_awaddr[5]"]
+reason = "fixed by the banks' AXI4 use: IDs 0, len 3, size 4, INCR, cache 0011, prot 0, line-aligned addresses"
+
+# The registers are 16 bits wide, and a request is a whole line, so the byte address within it is not read.
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]",
+         "port*_req_addr[0]", "port*_req_addr[1]", "port*_req_addr[2]", "port*_req_addr[3]", "port*_req_addr[4]",
+         "port*_req_addr[5]"]
+reason = "the registers are 16 bits wide; a request is one 64-byte line, so address bits 5 to 0 are not read"
+
+# CLOCK CROSSINGS
+# Reset synchronizers of both domains.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2", "u_core_reset_sync.port_stage", "u_core_reset_sync.far_port_stage"]
+reason = "two-flop reset synchronizer of the core domain, asserted asynchronously"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_rst_n"]
+to = ["u_apb_reset_sync.stage1", "u_apb_reset_sync.stage2", "u_apb_reset_sync.port_stage"]
+reason = "two-flop reset synchronizer of the APB domain, asserted asynchronously"
+
+# The synchronized reset asserts through the synchronizer's clear and reaches the synchronous resets of the
+# core registers at once. A register that samples it as it falls may go metastable for that cycle, and is reset
+# at the next edge, because rst_n is held low for at least 34 cycles. The release is synchronous.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+reason = "asynchronous assertion into synchronous resets, held 34 cycles at least; release through the synchronizer"
+
+# Four-phase copy handshake and the write-back error flags.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_sync.copy_request", "u_config_sync.copy_ack", "u_config_sync.table_needed",
+        "u_config_sync.error_request", "u_config_sync.error_ack"]
+reason = "handshake and flag bits, each into a two-flop synchronizer"
+
+# The table is held still by the APB side from the request until the acknowledgment, and the core loads it only
+# after the synchronized request.
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_sync.table_copy"]
+to = ["u_config_sync.table_q"]
+reason = "table held stable across the four-phase handshake, loaded on the synchronized request"

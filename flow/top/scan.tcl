@@ -19,13 +19,16 @@ proc scan_clock_port {inst} {
   error "no clock port behind [$inst getName]"
 }
 
-# A chain must not end on the first stage of a synchronizer, so such a flop moves one place up.
+# A chain must not end on the first stage of a synchronizer, so the last flop that is none moves to the end.
+# A stripe can hold several first stages side by side.
 proc scan_safe_end {order} {
-  set last [lindex $order end]
-  if {[string match *_sync.stage1* [$last getName]] && [llength $order] > 1} {
-    set order [lreplace $order end-1 end $last [lindex $order end-1]]
+  for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+    set inst [lindex $order $index]
+    if {![string match *_sync.stage1* [$inst getName]]} {
+      return [concat [lreplace $order $index $index] [list $inst]]
+    }
   }
-  return $order
+  error "scan: every flop of the chain is the first stage of a synchronizer"
 }
 
 proc scan_connect_chain {block chain order} {
