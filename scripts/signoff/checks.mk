@@ -41,16 +41,19 @@ endef
   own-floorplan-ir own-cell-kinds own-parasitics
 
 # PARASITICS
-# Each level's final layout is extracted once for the three timing checks.
-$(CHECKS_BANK_SPEF): $(wildcard $(CHECKS_BANK_DEF))
-	@status=0; \
-	$(call checks_session,parasitics,llc_bank,OWN_LEVEL=llc_bank OWN_DEF=$(CHECKS_BANK_DEF) OWN_SPEF=$@); \
-	exit $$status
+# Each level's final layout is extracted once for the three timing checks, and again when the layout's content
+# changes. The layouts are read as they stand: these checks never rebuild them.
+checks_extract = sum=$$(cat $(2) | sha256sum | cut -d' ' -f1); \
+	if [ -f $(1) ] && [ "$$(cat $(1).sum 2>/dev/null)" = "$$sum" ]; then exit 0; fi; \
+	rm -f $(1).sum; status=0; \
+	$(call checks_session,parasitics,$(3),OWN_LEVEL=$(3) OWN_DEF=$(firstword $(2)) OWN_SPEF=$(1)); \
+	[ $$status -ne 0 ] || echo $$sum > $(1).sum; exit $$status
 
-$(CHECKS_TOP_SPEF): $(wildcard $(CHECKS_TOP_DEF) $(CHECKS_BANK_LEF))
-	@status=0; \
-	$(call checks_session,parasitics,llc_top,OWN_LEVEL=llc_top OWN_DEF=$(CHECKS_TOP_DEF) OWN_SPEF=$@); \
-	exit $$status
+$(CHECKS_BANK_SPEF): FORCE
+	@$(call checks_extract,$@,$(CHECKS_BANK_DEF),llc_bank)
+
+$(CHECKS_TOP_SPEF): FORCE
+	@$(call checks_extract,$@,$(CHECKS_TOP_DEF) $(CHECKS_BANK_LEF),llc_top)
 
 own-parasitics: $(CHECKS_BANK_SPEF) $(CHECKS_TOP_SPEF)
 
