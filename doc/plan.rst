@@ -428,13 +428,13 @@ sections above.
        the B.
      - An entry that finds no free miss or write-back entry is blocked until one
        frees, then issues first.
-     - none yet
+     - ``test=hazards,seed=1``
    * - The top sends no line of this bank for a while. A fill's acknowledgment
        and a hit hold both line slots, and a second hit finds none at TC.
      - A slot starts TR only with a free line slot and keeps it only for a
        response. A non-allocating write's acknowledgment takes a free line
        slot ahead of a new slot.
-     - none yet
+     - ``test=hazards,seed=1``
 
 The decisions that the models required are part of the rules above and of
 Kayonza-LLC interface, section Requests meeting on one line or resource: the

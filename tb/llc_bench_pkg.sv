@@ -139,6 +139,7 @@ package llc_bench_pkg;
     int unsigned beat_gap_percent;
     bit [3:0]    partition_low;
     bit [3:0]    partition_high;
+    bit [7:0]    banks;                           // banks that workload reads visit
   } profile_t;
 
   profile_t profile [4];
@@ -322,6 +323,7 @@ package llc_bench_pkg;
       profile[p].beat_gap_percent = 0;
       profile[p].partition_low = 0;
       profile[p].partition_high = 15;
+      profile[p].banks = 8'hFF;
       bank_order_index[p] = 8;
       private_lines[p] = {};
       outstanding[p] = 0;

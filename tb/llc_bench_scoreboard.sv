@@ -79,21 +79,23 @@ package llc_bench_scoreboard;
   function automatic bench_request workload_request(int port);
     bench_request r;
     int unsigned  bank;
-    if (bank_order_index[port] >= 8) begin
-      for (int b = 0; b < 8; b++)
-        bank_order[port][b] = b;
-      for (int b = 7; b > 0; b--) begin
-        int unsigned j;
-        int unsigned t;
-        j = random_below(b + 1);
-        t = bank_order[port][b];
-        bank_order[port][b] = bank_order[port][j];
-        bank_order[port][j] = t;
+    do begin
+      if (bank_order_index[port] >= 8) begin
+        for (int b = 0; b < 8; b++)
+          bank_order[port][b] = b;
+        for (int b = 7; b > 0; b--) begin
+          int unsigned j;
+          int unsigned t;
+          j = random_below(b + 1);
+          t = bank_order[port][b];
+          bank_order[port][b] = bank_order[port][j];
+          bank_order[port][j] = t;
+        end
+        bank_order_index[port] = 0;
       end
-      bank_order_index[port] = 0;
-    end
-    bank = bank_order[port][bank_order_index[port]];
-    bank_order_index[port]++;
+      bank = bank_order[port][bank_order_index[port]];
+      bank_order_index[port]++;
+    end while (!profile[port].banks[bank]);
     r = new();
     r.port = port;
     r.write = 0;

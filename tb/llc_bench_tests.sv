@@ -989,6 +989,215 @@ package llc_bench_tests;
       fast_memory();
     endtask
 
+    // MISSES WAITING FOR AN ENTRY
+    // A miss that finds no free fill or write-back entry waits in the queue and takes no further slot, so a hit
+    // beside it meets at most the slot in which the miss found no entry. The bound is the read-hit latency of
+    // 8 cycles plus that slot's 4.
+    localparam int WAITING_HIT_BOUND = 12;
+
+    task wait_accepted(bench_request r, int limit = 2000);
+      longint start;
+      start = cycle;
+      while (!r.accepted && cycle - start < limit)
+        @(clk_fall);
+      check(r.accepted, $sformatf("request %0d (port %0d, line %h) not taken within %0d cycles", r.serial, r.port,
+                                  r.addr, limit));
+    endtask
+
+    // One read at a time from ports 2 and 3, each of which must hit within the bound. A hit that is still
+    // waiting after 60 cycles is reported and left to finish once the memory answers.
+    task hits_beside_waiting_misses(line_t lines [$], string entry_kind);
+      bench_request asked [$];
+      longint       start;
+      longint       latency;
+      longint       slowest;
+      foreach (lines[i]) begin
+        asked.push_back(read_request(2 + i % 2, lines[i], 4'(2 + i % 2)));
+        send(asked[i]);
+        start = cycle;
+        while (!asked[i].done && cycle - start < 60)
+          @(clk_fall);
+        if (!asked[i].done)
+          fail($sformatf("a hit of line %h not answered after 60 cycles while older misses waited for a %s entry (bound %0d cycles)",
+                         asked[i].addr, entry_kind, WAITING_HIT_BOUND));
+        cycles(random_range(4, 24));
+      end
+
+      slowest = 0;
+      foreach (asked[i])
+        if (asked[i].done) begin
+          latency = asked[i].first_response_cycle - asked[i].accept_cycle - 1;
+          if (latency > slowest)
+            slowest = latency;
+          check(latency <= WAITING_HIT_BOUND,
+                $sformatf("a hit of line %h took %0d cycles while older misses waited for a %s entry, bound %0d",
+                          asked[i].addr, latency, entry_kind, WAITING_HIT_BOUND));
+        end
+      note($sformatf("%0d hits beside misses waiting for a %s entry, worst latency %0d cycles", lines.size(),
+                     entry_kind, slowest));
+    endtask
+
+    // Both write-back entries hold non-allocating writes whose B is held back. Two read misses in one set then
+    // choose dirty victims, find no write-back entry and wait, while hits to their victims and to other lines
+    // go on. Once the B responses come, the older miss issues first.
+    task hazard_miss_waits_for_writeback();
+      bench_request writes [$];
+      bench_request first;
+      bench_request second;
+      line_t        victim_first;
+      line_t        victim_second;
+      line_t        hits [$];
+
+      fast_memory();
+      set_mask(11, 16'h0002);
+      wait_table();
+      victim_first = fresh_line(4, 56);
+      victim_second = fresh_line(4, 56);
+      serial_write(0, victim_first, 4'd14, random_strobe('1) | 64'h1);
+      serial_write(1, victim_second, 4'd11);
+
+      clear_axi_history();
+      slave[4].hold_writes = 1;
+      for (int i = 0; i < 2; i++) begin
+        writes.push_back(write_request(1, fresh_line(4, 57 + i), 4'd13, random_line_data(), random_strobe('1) | 64'h1));
+        send(writes[i]);
+        wait_address(writes[i].line(), 1);
+      end
+      first = read_request(0, fresh_line(4, 56), 4'd14);
+      second = read_request(0, fresh_line(4, 56), 4'd11);
+      send(first);
+      wait_accepted(first);
+      cycles(4);
+      send(second);
+      wait_accepted(second);
+      cycles(40);
+
+      hits = '{victim_first, victim_second, placed_lines[4][0], victim_first, placed_lines[4][1], victim_second,
+               placed_lines[4][2], victim_first};
+      hits_beside_waiting_misses(hits, "write-back");
+      check(!first.done && !second.done && !ar_cycle.exists(first.line()) && !ar_cycle.exists(second.line())
+            && !aw_cycle.exists(victim_first) && !aw_cycle.exists(victim_second),
+            "a miss with a dirty victim went on while both write-back entries were held");
+
+      slave[4].hold_writes = 0;
+      wait_request(first);
+      wait_request(second);
+      foreach (writes[i])
+        wait_request(writes[i]);
+      drain();
+      axi_quiet();
+      check(ar_cycle.exists(first.line()) && ar_cycle.exists(second.line())
+            && ar_cycle[first.line()] < ar_cycle[second.line()],
+            "the older of two misses waiting for a write-back entry did not issue first");
+      check(aw_cycle.exists(victim_first) && aw_cycle.exists(victim_second)
+            && aw_cycle[victim_first] < aw_cycle[victim_second],
+            "the victims of two waiting misses were not written back in the misses' order");
+
+      // The victims come back from memory with their writes.
+      access(read_request(2, victim_first, 4'd2));
+      access(read_request(3, victim_second, 4'd3));
+    endtask
+
+    // Four fills hold every miss entry while the memory keeps their R bursts. Two more misses wait for an entry,
+    // hits go on beside them, and the older one issues first once the fills land.
+    task hazard_miss_waits_for_fill_entry();
+      bench_request fills [$];
+      bench_request first;
+      bench_request second;
+      line_t        hits [$];
+
+      fast_memory();
+      clear_axi_history();
+      slave[5].hold_reads = 1;
+      for (int i = 0; i < 4; i++) begin
+        fills.push_back(read_request(i % 2, fresh_line(5, 56 + i), 4'(i % 2)));
+        send(fills[i]);
+      end
+      foreach (fills[i])
+        wait_address(fills[i].line(), 0);
+      first = read_request(0, fresh_line(5, 60), 4'd0);
+      second = read_request(1, fresh_line(5, 61), 4'd1);
+      send(first);
+      wait_accepted(first);
+      cycles(4);
+      send(second);
+      wait_accepted(second);
+      cycles(40);
+
+      for (int i = 0; i < 8; i++)
+        hits.push_back(placed_lines[5][i]);
+      hits_beside_waiting_misses(hits, "fill");
+      check(!first.done && !second.done && !ar_cycle.exists(first.line()) && !ar_cycle.exists(second.line()),
+            "a fifth miss went on while four fills held every miss entry");
+
+      slave[5].hold_reads = 0;
+      wait_request(first);
+      wait_request(second);
+      drain();
+      axi_quiet();
+      check(ar_cycle.exists(first.line()) && ar_cycle.exists(second.line())
+            && ar_cycle[first.line()] < ar_cycle[second.line()],
+            "the older of two misses waiting for a fill entry did not issue first");
+    endtask
+
+    // LINE SLOTS HELD
+    // Ports 0 and 1 read the lines of the seven other banks at full rate, so the allocator takes bank 3's lines
+    // for them only in their turn. Each round writes a fresh line from port 0, which misses, and reads it three
+    // times from ports 0 and 1, with a non-allocating write and read beside them. An acknowledgment that waits
+    // 16 cycles or more after its fill's last R beat shows that the ports held the bank's lines back while the
+    // reads behind it looked up the line. Every response must still arrive whole, once and with its data.
+    task hazard_line_slots_held();
+      bench_request writes [$];
+      bench_request scenario [$];
+      line_t        line;
+      longint       fill_end;
+      int           held;
+
+      fast_memory();
+      clear_axi_history();
+      for (int p = 0; p < 2; p++) begin
+        profile[p].kind = TRAFFIC_WORKLOAD;
+        profile[p].max_outstanding = 64;
+        profile[p].issue_percent = 100;
+        profile[p].partition_low = p;
+        profile[p].partition_high = p;
+        profile[p].banks = 8'hF7;
+        bank_order_index[p] = 8;
+      end
+      cycles(200);
+
+      for (int round = 0; round < 6; round++) begin
+        line = fresh_line(3, 56 + round);
+        writes.push_back(write_request(0, line, 4'd0, random_line_data(), random_strobe('1) | 64'h1));
+        scenario.push_back(writes[round]);
+        for (int i = 0; i < 3; i++)
+          scenario.push_back(read_request(i == 1 ? 1 : 0, line, 4'(i == 1)));
+        scenario.push_back(write_request(1, fresh_line(3, 62), 4'd13, random_line_data(), random_strobe('1) | 64'h1));
+        scenario.push_back(read_request(0, fresh_line(3, 63), 4'd13));
+        for (int i = scenario.size() - 6; i < scenario.size(); i++)
+          send(scenario[i]);
+        cycles(random_range(20, 60));
+      end
+      foreach (scenario[i])
+        wait_request(scenario[i]);
+
+      held = 0;
+      foreach (writes[i]) begin
+        fill_end = axi_end(writes[i].line(), 0);
+        if (writes[i].done && fill_end >= 0 && writes[i].first_response_cycle - fill_end >= 16)
+          held++;
+      end
+      note($sformatf("bank 3 under busy ports: %0d of %0d acknowledgments waited 16 cycles or more after their fill",
+                     held, writes.size()));
+      check(held >= 2, "bank 3's acknowledgments went out at once, so the busy ports never held its lines back");
+
+      stop_traffic();
+      for (int p = 0; p < 2; p++)
+        profile[p].banks = 8'hFF;
+      drain();
+      axi_quiet();
+    endtask
+
     task test_hazards();
       power_up();
       set_mask(13, 16'h0000);
@@ -1009,6 +1218,9 @@ package llc_bench_tests;
       hazard_two_misses();
       place_lines(8);
       hazard_shared_miss_under_load();
+      hazard_miss_waits_for_writeback();
+      hazard_miss_waits_for_fill_entry();
+      hazard_line_slots_held();
 
       // DEADLOCK UNDER BACK-PRESSURE
       build_pools(24, 16, 0, 2);
