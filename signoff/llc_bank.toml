@@ -63,3 +63,9 @@ reason = "fixed by the bank's AXI4 use: IDs 0, len 3, size 4, INCR, cache 0011, 
 what = "unread_input"
 names = ["axi_bid", "axi_rid", "axi_rlast", "axi_bresp[0]", "axi_rresp[0]"]
 reason = "one ID each direction with bursts returned whole and in order; bit 1 of a response tells an error"
+
+# The sign-off simulator miscomputes Yosys's rewrite of the request queue's lane write (a part-select that lies
+# partly below bit 0), so every run that writes a line fails with no mutant on. The queue runs as written.
+[[mutants.keep]]
+module = "llc_req_queue"
+reason = "Verilator 5.046 miscomputes Yosys's rewrite of its lane write; simulated as written, with no mutant inside"

@@ -116,3 +116,9 @@ scheme = "qualified"
 from = ["u_config_sync.table_copy"]
 to = ["u_config_sync.table_q"]
 reason = "table held stable across the four-phase handshake, loaded on the synchronized request"
+
+# The sign-off simulator miscomputes Yosys's rewrite of the request queue's lane write (a part-select that lies
+# partly below bit 0), so every run that writes a line fails with no mutant on. The queue runs as written.
+[[mutants.keep]]
+module = "llc_req_queue"
+reason = "Verilator 5.046 miscomputes Yosys's rewrite of its lane write; simulated as written, with no mutant inside"
