@@ -1,6 +1,6 @@
 include = ["signoff/llc_top.limits.toml", "signoff/llc_top.power.toml"]
 design = "designs/llc_top.json"
-patience = 4
+patience = 8
 
 [files]
 synth = "build/llc_top/synth/llc_top.v"
