@@ -144,15 +144,22 @@ early: early-bank early-top
 
 # CONTINUOUS INTEGRATION
 # Function checks at the top, the bank through global placement with its equivalence, and both levels early.
-# CI_LAYOUT names the layout's targets for that, from the flow's make files.
-CI_CHECKS := lock,design,bench,mutants
+# CI_LAYOUT names the layout's targets for that, from the flow's make files. The function checks and the layout
+# run side by side, each on half the threads.
+CI_CHECKS := lock,design,bench,coverage,mutants
 CI_LAYOUT ?=
+CI_THREADS = $(shell echo $$(( $(THREADS) > 1 ? $(THREADS) / 2 : 1 )))
+
+ci-function:
+	signoff run signoff/$(TOP).toml --only $(CI_CHECKS) -j $(CI_THREADS)
+
+ci-layout:
+	@test -n "$(CI_LAYOUT)" || { echo "ci: the layout flow names no CI_LAYOUT targets" >&2; exit 1; }
+	$(MAKE) --no-print-directory THREADS=$(CI_THREADS) $(CI_LAYOUT) equiv-bank early
 
 ci:
-	@test -n "$(CI_LAYOUT)" || { echo "ci: the layout flow names no CI_LAYOUT targets" >&2; exit 1; }
-	signoff run signoff/$(TOP).toml --only $(CI_CHECKS) -j $(THREADS)
-	$(MAKE) --no-print-directory $(CI_LAYOUT) equiv-bank early
-.PHONY: ci
+	$(MAKE) --no-print-directory -j 2 ci-function ci-layout
+.PHONY: ci ci-function ci-layout
 
 # SIGN-OFF
 # Every level from its layout to GDS, then the command on each. SIGNOFF_LAYOUT comes from the flow's make files.

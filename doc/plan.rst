@@ -932,4 +932,7 @@ Targets
 Status
 ------
 
-RTL freeze has not been declared.
+The RTL is frozen as of commit ``7795a71``, whose change released the port gates
+one edge after the synchronized reset. A later change to ``rtl/`` needs a reason
+from a report, a review finding or a failing test, written in its commit. CI
+checks coverage from then on.
