@@ -57,10 +57,10 @@ name = "fakeram7_64x28"
 model = ["model/sram/fakeram7_64x28.v"]
 
 [[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*", "u_bank*/scan_in*"]
+hold = { scan_en = 0, scan_mode = 0, "u_bank*/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped after the floorplan and stitched after global placement, where the bank chains join the top's"
+reason = "scan flops are swapped after the floorplan and stitched after global placement, where the bank chains join the top's; a bank's scan inputs matter only while it shifts"
 
 # AXI4 fields that the banks' protocol fixes: one ID each direction, 4-beat INCR bursts of 16 bytes, line-aligned
 # addresses, one cache and protection setting.
