@@ -224,6 +224,7 @@ package llc_bench_pkg;
   slave_knobs_t slave [8];
 
   bit [1:0] forced_r_response [line_t];           // next read burst of the line
+  int       forced_r_beat [line_t];               // beat that carries the forced error, else a random one
   bit [1:0] forced_b_response [line_t];           // next write burst of the line
 
   typedef struct {
@@ -348,6 +349,7 @@ package llc_bench_pkg;
     requests_taken = 0;
     last_progress_cycle = 0;
     forced_r_response.delete();
+    forced_r_beat.delete();
     forced_b_response.delete();
     axi_log = {};
     ar_cycle.delete();

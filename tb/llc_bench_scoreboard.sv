@@ -101,6 +101,11 @@ package llc_bench_scoreboard;
     r.write = 0;
     r.addr = line_address(placed_lines[bank][random_below(placed_lines[bank].size())]);
     r.partition = random_range(profile[port].partition_low, profile[port].partition_high);
+    if (profile[port].write_percent > 0 && chance(profile[port].write_percent)) begin
+      r.write = 1;
+      r.data = random_line_data();
+      r.strobe = random_strobe(shared_region(2'(port)));
+    end
     return r;
   endfunction
 

@@ -525,8 +525,10 @@ package llc_bench_tests;
           for (int n = 0; n < 2; n++) begin
             r = read_request(p, placed_lines[b][random_below(placed_lines[b].size())], 4'(p));
             access(r);
-            cycles(6);
+            cycles(random_range(6, 9));
             latency = r.first_response_cycle - r.accept_cycle - 1;
+            check(latency == 8, $sformatf("read hit of %h from port %0d without contention: first beat after edge %0d, expected 8",
+                                          r.addr, p, latency));
             if (latency > worst)
               worst = latency;
           end
@@ -840,7 +842,7 @@ package llc_bench_tests;
     endtask
 
     // Requests to a line whose write-back or non-allocating write has no B yet wait for the B.
-    task hazard_write_in_flight();
+    task hazard_write_in_flight(int bank, int hold);
       bench_request rz;
       bench_request rv;
       bench_request wq;
@@ -849,28 +851,29 @@ package llc_bench_tests;
       line_t        z;
       line_t        q;
       fast_memory();
-      v = fresh_line(2, 50);
-      z = fresh_line(2, 50);
+      v = fresh_line(bank, 50);
+      z = fresh_line(bank, 50);
       serial_write(0, v, 4'd14);
       clear_axi_history();
-      slave[2].hold_writes = 1;
+      slave[bank].hold_writes = 1;
       rz = read_request(1, z, 4'd14);
       send(rz);
       wait_address(v, 1);
       rv = read_request(2, v, 4'd0);
       send(rv);
-      cycles(150);
-      check(!rv.done, "a read of a victim line was answered before the write-back's B");
-      slave[2].hold_writes = 0;
+      cycles(hold);
+      check(!rv.done, $sformatf("bank %0d: a read of a victim line was answered before the write-back's B", bank));
+      slave[bank].hold_writes = 0;
       wait_request(rz);
       wait_request(rv);
       axi_quiet();
-      check(rv.done_cycle > axi_end(v, 1), "a read of a victim line was answered before the write-back's B");
-      check(axi_count(v, 0) == 1, "the victim line was not read again after its write-back");
+      check(rv.done_cycle > axi_end(v, 1),
+            $sformatf("bank %0d: a read of a victim line was answered before the write-back's B", bank));
+      check(axi_count(v, 0) == 1, $sformatf("bank %0d: the victim line was not read again after its write-back", bank));
 
-      q = fresh_line(2, 51);
+      q = fresh_line(bank, 51);
       clear_axi_history();
-      slave[2].hold_writes = 1;
+      slave[bank].hold_writes = 1;
       wq = write_request(0, q, 4'd13, random_line_data(), random_strobe('1) | 64'h8000_0000_0000_0000);
       rq = read_request(3, q, 4'd0);
       rq.check_kind = CHECK_EXPLICIT;
@@ -878,57 +881,192 @@ package llc_bench_tests;
       send(wq);
       wait_address(q, 1);
       send(rq);
-      cycles(150);
-      check(!wq.done && !rq.done, "a non-allocating write or a read behind it was answered before the B");
-      slave[2].hold_writes = 0;
+      cycles(hold);
+      check(!wq.done && !rq.done,
+            $sformatf("bank %0d: a non-allocating write or a read behind it was answered before the B", bank));
+      slave[bank].hold_writes = 0;
       wait_request(wq);
       wait_request(rq);
       axi_quiet();
       check(wq.done_cycle > axi_end(q, 1) && rq.done_cycle > axi_end(q, 1),
-            "a non-allocating write or a read behind it was answered before the B");
+            $sformatf("bank %0d: a non-allocating write or a read behind it was answered before the B", bank));
     endtask
 
-    // The second of two misses to one set sees the first one's reserved way and count.
+    // The second of two misses to one set sees the first one's reserved way and count, in every bank at once.
+    // Four rounds, each followed by one more fill, put the first miss in each of the four miss entries.
     task hazard_two_misses();
-      line_t a;
-      line_t b;
-      line_t c;
-      line_t d;
-      fast_memory();
-      slow_reads(5, 60);
-      slow_reads(6, 60);
-      a = fresh_line(5, 52);
-      b = fresh_line(5, 52);
-      c = fresh_line(5, 53);
-      d = fresh_line(5, 53);
-      send(read_request(0, a, 4'd14));
-      send(read_request(0, b, 4'd14));
-      send(read_request(1, c, 4'd15));
-      send(read_request(1, d, 4'd15));
-      drain();
-      axi_quiet();
-      fast_memory();
-      clear_axi_history();
-      access(read_request(2, a, 4'd0));
-      access(read_request(2, c, 4'd0));
-      access(read_request(2, d, 4'd0));
-      check(axi_log.size() == 0, "a line allocated by one of two misses to one set was not resident");
-      access(read_request(2, b, 4'd2));
-      check(axi_count(b, 0) == 1, "the second miss into a one-way mask was installed");
+      line_t a [8];
+      line_t b [8];
+      line_t c [8];
+      line_t d [8];
+      for (int round = 0; round < 4; round++) begin
+        fast_memory();
+        for (int k = 0; k < 8; k++) begin
+          slow_reads(k, 60);
+          a[k] = fresh_line(k, 16 + 2 * round);
+          b[k] = fresh_line(k, 16 + 2 * round);
+          c[k] = fresh_line(k, 17 + 2 * round);
+          d[k] = fresh_line(k, 17 + 2 * round);
+          send(read_request(0, a[k], 4'd14));
+          send(read_request(0, b[k], 4'd14));
+          send(read_request(1, c[k], 4'd15));
+          send(read_request(1, d[k], 4'd15));
+        end
+        drain();
+        axi_quiet();
+        fast_memory();
+        clear_axi_history();
+        for (int k = 0; k < 8; k++) begin
+          send(read_request(2, a[k], 4'd0));
+          send(read_request(3, c[k], 4'd0));
+          send(read_request(2 + k % 2, d[k], 4'd0));
+        end
+        drain();
+        for (int k = 0; k < 8; k++)
+          check(axi_count(a[k], 0) + axi_count(c[k], 0) + axi_count(d[k], 0) == 0,
+                $sformatf("bank %0d: a line allocated by one of two misses to one set was not resident", k));
+        for (int k = 0; k < 8; k++)
+          send(read_request(k % 4, b[k], 4'd2));
+        drain();
+        axi_quiet();
+        for (int k = 0; k < 8; k++)
+          check(axi_count(b[k], 0) == 1, $sformatf("bank %0d: the second miss into a one-way mask was installed", k));
+        for (int k = 0; k < 8; k++)
+          send(read_request(k % 4, fresh_line(k, 24), 4'(k % 4)));
+        drain();
+        axi_quiet();
+      end
 
-      slow_reads(6, 60);
-      a = fresh_line(6, 54);
-      b = fresh_line(6, 55);
-      send(read_request(3, a, 4'd12));
-      send(read_request(3, b, 4'd12));
+      clear_axi_history();
+      for (int k = 0; k < 8; k++) begin
+        slow_reads(k, 60);
+        a[k] = fresh_line(k, 54);
+        b[k] = fresh_line(k, 55);
+        send(read_request(3, a[k], 4'd12));
+        send(read_request(3, b[k], 4'd12));
+      end
       drain();
       axi_quiet();
       fast_memory();
       clear_axi_history();
-      access(read_request(2, a, 4'd2));
-      check(axi_log.size() == 0, "the first miss of a partition with quota 1 was not installed");
-      access(read_request(2, b, 4'd2));
-      check(axi_count(b, 0) == 1, "the second miss of a partition with quota 1 was installed");
+      for (int k = 0; k < 8; k++)
+        send(read_request(k % 4, a[k], 4'd2));
+      drain();
+      for (int k = 0; k < 8; k++)
+        check(axi_count(a[k], 0) == 0, $sformatf("bank %0d: the first miss of a partition with quota 1 was not installed", k));
+      for (int k = 0; k < 8; k++)
+        send(read_request(k % 4, b[k], 4'd2));
+      drain();
+      axi_quiet();
+      for (int k = 0; k < 8; k++)
+        check(axi_count(b[k], 0) == 1, $sformatf("bank %0d: the second miss of a partition with quota 1 was installed", k));
+    endtask
+
+    // Every bank holds four fills while the memory keeps their R bursts, once with the oldest fill in each of its
+    // four entries. With all four entries sent, no further AR may leave before a burst returns.
+    task hazard_four_fills_in_every_bank();
+      bench_request fills [$];
+      fast_memory();
+      for (int round = 0; round < 4; round++) begin
+        clear_axi_history();
+        fills = {};
+        for (int b = 0; b < 8; b++) begin
+          slave[b].hold_reads = 1;
+          for (int i = 0; i < 4; i++) begin
+            fills.push_back(read_request(i, fresh_line(b, 36 + i), 4'(i)));
+            send(fills[fills.size() - 1]);
+          end
+        end
+        foreach (fills[i])
+          wait_address(fills[i].line(), 0);
+        cycles(24);
+        for (int b = 0; b < 8; b++)
+          slave[b].hold_reads = 0;
+        drain();
+        axi_quiet();
+        foreach (fills[i])
+          check(axi_count(fills[i].line(), 0) == 1,
+                $sformatf("bank %0d: %0d reads of line %h for one miss", fills[i].addr[8:6], axi_count(fills[i].line(), 0),
+                          fills[i].addr));
+
+        // One more fill moves each bank's oldest entry on by one.
+        for (int b = 0; b < 8; b++)
+          send(read_request(b % 4, fresh_line(b, 36 + round), 4'(b % 4)));
+        drain();
+        axi_quiet();
+      end
+    endtask
+
+    // A read of partition 0 waits for the write-back of its line, while misses of partition 13 (mask 0) stream
+    // through the tag pipeline. Whenever the B response wakes the read, the miss in the pipeline keeps its own
+    // mask, so none of those lines may be installed. The wake lands in a given cycle of a slot only by chance,
+    // so the scene is repeated.
+    task hazard_mask_of_waking_request();
+      line_t        victims [8];
+      bench_request stream [$];
+      int           set;
+      fast_memory();
+      for (int b = 0; b < 8; b++) begin
+        slave[b].read_latency_low = 1;
+        slave[b].read_latency_high = 3;
+      end
+      stream = {};
+      for (int round = 0; round < 40; round++) begin
+        set = 8 + round % 4;
+        for (int b = 0; b < 8; b++) begin
+          victims[b] = fresh_line(b, set);
+          send(write_request(b % 4, victims[b], 4'd14, random_line_data(), random_strobe('1) | 64'h1));
+        end
+        drain();
+        for (int b = 0; b < 8; b++) begin
+          slave[b].hold_writes = 1;
+          send(read_request(b % 4, fresh_line(b, set), 4'd14));
+        end
+        for (int b = 0; b < 8; b++)
+          wait_address(victims[b], 1);
+        for (int b = 0; b < 8; b++)
+          send(read_request(1, victims[b], 4'd0));
+        for (int i = 0; i < 9; i++)
+          for (int b = 0; b < 8; b++) begin
+            stream.push_back(read_request(i % 3 == 0 ? 0 : 1 + i % 3, fresh_line(b, set), 4'd13));
+            send(stream[stream.size() - 1]);
+          end
+        cycles(random_range(6, 20));
+        for (int b = 0; b < 8; b++)
+          slave[b].hold_writes = 0;
+        drain();
+      end
+      axi_quiet();
+      clear_axi_history();
+      foreach (stream[i])
+        send(read_request(i % 4, stream[i].line(), 4'd13));
+      drain();
+      axi_quiet();
+      foreach (stream[i])
+        check(axi_count(stream[i].line(), 0) == 1,
+              $sformatf("bank %0d: a miss of partition 13 (mask 0) installed line %h while an older read woke",
+                        stream[i].addr[8:6], stream[i].addr));
+      clear_axi_history();
+    endtask
+
+    // Every port reads and writes placed lines in every bank at full rate, each writing its own words, so that
+    // acknowledgments and read lines meet in the banks' slots and at the allocator.
+    task hazard_mixed_hits();
+      fast_memory();
+      for (int p = 0; p < 4; p++) begin
+        profile[p].kind = TRAFFIC_WORKLOAD;
+        profile[p].max_outstanding = 64;
+        profile[p].issue_percent = 100;
+        profile[p].write_percent = 25 + 10 * p;
+        profile[p].partition_low = p;
+        profile[p].partition_high = p;
+        bank_order_index[p] = 8;
+      end
+      cycles(3000);
+      stop_traffic();
+      drain();
+      for (int p = 0; p < 4; p++)
+        profile[p].write_percent = 0;
     endtask
 
     // A shared-line miss waits for a slow fill while spread hits keep every other port at its rate.
@@ -1040,7 +1178,7 @@ package llc_bench_tests;
     // Both write-back entries hold non-allocating writes whose B is held back. Two read misses in one set then
     // choose dirty victims, find no write-back entry and wait, while hits to their victims and to other lines
     // go on. Once the B responses come, the older miss issues first.
-    task hazard_miss_waits_for_writeback();
+    task hazard_miss_waits_for_writeback(int bank);
       bench_request writes [$];
       bench_request first;
       bench_request second;
@@ -1049,22 +1187,20 @@ package llc_bench_tests;
       line_t        hits [$];
 
       fast_memory();
-      set_mask(11, 16'h0002);
-      wait_table();
-      victim_first = fresh_line(4, 56);
-      victim_second = fresh_line(4, 56);
+      victim_first = fresh_line(bank, 56);
+      victim_second = fresh_line(bank, 56);
       serial_write(0, victim_first, 4'd14, random_strobe('1) | 64'h1);
       serial_write(1, victim_second, 4'd11);
 
       clear_axi_history();
-      slave[4].hold_writes = 1;
+      slave[bank].hold_writes = 1;
       for (int i = 0; i < 2; i++) begin
-        writes.push_back(write_request(1, fresh_line(4, 57 + i), 4'd13, random_line_data(), random_strobe('1) | 64'h1));
+        writes.push_back(write_request(1, fresh_line(bank, 57 + i), 4'd13, random_line_data(), random_strobe('1) | 64'h1));
         send(writes[i]);
         wait_address(writes[i].line(), 1);
       end
-      first = read_request(0, fresh_line(4, 56), 4'd14);
-      second = read_request(0, fresh_line(4, 56), 4'd11);
+      first = read_request(0, fresh_line(bank, 56), 4'd14);
+      second = read_request(0, fresh_line(bank, 56), 4'd11);
       send(first);
       wait_accepted(first);
       cycles(4);
@@ -1072,14 +1208,14 @@ package llc_bench_tests;
       wait_accepted(second);
       cycles(40);
 
-      hits = '{victim_first, victim_second, placed_lines[4][0], victim_first, placed_lines[4][1], victim_second,
-               placed_lines[4][2], victim_first};
-      hits_beside_waiting_misses(hits, "write-back");
+      hits = '{victim_first, victim_second, placed_lines[bank][0], victim_first, placed_lines[bank][1], victim_second,
+               placed_lines[bank][2], victim_first};
+      hits_beside_waiting_misses(hits, $sformatf("bank %0d write-back", bank));
       check(!first.done && !second.done && !ar_cycle.exists(first.line()) && !ar_cycle.exists(second.line())
             && !aw_cycle.exists(victim_first) && !aw_cycle.exists(victim_second),
-            "a miss with a dirty victim went on while both write-back entries were held");
+            $sformatf("bank %0d: a miss with a dirty victim went on while both write-back entries were held", bank));
 
-      slave[4].hold_writes = 0;
+      slave[bank].hold_writes = 0;
       wait_request(first);
       wait_request(second);
       foreach (writes[i])
@@ -1088,10 +1224,10 @@ package llc_bench_tests;
       axi_quiet();
       check(ar_cycle.exists(first.line()) && ar_cycle.exists(second.line())
             && ar_cycle[first.line()] < ar_cycle[second.line()],
-            "the older of two misses waiting for a write-back entry did not issue first");
+            $sformatf("bank %0d: the older of two misses waiting for a write-back entry did not issue first", bank));
       check(aw_cycle.exists(victim_first) && aw_cycle.exists(victim_second)
             && aw_cycle[victim_first] < aw_cycle[victim_second],
-            "the victims of two waiting misses were not written back in the misses' order");
+            $sformatf("bank %0d: the victims of two waiting misses were not written back in the misses' order", bank));
 
       // The victims come back from memory with their writes.
       access(read_request(2, victim_first, 4'd2));
@@ -1214,13 +1350,20 @@ package llc_bench_tests;
       hazard_non_allocating_read(0);
       hazard_non_allocating_read(1);
       core_reset(MIN_RESET_NS);
-      hazard_write_in_flight();
+      for (int b = 0; b < 8; b++)
+        hazard_write_in_flight((b + 2) % 8, b == 0 ? 150 : 60);
       hazard_two_misses();
+      hazard_four_fills_in_every_bank();
+      hazard_mask_of_waking_request();
       place_lines(8);
       hazard_shared_miss_under_load();
-      hazard_miss_waits_for_writeback();
+      set_mask(11, 16'h0002);
+      wait_table();
+      for (int b = 0; b < 8; b++)
+        hazard_miss_waits_for_writeback((b + 4) % 8);
       hazard_miss_waits_for_fill_entry();
       hazard_line_slots_held();
+      hazard_mixed_hits();
 
       // DEADLOCK UNDER BACK-PRESSURE
       build_pools(24, 16, 0, 2);
@@ -1456,6 +1599,78 @@ package llc_bench_tests;
       read_back_pools();
     endtask
 
+    // Sixteen lines fill one set of every bank, and later misses there must pick their victims by the NRU bits.
+    task quota_nru_every_bank();
+      line_t lines [$];
+      for (int b = 0; b < 8; b++) begin
+        lines = {};
+        for (int i = 0; i < 16; i++) begin
+          lines.push_back(fresh_line(b, 14));
+          serial_read(i % 4, lines[i], 4'(9 + i % 2));
+        end
+        for (int i = 0; i < 10; i++)
+          if (i % 3 == 1)
+            serial_read(random_below(4), lines[random_below(lines.size())], 4'd9);
+          else begin
+            lines.push_back(fresh_line(b, 14));
+            if (i % 3 == 0)
+              serial_write(random_below(4), lines[lines.size() - 1], 4'd10, random_strobe('1) | 64'h1);
+            else
+              serial_read(random_below(4), lines[lines.size() - 1], 4'd9);
+          end
+      end
+    endtask
+
+    // A line that another partition evicts leaves its owner's count, so an owner at quota 1 may allocate again.
+    // All sixteen partitions are tested in every bank, half at a time from an empty cache, each in sets of its own.
+    task quota_owner_counts();
+      line_t first [8][16];
+      line_t later [8][16];
+      int    evictor;
+      for (int half = 0; half < 2; half++) begin
+        core_reset(MIN_RESET_NS);
+        evictor = half == 0 ? 15 : 0;
+        for (int p = 8 * half; p < 8 * half + 8; p++) begin
+          set_mask(p, 16'hFFFF);
+          set_quota(p, 11'd1);
+        end
+        set_mask(evictor, 16'h0001);
+        set_quota(evictor, 11'd1024);
+        wait_table();
+        clear_axi_history();
+        for (int b = 0; b < 8; b++)
+          for (int p = 8 * half; p < 8 * half + 8; p++) begin
+            first[b][p] = fresh_line(b, 32 + p);
+            send(write_request(p % 4, first[b][p], 4'(p), random_line_data(), random_strobe('1) | 64'h1));
+          end
+        drain();
+        for (int b = 0; b < 8; b++)
+          for (int p = 8 * half; p < 8 * half + 8; p++)
+            send(read_request((p + 1) % 4, fresh_line(b, 32 + p), 4'(evictor)));
+        drain();
+        axi_quiet();
+        for (int b = 0; b < 8; b++)
+          for (int p = 8 * half; p < 8 * half + 8; p++) begin
+            check(axi_count(first[b][p], 1) == 1,
+                  $sformatf("bank %0d: the line of partition %0d was not evicted by partition %0d", b, p, evictor));
+            later[b][p] = fresh_line(b, 48 + p);
+            send(read_request((p + 2) % 4, later[b][p], 4'(p)));
+          end
+        drain();
+        axi_quiet();
+        clear_axi_history();
+        for (int b = 0; b < 8; b++)
+          for (int p = 8 * half; p < 8 * half + 8; p++)
+            send(read_request((p + 3) % 4, later[b][p], 4'(p)));
+        drain();
+        for (int b = 0; b < 8; b++)
+          for (int p = 8 * half; p < 8 * half + 8; p++)
+            check(axi_count(later[b][p], 0) == 0,
+                  $sformatf("bank %0d: partition %0d at quota 1 lost its line to partition %0d and then did not allocate",
+                            b, p, evictor));
+      end
+    endtask
+
     task test_quota();
       power_up();
       set_quota(4, 11'd3);
@@ -1464,10 +1679,12 @@ package llc_bench_tests;
       fast_memory();
       quota_at_limit();
       quota_full_set();
+      quota_nru_every_bank();
       quota_mask_ways();
       quota_zero();
       quota_values();
       quota_changes_under_traffic();
+      quota_owner_counts();
     endtask
 
     // AXI4 ERRORS
@@ -1591,6 +1808,32 @@ package llc_bench_tests;
       model.forget_line(v);
     endtask
 
+    // Every bank takes a fill whose error rides on each of the four R beats in turn.
+    task errors_on_every_beat();
+      line_t x;
+      for (int b = 0; b < 8; b++)
+        for (int k = 0; k < 4; k++) begin
+          x = fresh_line(b, 24 + k);
+          forced_r_beat[x] = k;
+          serial_read(k, x, 4'(k), (b + k) % 2 ? SLVERR : DECERR);
+          serial_read((k + 1) % 4, x, 4'(k));
+        end
+    endtask
+
+    // A write-back error in each bank sets that bank's STATUS bit and no other.
+    task write_back_error_every_bank();
+      for (int b = 0; b < 8; b++) begin
+        write_back_error(b, 28);
+        drain();
+        axi_quiet();
+        wait_write_error_bit(b);
+        apb_expect(STATUS_ADDR, 32'h1 << (8 + b), 32'hFFFF_FF00);
+        apb_write(STATUS_ADDR, 32'h1 << (8 + b));
+        apb_expect(STATUS_ADDR, 32'h0, 32'hFFFF_FF00);
+        b_errors = {};
+      end
+    endtask
+
     task errors_and_resets();
       write_back_error(3, 56);
       drain();
@@ -1632,6 +1875,8 @@ package llc_bench_tests;
       wait_table();
       fast_memory();
       errors_directed();
+      errors_on_every_beat();
+      write_back_error_every_bank();
       errors_and_resets();
 
       build_pools(24, 12, 16, 4);

@@ -172,6 +172,10 @@ module llc_tb_axi_memory (
     reads[index].response = '0;
     error_beat = random_below(4);
     if (forced_r_response.exists(reads[index].line)) begin
+      if (forced_r_beat.exists(reads[index].line)) begin
+        error_beat = forced_r_beat[reads[index].line];
+        forced_r_beat.delete(reads[index].line);
+      end
       reads[index].response[2*error_beat +: 2] = forced_r_response[reads[index].line];
       forced_r_response.delete(reads[index].line);
     end else if (line_kind(reads[index].line) == KIND_ERROR && chance(slave[bank].error_percent)) begin

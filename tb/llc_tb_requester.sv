@@ -83,7 +83,11 @@ module llc_tb_requester (
   // RESPONSES
   function automatic void response_beat();
     if (answering == null) begin
-      if (by_id[rsp_id] == null || !by_id[rsp_id].accepted) begin
+      if (by_id[rsp_id] == null) begin
+        fail($sformatf("port %0d: response beat for id %0d, which has no request outstanding", port, rsp_id));
+        return;
+      end
+      if (!by_id[rsp_id].accepted) begin
         fail($sformatf("port %0d: response beat for id %0d, which has no request outstanding", port, rsp_id));
         return;
       end
