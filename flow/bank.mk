@@ -102,6 +102,16 @@ export BANK_ROUTE_ITERATIONS  = 100
 export BANK_ROUTE_SLACK_LIMIT = 50
 export BANK_ROUTE_THREADS     = 8
 
+# ECO
+# The routed database is mended on extracted wires: slew and load, then setup, then hold.
+# Margins in ps and percent cover the difference from sign-off's own extraction.
+export BANK_ECO_SLEW_MARGIN = 10
+export BANK_ECO_SETUP_MARGIN = 5
+export BANK_ECO_HOLD_MARGIN = 10
+export BANK_ECO_ROUNDS = 2
+# Clock drivers keep clear of the rail stubs between a row end and its first strap on this layer.
+export BANK_ECO_RAIL_LAYER = M5
+
 # FILL
 export BANK_FILL_CELLS    = $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 
@@ -109,40 +119,75 @@ BANK_COMMON = flow/common/bank_setup.tcl flow/common/bank_pins.tcl
 BANK_FINAL  = $(BANK_BUILD)/final
 BANK_VIEWS  = $(BANK_BUILD)/views
 
+# CONTENT STAMPS
+# Each stage depends on a stamp (the Makefile's %.sum rule) of its scripts, its input database
+# and files, and the values of the BANK_* variables that its scripts read, so that a stage is
+# redone when one of those changes and never for a date alone. The thread count is no setting.
+bank_variables = $(sort $(filter-out BANK_BUILD,$(shell grep -oh 'BANK_[A-Z_]*' $(1))))
+bank_settings = $(foreach name,$(call bank_variables,$(1)),$(name)=$($(name))) $(firstword $(PNR)) \
+  corners=$(BANK_REPAIR_CORNERS) platform=$(PLATFORM_DIR)
+
+# Stamp NAME of a stage with scripts SCRIPTS and inputs INPUTS.
+define bank_stamp
+$$(BANK_BUILD)/$(1).sum: $(3)
+$$(BANK_BUILD)/$(1).sum: private STAMP_FILES = $(2) $(3)
+$$(BANK_BUILD)/$(1).sum: private export STAMP_SETTINGS = $$(call bank_settings,$(2))
+endef
+
+BANK_INPUTS = $(BANK_SDC) $(GRADE)
+
 # PLACEMENT STAGES
-$(BANK_BUILD)/1_floorplan.odb: flow/bank/floorplan.tcl $(BANK_COMMON) $(BANK_NETLIST) $(BANK_SDC)
+$(eval $(call bank_stamp,1_floorplan,flow/bank/floorplan.tcl $(BANK_COMMON),$(BANK_NETLIST) $(BANK_INPUTS)))
+$(BANK_BUILD)/1_floorplan.odb: $(BANK_BUILD)/1_floorplan.sum
 	mkdir -p $(BANK_BUILD)/logs $(BANK_BUILD)/reports
-	$(PNR) $< > $(BANK_BUILD)/logs/1_floorplan.log 2>&1
+	$(PNR) flow/bank/floorplan.tcl > $(BANK_BUILD)/logs/1_floorplan.log 2>&1
 
-$(BANK_BUILD)/2_power_grid.odb: flow/bank/power_grid.tcl $(BANK_COMMON) $(BANK_BUILD)/1_floorplan.odb
-	$(PNR) $< > $(BANK_BUILD)/logs/2_power_grid.log 2>&1
+$(eval $(call bank_stamp,2_power_grid,flow/bank/power_grid.tcl $(BANK_COMMON),$(BANK_BUILD)/1_floorplan.odb $(BANK_INPUTS)))
+$(BANK_BUILD)/2_power_grid.odb: $(BANK_BUILD)/2_power_grid.sum
+	$(PNR) flow/bank/power_grid.tcl > $(BANK_BUILD)/logs/2_power_grid.log 2>&1
 
-$(BANK_BUILD)/3_scan_swap.odb: flow/bank/scan_swap.tcl $(BANK_COMMON) flow/scan/swap_flops.tcl $(BANK_BUILD)/2_power_grid.odb
-	$(PNR) $< > $(BANK_BUILD)/logs/3_scan_swap.log 2>&1
+$(eval $(call bank_stamp,3_scan_swap,flow/bank/scan_swap.tcl $(BANK_COMMON) flow/scan/swap_flops.tcl,$(BANK_BUILD)/2_power_grid.odb \
+  $(BANK_INPUTS)))
+$(BANK_BUILD)/3_scan_swap.odb: $(BANK_BUILD)/3_scan_swap.sum
+	$(PNR) flow/bank/scan_swap.tcl > $(BANK_BUILD)/logs/3_scan_swap.log 2>&1
 
-$(BANK_BUILD)/4_global_place.odb: flow/bank/global_place.tcl $(BANK_COMMON) flow/scan/stitch_chains.tcl $(BANK_BUILD)/3_scan_swap.odb
-	$(PNR) $< > $(BANK_BUILD)/logs/4_global_place.log 2>&1
+$(eval $(call bank_stamp,4_global_place,flow/bank/global_place.tcl $(BANK_COMMON) flow/scan/stitch_chains.tcl,\
+  $(BANK_BUILD)/3_scan_swap.odb $(BANK_INPUTS)))
+$(BANK_BUILD)/4_global_place.odb: $(BANK_BUILD)/4_global_place.sum
+	$(PNR) flow/bank/global_place.tcl > $(BANK_BUILD)/logs/4_global_place.log 2>&1
 
-$(BANK_BUILD)/5_detail_place.odb $(BANK_BUILD)/5_detail_place.def $(BANK_BUILD)/5_detail_place.v &: flow/bank/detail_place.tcl \
-  $(BANK_COMMON) $(BANK_BUILD)/4_global_place.odb
-	$(PNR) $< > $(BANK_BUILD)/logs/5_detail_place.log 2>&1
+$(eval $(call bank_stamp,5_detail_place,flow/bank/detail_place.tcl $(BANK_COMMON),$(BANK_BUILD)/4_global_place.odb $(BANK_INPUTS)))
+$(BANK_BUILD)/5_detail_place.odb $(BANK_BUILD)/5_detail_place.def $(BANK_BUILD)/5_detail_place.v &: $(BANK_BUILD)/5_detail_place.sum
+	$(PNR) flow/bank/detail_place.tcl > $(BANK_BUILD)/logs/5_detail_place.log 2>&1
 
 # CLOCK TREE AND ROUTING STAGES
-$(BANK_BUILD)/6_clock_tree.odb: flow/bank/clock_tree.tcl $(BANK_COMMON) flow/common/bank_clock.tcl $(BANK_BUILD)/5_detail_place.odb
-	$(PNR) $< > $(BANK_BUILD)/logs/6_clock_tree.log 2>&1
+$(eval $(call bank_stamp,6_clock_tree,flow/bank/clock_tree.tcl $(BANK_COMMON) flow/common/bank_clock.tcl,\
+  $(BANK_BUILD)/5_detail_place.odb $(BANK_INPUTS)))
+$(BANK_BUILD)/6_clock_tree.odb: $(BANK_BUILD)/6_clock_tree.sum
+	$(PNR) flow/bank/clock_tree.tcl > $(BANK_BUILD)/logs/6_clock_tree.log 2>&1
 
-$(BANK_BUILD)/7_timing_repair.odb: flow/bank/timing_repair.tcl $(BANK_COMMON) $(BANK_BUILD)/6_clock_tree.odb
-	BANK_CORNERS='$(BANK_REPAIR_CORNERS)' $(PNR) $< > $(BANK_BUILD)/logs/7_timing_repair.log 2>&1
+$(eval $(call bank_stamp,7_timing_repair,flow/bank/timing_repair.tcl $(BANK_COMMON),$(BANK_BUILD)/6_clock_tree.odb $(BANK_INPUTS)))
+$(BANK_BUILD)/7_timing_repair.odb: $(BANK_BUILD)/7_timing_repair.sum
+	BANK_CORNERS='$(BANK_REPAIR_CORNERS)' $(PNR) flow/bank/timing_repair.tcl > $(BANK_BUILD)/logs/7_timing_repair.log 2>&1
 
-$(BANK_BUILD)/8_global_route.odb: flow/bank/global_route.tcl $(BANK_COMMON) $(BANK_BUILD)/7_timing_repair.odb
-	BANK_CORNERS='$(BANK_REPAIR_CORNERS)' $(PNR) $< > $(BANK_BUILD)/logs/8_global_route.log 2>&1
+$(eval $(call bank_stamp,8_global_route,flow/bank/global_route.tcl $(BANK_COMMON) flow/common/bank_clock.tcl,\
+  $(BANK_BUILD)/7_timing_repair.odb $(BANK_INPUTS)))
+$(BANK_BUILD)/8_global_route.odb: $(BANK_BUILD)/8_global_route.sum
+	BANK_CORNERS='$(BANK_REPAIR_CORNERS)' $(PNR) flow/bank/global_route.tcl > $(BANK_BUILD)/logs/8_global_route.log 2>&1
 
-$(BANK_BUILD)/9_detail_route.odb: flow/bank/detail_route.tcl $(BANK_COMMON) $(BANK_BUILD)/8_global_route.odb
-	BANK_CORNERS='$(BANK_REPAIR_CORNERS)' $(PNR) $< > $(BANK_BUILD)/logs/9_detail_route.log 2>&1
+$(eval $(call bank_stamp,9_detail_route,flow/bank/detail_route.tcl $(BANK_COMMON),$(BANK_BUILD)/8_global_route.odb $(BANK_INPUTS)))
+$(BANK_BUILD)/9_detail_route.odb: $(BANK_BUILD)/9_detail_route.sum
+	BANK_CORNERS='$(BANK_REPAIR_CORNERS)' $(PNR) flow/bank/detail_route.tcl > $(BANK_BUILD)/logs/9_detail_route.log 2>&1
 
+# POST-ROUTE ECO
+$(eval $(call bank_stamp,9_eco,flow/bank/eco.tcl $(BANK_COMMON) flow/common/bank_clock.tcl,$(BANK_BUILD)/9_detail_route.odb $(BANK_INPUTS)))
+$(BANK_BUILD)/9_eco.odb: $(BANK_BUILD)/9_eco.sum
+	BANK_CORNERS='$(BANK_REPAIR_CORNERS)' $(PNR) flow/bank/eco.tcl > $(BANK_BUILD)/logs/9_eco.log 2>&1
+
+$(eval $(call bank_stamp,10_finish,flow/bank/finish.tcl $(BANK_COMMON),$(BANK_BUILD)/9_eco.odb $(BANK_INPUTS)))
 $(BANK_BUILD)/10_finish.odb $(BANK_FINAL)/llc_bank.def $(BANK_FINAL)/llc_bank.v $(BANK_FINAL)/llc_bank.lef &: \
-  flow/bank/finish.tcl $(BANK_COMMON) $(BANK_BUILD)/9_detail_route.odb
-	$(PNR) $< > $(BANK_BUILD)/logs/10_finish.log 2>&1
+  $(BANK_BUILD)/10_finish.sum
+	$(PNR) flow/bank/finish.tcl > $(BANK_BUILD)/logs/10_finish.log 2>&1
 
 # GDS
 # The kit ships no layout of the fakeram macros, which stay black boxes.
@@ -151,8 +196,9 @@ BANK_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach macro,$(BANK_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 BANK_CELL_GDS = $(foreach flavor,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
 
-$(BANK_FINAL)/llc_bank.gds: flow/bank/stream.py $(BANK_FINAL)/llc_bank.def
-	$(PYTHON_EXE) $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --def $(BANK_FINAL)/llc_bank.def --top llc_bank \
+$(eval $(call bank_stamp,stream,flow/bank/stream.py,$(BANK_FINAL)/llc_bank.def $(BANK_LEFS) $(BANK_CELL_GDS)))
+$(BANK_FINAL)/llc_bank.gds: $(BANK_BUILD)/stream.sum
+	$(PYTHON_EXE) flow/bank/stream.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --def $(BANK_FINAL)/llc_bank.def --top llc_bank \
 	  --lef $(BANK_LEFS) --gds $(BANK_CELL_GDS) --black-boxes 'fakeram.*' --out $@ > $(BANK_BUILD)/logs/stream.log 2>&1 \
 	  || { tail -20 $(BANK_BUILD)/logs/stream.log; exit 1; }
 
@@ -175,17 +221,18 @@ $(BANK_VIEWS)/llc_bank.lef $(BANK_VIEWS)/llc_bank.v: $(BANK_VIEWS)/%: $(BANK_FIN
 	mkdir -p $(@D)
 	cp $< $@
 
-$(BANK_VIEWS)/llc_bank_%.lib $(BANK_VIEWS)/llc_bank_%.spef: flow/bank/views.tcl $(BANK_COMMON) $(BANK_BUILD)/10_finish.odb \
-  $(BANK_VIEW_SDC)
+$(foreach corner,$(BANK_VIEW_CORNERS),$(eval $(call bank_stamp,views_$(corner),flow/bank/views.tcl $(BANK_COMMON),\
+  $(BANK_BUILD)/10_finish.odb $(BANK_VIEW_SDC) $(GRADE))))
+$(BANK_VIEWS)/llc_bank_%.lib $(BANK_VIEWS)/llc_bank_%.spef: $(BANK_BUILD)/views_%.sum
 	mkdir -p $(BANK_VIEWS)
-	BANK_CORNER=$* BANK_SDC=$(BANK_VIEW_SDC) $(PNR) $< > $(BANK_BUILD)/logs/views_$*.log 2>&1
+	BANK_CORNER=$* BANK_SDC=$(BANK_VIEW_SDC) $(PNR) flow/bank/views.tcl > $(BANK_BUILD)/logs/views_$*.log 2>&1
 
 BANK_VIEW_FILES = $(BANK_VIEWS)/llc_bank.lef $(BANK_VIEWS)/llc_bank.v $(BANK_VIEWS)/llc_bank.sdc \
   $(foreach corner,$(BANK_VIEW_CORNERS),$(BANK_VIEWS)/llc_bank_$(corner).lib $(BANK_VIEWS)/llc_bank_$(corner).spef)
 
 # REPORTS AND CHECKS
 # Timing, insertion and skew of a stage at one corner, in a session of its own.
-BANK_REPORTED = 6_clock_tree 7_timing_repair 9_detail_route 10_finish
+BANK_REPORTED = 6_clock_tree 7_timing_repair 9_detail_route 9_eco 10_finish
 bank_report = $(foreach stage,$(1),$(foreach corner,$(BANK_REPAIR_CORNERS),$(BANK_BUILD)/reports/$(stage).$(corner).rpt))
 
 $(BANK_BUILD)/reports/%.ss.rpt: flow/bank/report.tcl flow/common/bank_clock.tcl $(BANK_BUILD)/%.odb
@@ -217,11 +264,12 @@ bank-place: $(BANK_BUILD)/5_detail_place.odb
 bank-clock: $(BANK_BUILD)/6_clock_tree.odb $(call bank_report,6_clock_tree)
 bank-repair: $(BANK_BUILD)/7_timing_repair.odb $(call bank_report,7_timing_repair)
 bank-route: $(BANK_BUILD)/9_detail_route.odb $(call bank_report,9_detail_route)
+bank-eco: $(BANK_BUILD)/9_eco.odb $(call bank_report,9_eco)
 bank-final: $(BANK_FINAL)/llc_bank.def $(BANK_FINAL)/llc_bank.gds $(call bank_report,10_finish)
 bank-views: bank-final $(BANK_VIEW_FILES)
 bank-images: $(BANK_IMAGE) $(BANK_ROUTED_IMAGE)
 
-.PHONY: bank-check bank-place bank-clock bank-repair bank-route bank-final bank-views bank-images
+.PHONY: bank-check bank-place bank-clock bank-repair bank-route bank-eco bank-final bank-views bank-images
 
 # LEVEL INTERFACE
 # CI takes the bank through placement and its floorplan check; sign-off takes it to its views.

@@ -1,6 +1,6 @@
 source $::env(FLOW_DIR)/common/bank_setup.tcl
 
-bank_open 9_detail_route
+bank_open 9_eco
 
 # FILL
 # Every gap in the rows gets a filler, taps stay where the floorplan put them.

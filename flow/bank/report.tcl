@@ -8,7 +8,7 @@ bank_open $stage
 
 # Routed stages are extracted. Global routes are not kept in the database, so that stage is
 # timed on placement estimates here and on its routes in its own log.
-bank_follow_tree [expr {[regexp {detail_route|finish} $stage] ? "extracted" : "placement"}]
+bank_follow_tree [expr {[regexp {detail_route|eco|finish} $stage] ? "extracted" : "placement"}]
 
 bank_report_clock_tree $stage
 set report $::env(BANK_BUILD)/reports/$stage.$corner.rpt

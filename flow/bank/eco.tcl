@@ -1,0 +1,225 @@
+source $::env(FLOW_DIR)/common/bank_setup.tcl
+source $::env(FLOW_DIR)/common/bank_clock.tcl
+
+bank_open 9_detail_route
+set_thread_count $::env(BANK_ROUTE_THREADS)
+
+# ROUTED TIMING
+bank_follow_tree extracted
+bank_report_corners 9_eco_start
+
+# CELLS AND NETS AS ROUTED
+proc eco_cell_state {inst} {
+  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+proc eco_net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+# HOLD CELLS THAT COST SETUP
+# Hold repair on global routes padded some input paths whose registers the routed tree clocks
+# earlier than estimated. Where a path from an input port now misses setup at the slow corner,
+# the hold cells that drive it alone come out, and hold repair pads again what it still needs.
+proc eco_remove_costly_hold_cells {corner} {
+  set spare [dict create]
+  foreach path_end [find_timing_paths -path_delay max -corner $corner -from [all_inputs] -group_path_count 5000 \
+    -endpoint_path_count 1 -slack_max 0] {
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set cell [get_property $pin instance]
+      set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+      if {[string match hold* [get_name $cell]] && [llength $loads] == 1} {
+        dict set spare [get_full_name $cell] 1
+      }
+    }
+  }
+  puts "ECO: [dict size $spare] hold cells on paths that miss setup"
+  if {[dict size $spare]} {
+    remove_buffers {*}[dict keys $spare]
+  }
+}
+
+# CLOCK CELLS OFF RAIL ENDS
+# A row that ends at a macro halo is fed from the first strap inside it alone, so a strong
+# clock driver that the tree left between the row end and that strap carries the drop of the
+# whole rail stub (0.8% against the 0.7% limit beside a data macro). Such drivers move past
+# that strap, and their nets are routed again with the rest of the round.
+proc clock_clear_rail_ends {root_net layer} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set margin [expr {round(0.5 * $dbu)}]
+  set straps [dict create]
+  foreach supply {VDD VSS} {
+    set boxes {}
+    foreach swire [[$block findNet $supply] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq $layer} {
+          lappend boxes [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+        }
+      }
+    }
+    dict set straps $supply $boxes
+  }
+
+  set rows [dict create]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+
+  set moved 0
+  foreach net [clock_network_nets $root_net] {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set box [$inst getBBox]
+      set row_x0 ""
+      foreach segment [expr {[dict exists $rows [$box yMin]] ? [dict get $rows [$box yMin]] : {}}] {
+        lassign $segment x0 x1
+        if {$x0 <= [$box xMin] && $x1 > [$box xMin]} {
+          lassign $segment row_x0 row_x1
+        }
+      }
+      if {$row_x0 eq ""} {
+        continue
+      }
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set first $row_x0
+      set last $row_x1
+      foreach supply {VDD VSS} {
+        set lefts {}
+        set rights {}
+        foreach strap [dict get $straps $supply] {
+          lassign $strap sx0 sx1 sy0 sy1
+          if {$sy0 <= $y && $sy1 >= $y && $sx0 >= $row_x0 && $sx1 <= $row_x1} {
+            lappend lefts $sx0
+            lappend rights $sx1
+          }
+        }
+        if {[llength $lefts]} {
+          set first [expr {max($first, [tcl::mathfunc::min {*}$rights])}]
+          set last [expr {min($last, [tcl::mathfunc::max {*}$lefts])}]
+        }
+      }
+      if {[$box xMin] < $first} {
+        $inst setLocation [expr {$first + $margin}] [$box yMin]
+      } elseif {[$box xMax] > $last} {
+        $inst setLocation [expr {$last - $margin - [$box getDX]}] [$box yMin]
+      } else {
+        continue
+      }
+      incr moved
+      puts [format "Clock: %s moved off the rail end at %.2f um" [$inst getName] [expr {double([$box xMin]) / $dbu}]]
+    }
+  }
+  return $moved
+}
+
+# ONE ROUND
+# The repairs work on the extracted wires of the last route. Only new and resized cells move,
+# every other cell is locked where the router left it, and a net is routed again when its
+# pins changed or one of its cells moved or changed size.
+proc eco_round {round} {
+  set block [ord::get_db_block]
+  set routed_cells [dict create]
+  foreach inst [$block getInsts] {
+    dict set routed_cells [$inst getName] [eco_cell_state $inst]
+  }
+  set routed_nets [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      dict set routed_nets [$net getName] [eco_net_pins $net]
+    }
+  }
+
+  global_route -start_incremental
+
+  # Clock drivers leave the rail stubs and hold cells that cost setup come out in the first
+  # round. Later rounds keep the hold cells that the round before them placed on extracted wires.
+  if {$round == 1} {
+    set clock_net [[$block findBTerm clk] getNet]
+    clock_clear_rail_ends $clock_net $::env(BANK_ECO_RAIL_LAYER)
+    eco_remove_costly_hold_cells [lindex $::env(BANK_CORNERS) 0]
+  }
+
+  # The scan enable's case analysis is lifted, so that its tree is held to the limits too.
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin $::env(BANK_ECO_SLEW_MARGIN) -cap_margin $::env(BANK_ECO_SLEW_MARGIN)
+  set_case_analysis 0 [get_ports scan_en]
+
+  # Both corners are loaded, so hold cells that would cost setup at the slow corner are refused.
+  repair_timing -setup -setup_margin $::env(BANK_ECO_SETUP_MARGIN)
+  repair_timing -hold -hold_margin $::env(BANK_ECO_HOLD_MARGIN)
+
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $routed_cells $name] && [$inst getPlacementStatus] eq "PLACED" &&
+        [dict get $routed_cells $name] eq [eco_cell_state $inst]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+
+  set changed_cells [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $routed_cells $name] || [dict get $routed_cells $name] ne [eco_cell_state $inst]} {
+      dict set changed_cells $name 1
+    }
+  }
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set touched [expr {![dict exists $routed_nets [$net getName]] || [dict get $routed_nets [$net getName]] ne [eco_net_pins $net]}]
+    foreach iterm [$net getITerms] {
+      if {[dict exists $changed_cells [[$iterm getInst] getName]]} {
+        set touched 1
+      }
+    }
+    if {$touched} {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      incr rerouted
+    }
+  }
+  puts "ECO round $round: [dict size $changed_cells] cells new, moved or resized, $rerouted nets routed again"
+  global_route -end_incremental
+  detailed_route -output_drc $::env(BANK_BUILD)/reports/9_eco.drc.rpt -verbose 1
+
+  bank_follow_tree extracted
+  bank_report_corners 9_eco_round$round
+}
+
+# ROUNDS
+# The cells that a round adds are routed on wires that its repair could only estimate, so
+# a second round mends what the first one left on them.
+for {set round 1} {$round <= $::env(BANK_ECO_ROUNDS)} {incr round} {
+  eco_round $round
+}
+check_antennas -report_file $::env(BANK_BUILD)/reports/9_eco.antenna.rpt
+
+bank_report_timing 9_eco
+bank_count_cells 9_eco
+bank_save 9_eco
