@@ -703,6 +703,14 @@ west-east, M7 down to the pins). It must, because the 720 ps estimated for the
 longest hop on M4 does not fit in the 671 ps left after uncertainty. We check
 both splits by flat timing of the top with all eight banks.
 
+For hold, the top delivers every bank input no earlier than 5% of the cycle
+(59 ps) after the mean clock arrival, and pads its own side where a path is
+shorter. With data allowed to change at the mean arrival itself, the bank's
+input paths had no window at all: the late and early derates on about 260 ps of
+clock insertion take some 50 ps from each side, and a path fast enough at SS for
+setup was too fast at FF for hold (bank sign-off, run 22). The top's timing
+reads the bank's hold need at each pin from its Liberty view.
+
 Clock
 ~~~~~
 

@@ -36,14 +36,15 @@ reason = "scan flops are swapped after the floorplan and stitched after global p
 # The grant crosses on two wires a bank and selects the response register directly: 60% top, 40% bank.
 [[timing.port]]
 name = "rsp_grant_*"
-input_pct = [0.0, 60.0]
+input_pct = [5.0, 60.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
-# Bank boundary: the top owns 80% of each crossing and the bank 20%.
+# Bank boundary: the top owns 80% of each crossing and the bank 20%. Inputs change no earlier than 5% of the
+# cycle after the mean arrival; the top pads its side to that.
 [[timing.port]]
 name = "*"
-input_pct = [0.0, 80.0]
+input_pct = [5.0, 80.0]
 output_pct = [0.0, 80.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
