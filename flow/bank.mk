@@ -115,7 +115,7 @@ export BANK_ECO_RAIL_LAYER = M5
 # FILL
 export BANK_FILL_CELLS    = $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 
-BANK_COMMON = flow/common/bank_setup.tcl flow/common/bank_pins.tcl
+BANK_COMMON = flow/common/bank_setup.tcl flow/common/bank_pins.tcl tools/layout_hooks.tcl
 BANK_FINAL  = $(BANK_BUILD)/final
 BANK_VIEWS  = $(BANK_BUILD)/views
 

@@ -50,9 +50,10 @@ if {$::env(BANK_CLOCK_TRUNK) eq "own"} {
 } else {
   # REGISTER TREE
   detailed_placement
-  clock_tree_synthesis -root_buf $::env(BANK_CLOCK_ROOT) -buf_list $::env(BANK_CLOCK_BUFFERS) \
-    -sink_clustering_size $::env(BANK_CLOCK_CLUSTER) -sink_clustering_max_diameter $::env(BANK_CLOCK_DIAMETER) \
-    -distance_between_buffers $::env(BANK_CLOCK_DISTANCE) -max_skew $::env(BANK_CLOCK_MAX_SKEW) -apply_ndr none
+  tool_clock_tree_bounded $::env(BANK_CLOCK_MAX_SKEW) -root_buf $::env(BANK_CLOCK_ROOT) \
+    -buf_list $::env(BANK_CLOCK_BUFFERS) -sink_clustering_size $::env(BANK_CLOCK_CLUSTER) \
+    -sink_clustering_max_diameter $::env(BANK_CLOCK_DIAMETER) -distance_between_buffers $::env(BANK_CLOCK_DISTANCE) \
+    -apply_ndr none
 }
 
 # MACRO BRANCHES
@@ -86,7 +87,7 @@ check_placement
 # The builder takes the finished tree as it stands, and later repair may move it only within
 # the skew bound.
 if {$::env(BANK_CLOCK_TRUNK) eq "own"} {
-  clock_tree_synthesis -keep_tree -max_skew $::env(BANK_CLOCK_MAX_SKEW) -apply_ndr none
+  tool_clock_tree_keep $::env(BANK_CLOCK_MAX_SKEW)
 }
 
 # TRUNK RULE
@@ -104,7 +105,7 @@ foreach net [clock_network_nets $clock_net] {
 
 # The global router takes the clock layers only as a preference for nets with a rule, and
 # dropped some trunk nets to M2-M4, so the trunk nets are held to the trunk layers.
-set_net_routing -layers [join $::clock_trunk_layers -] $trunks
+tool_route_nets_on [join $::clock_trunk_layers -] $trunks
 puts "Clock: [llength $trunks] trunk nets on the trunk rule and layers"
 
 estimate_parasitics -placement

@@ -1,3 +1,6 @@
+# The router's own commands stand in the tools' folder.
+source [file join $::env(FLOW_DIR) .. tools layout_hooks.tcl]
+
 proc env_or {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
     return $::env($name)
@@ -94,7 +97,7 @@ proc bank_time_wires {parasitics} {
     }
     extracted {
       set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-      extract_parasitics -for_timing
+      tool_extract_for_timing
     }
     default {
       error "no parasitics of kind $parasitics"
