@@ -61,12 +61,14 @@ foreach net {VDD VSS} {
 
 # POWER SOURCES
 # One feed point where each bump's strap passes under the pad and one at either side of it, for the
-# sign-off configuration's power.sources.
+# sign-off configuration's power.sources. The strap's centre line lies at its offset, half a strap west of
+# the bump's centre, and a point on the strap's edge counts as on no wire.
 set sources {VDD {} VSS {}}
 foreach bump $bumps {
   lassign $bump net x y
+  set strap_x [expr {$x - $m9_width / 2}]
   foreach offset [list [expr {-$bump_size / 4}] 0 [expr {$bump_size / 4}]] {
-    dict lappend sources $net [format {["M9", %.3f, %.3f]} $x [expr {$y + $offset}]]
+    dict lappend sources $net [format {["M9", %.3f, %.3f]} $strap_x [expr {$y + $offset}]]
   }
 }
 set channel [open $results/power_sources.toml w]
