@@ -195,6 +195,196 @@ first placement, recorded below.
      - (none)
      - (none)
      - slew 1,434 pins over: 1,033 scan-enable pins; a 356 um scan-enable net routed low reaches 1.3 ns
+   * - B14
+     - 01:50
+     - no net longer than 100 um after repair_design (scan-enable and data nets)
+     - final DEF, GDS and views
+     - -35.7
+     - -4,571
+     - -33.1 SS / -28.2 FF
+     - 14 tracks before detailed route
+     - 0
+     - 65,970 logic cells, 35,825 um2 with macros, 61%; tree 329.3 ps SS / 249.5 ps FF routed, skew 91.9 / 81.6 ps
+   * - B14q
+     - run 14
+     - sign-off --only slack,electrical,clocks
+     - sign-off
+     - -34.8 SS (322 endpoints)
+     - -4,037
+     - -32.8 SS, -28.0 FF (532 endpoints)
+     - -
+     - -
+     - slew 1,040 pins over at SS (worst 206 ps, scan enable), 264 at TT, 177 at FF
+   * - B16
+     - 01:50
+     - slew and load margin 35%, longest net 60 um
+     - final
+     - -35.5
+     - -5,891
+     - -28.4 SS / -34.4 FF
+     - -
+     - 0
+     - 213 slew violators at SS in the flow's extraction (26 on the clock)
+   * - B17
+     - 01:50
+     - a buffer half way between each macro gate and its tree net
+     - final DEF, GDS and views (adopted)
+     - -34.6
+     - -3,497
+     - -24.7 SS / -21.1 FF
+     - 25 tracks before detailed route (1 track each, all with free tracks)
+     - 0
+     - 67,502 logic cells, 35,934 um2 with macros, 61%; tree 331.8 ps SS / 242.2 ps FF routed; 193 slew violators at SS in the flow's extraction (10 on the clock)
+   * - B17q
+     - run 17
+     - sign-off --only slack,electrical,clocks
+     - sign-off
+     - -34.2 SS (313 endpoints)
+     - -3,251
+     - -25.2 SS, -23.9 FF (453 endpoints)
+     - -
+     - -
+     - slew 588 pins over at SS (worst 165 ps), 84 at TT, 53 at FF; clocks pass
+   * - B17s
+     - run 17
+     - whole sign-off (build/signoff/llc_bank)
+     - SIGNOFF FAIL: 23 passed; failed ir; open mutants, slack, electrical, record
+     - -34.2 SS (313 endpoints)
+     - -3,251
+     - -25.2 SS, -23.9 FF (453 endpoints)
+     - -
+     - drc, lvs, routing, antenna pass
+     - ir VDD 0.795% and VSS 0.706% against 0.7% at (251.5, 32.7) um; slew 588 pins over at SS; power 31.2 mW
+   * - B18
+     - 01:50
+     - supply straps at 4.32 um in place of 5.4 (for the IR drop), 218 M4-M5 vias at macro edges dropped by the grid generator
+     - final DEF, GDS and views (build/flow-bank2/r18, not adopted)
+     - -54.5
+     - -14,053
+     - -4.7 SS / -25.5 FF
+     - -
+     - 0
+     - IR not measured; setup 20 ps worse than run 17, so run 17 stays the database
+   * - B19
+     - 01:50 (run 17's placement)
+     - input-capturing registers at the mean arrival (no early trunk level), a repeater on trunk legs over 100 um, clock drivers off rail stubs, slew repair after timing repair on global routes
+     - global route, stopped by the timing gate (build/flow-bank3/r19)
+     - -119.0 (macro read data through slew buffers of the new global-route repair)
+     - -6,709
+     - -78.8 SS / -56.4 FF (axi_rdata to fill registers: capture 82 ps after the reference's early arrival)
+     - 56 tracks
+     - not routed
+     - 72,124 logic cells; tree 358 ps SS on global routes, skew 99.5 ps; dropped: at the mean the capture register's own derate spread closes the hold window
+   * - B20
+     - 01:50 (run 17's placement)
+     - as 17 (inputs one level early), repeater on trunk legs over 100 um (both root legs), clock drivers off rail stubs
+     - detailed route, then ECO (build/flow-bank3/r20)
+     - -25.4 routed; -44.6 after ECO (slew buffers on fill-register inputs)
+     - -4,014 / -8,766
+     - -40.2 SS / -35.1 FF routed; -23.8 / -27.0 after ECO
+     - 23 tracks
+     - 0
+     - 67,625 logic cells; top of tree 135 ps (root 62.5, slew 47) against 144 ps in run 17; dropped: placement shifted, hold 15 ps worse than run 17 before the ECO
+   * - B21
+     - 01:50 (run 17's placement)
+     - as 17, clock drivers off rail stubs only
+     - detailed route, then ECO (build/flow-bank3/r21)
+     - -47.5 routed; -22.7 after ECO
+     - -7,741 / -6,487
+     - -10.6 SS / -26.4 FF routed; -32.5 / -34.7 after ECO (axi_wready to axi_wvalid, fill registers)
+     - 64 tracks
+     - 0
+     - 67,374 logic cells; dropped: hold after the ECO worse than run 17
+   * - Be17
+     - run 17 routed
+     - first post-route ECO (slew, setup, hold on extracted wires, incremental route)
+     - ECO, 1 round (build/flow-bank3/e17)
+     - -34.0
+     - -8,033
+     - +3.1 SS / -14.3 FF
+     - -
+     - 0
+     - 2,219 hold cells added; slew 707 to 73 pins over (laypnr's timer, scan enable included); setup not moved: the fill registers' own hold cells from global routes cost it
+   * - Be17c
+     - run 17 routed
+     - ECO takes out hold cells that sit alone on input paths missing setup (round 1), two rounds
+     - ECO, 2 rounds (build/flow-bank3/e17c)
+     - -23.4 after round 1, -23.2 after round 2
+     - -6,325
+     - -2.0 SS / -16.4 FF
+     - -
+     - 0
+     - 70,462 logic cells (8,200 hold cells); left: axi_rdata to fill registers and axi_wready to the W registers, whose setup and hold windows do not overlap
+   * - Be17d
+     - run 17 routed
+     - ECO adds repeaters on trunk legs over 110 um and moves clock drivers off rail stubs
+     - ECO, 1 round, stopped
+     - -35.6
+     - -15,029
+     - -17.5 SS / -29.4 FF
+     - -
+     - -
+     - dropped: the repeaters moved the halves of the tree apart
+   * - Be17e
+     - run 17 routed
+     - ECO as e17c, with clock drivers off rail stubs (no repeaters)
+     - ECO, 2 rounds, final DEF, GDS and views (build/flow-bank3/e17e)
+     - -23.8
+     - -7,040
+     - -0.1 SS / -17.3 FF
+     - -
+     - 0
+     - IR on sign-off's own script and run 17's activity: VDD 0.636%, VSS 0.653% (worst now at the NRU macro) against 0.795% and 0.706%
+   * - Be17g
+     - run 17 routed
+     - as e17e, hold cells of their own at the D pins of input registers first (while setup keeps 35 ps), three rounds
+     - ECO, 2 rounds, stopped
+     - -29.2
+     - -7,328
+     - -2.9 SS / -21.3 FF
+     - -
+     - -
+     - dropped: the per-pin cells cost setup on extracted wires and hold at FF did not improve
+   * - B22
+     - run 17 routed
+     - committed flow with the ECO stage: run 17's stages, ECO stage (2 rounds; clock drivers off rail stubs, setup-costly hold cells out, slew, setup, hold, incremental route), finish, GDS, views (build/flow-bank3/final1, same DEF, netlist and LEF as e17e)
+     - final DEF, GDS and views
+     - -23.8
+     - -7,040
+     - -0.1 SS / -17.3 FF
+     - -
+     - 0
+     - LEF and outline identical to run 17
+   * - B22q
+     - run 22 (e17e, same DEF)
+     - sign-off --only slack,electrical,clocks (build/signoff/bank-fix-q2) and --only ir (build/signoff/bank-fix-ir1)
+     - sign-off
+     - -22.4 SS (503 endpoints, fill registers 347, W registers 145)
+     - -5,682
+     - pass SS; -6.1 TT (12 endpoints); -17.7 FF (148, bank_index to pin_bank_index)
+     - -
+     - -
+     - slew 37 pins over at SS (worst 192 ps, the ECO's own slew buffers), 10 TT, 6 FF; clocks pass (port skew 52.9 ps of 58.8); ir passes, VDD 0.636%, VSS 0.652% at the NRU macro. Adopted into build/llc_bank at 08:29 with stamps for every stage. Setup TNS is worse than run 17 (5.68 against 3.25 ns, 503 against 313 endpoints) while every worst figure, hold TNS (0.54 against 2.00 ns) and the total of failing endpoints (663 against 876) are better
+   * - B23
+     - 09:09 (hold budget of 5% at the inputs)
+     - run 22's flow with inputs changing no earlier than 59 ps after the mean arrival
+     - ECO stopped (disk full); build/flow-bank3/r23
+     - -24.3 routed; -44.1 and -71.4 after ECO rounds 1 and 2
+     - -2,432 routed
+     - +18.1 SS / +5.1 FF routed
+     - -
+     - -
+     - not adopted: the ECO made setup worse
+   * - B24
+     - as 23
+     - 23 with the input-capturing gates at the depth of the others
+     - ECO stopped (disk full); build/flow-bank3/r24
+     - -9.7 after repair, -26.6 routed, -36.2 after ECO round 1
+     - -2,800 routed
+     - +7.0 SS / -1.4 FF routed
+     - -
+     - -
+     - not adopted
 
 Top
 ---
@@ -218,7 +408,7 @@ figures are estimates.
      - Area
    * - T0
      - 22:50 / provisional
-     - colleague's last run (build/llc_top)
+     - last run of the earlier flow (build/llc_top)
      - tree, trial global route
      - -436 (place, ideal clock)
      - n/a
@@ -295,6 +485,96 @@ figures are estimates.
      - -53.1 FF extracted (TNS -25,830): worse than P2's -12.7, not kept
      - 0
      - 0
+     - -
+   * - TH
+     - 01:40 synthesis / bank views of 02:37 (LEF unchanged at 03:08)
+     - as P2, with only the nets between repeaters kept (the last net of each chain free for slew repair) and buffer_ports
+     - final DEF, GDS (build/flow-top2/runH)
+     - -441 extracted; sign-off -407 SS (rst_n to AXI4 valids), -132 without the reset paths
+     - -17,062 extracted; sign-off -21,982 SS
+     - sign-off -8 FF (21 endpoints, TNS -62)
+     - 2 gcells one track over
+     - 0
+     - 39,221 repair and 26,615 hold cells (P2: 30,507 and 46,360)
+   * - TI
+     - 06:23 synthesis / bank views of 04:24 (bank run 17)
+     - H-tree segments of 105 um with a node buffer at each column; register taps from the column nodes; skew padding of leaf buffers; spine repeaters every 80 um, SLVT on chains of 6 or more, chains from bank outputs start at the pin; close_reachable (build/flow-top3/runI, deleted)
+     - global route (twice: a padding target that crept, then chains on slice-internal nets)
+     - -189 GR
+     - -16,527 GR
+     - +1.2 FF (GR)
+     - 0
+     - not routed
+     - 48,087 hold cells
+   * - TJ
+     - as I
+     - padding target fixed at the first round, gate leaves not padded; no chains under two pitches; taps without a buffer at the node; core reset synchronizer's second stage left to the placer (it stayed west)
+     - final DEF, GDS; copied to build/llc_top at 07:26
+     - -38 GR, -53 flow extracted; sign-off -26.8 SS (port0_req_valid to u_port0.ready_q, 6 ends, TNS -43); clocks pass (16 of 16)
+     - -134 GR, -3,156 extracted
+     - sign-off hold passes at every corner and mode
+     - 3 gcells one track over
+     - 0
+     - 23,947 um2 movable at GR; 21,039 hold cells
+   * - TK
+     - as I
+     - J's tree; hold repair with LVT buffers only
+     - global route
+     - -56 GR (rsp_xbar grant to u_bank3, bank0 W valid to its slice)
+     - -672 GR
+     - +10.7 FF (GR)
+     - 0
+     - not routed
+     - 27,295 hold cells
+   * - TK2
+     - as I
+     - J with setup repair free to remove buffers, local trees in quarters with 6 gates a leaf, spine repeaters every 75 um, repair_design after hold repair
+     - final DEF, GDS
+     - -83 GR, -89 extracted; sign-off -61.7 SS (port0_req_valid to ready_q, 3 ends), scan_out[15] -3
+     - -6,994 GR; sign-off TNS -133
+     - sign-off hold passes
+     - 1 gcell
+     - 0
+     - 72 slew pins at SS (spine_rep_2279_0/A 329 ps behind the reset synchronizer)
+   * - TK3
+     - as I
+     - K2 with area_per_period 20 and gates of failing paths swapped to SLVT at global route; eight rounds against the last overflow
+     - final DEF, GDS
+     - -93 GR (scan_in[7] to u_bank3), -74 extracted; sign-off setup passes at every corner
+     - -327 GR
+     - sign-off -4.8 FF (port3_req_data[33], 1 end)
+     - 5 gcells one track over
+     - 0
+     - 122 slew pins at SS, 110 of them scan enable pins; axi0_wready lost its port buffer
+   * - TK4
+     - as I
+     - K3 with every chain starting beside its driver
+     - global route, stopped by the routing gate
+     - -128 GR
+     - -3,438 GR
+     - +10.6 FF (GR)
+     - 75 gcells, two tracks over
+     - not routed
+     - -
+   * - TK5
+     - as I
+     - K3 with setup repair removing no buffers, port buffers kept (keep_port_buffers), 20 registers a leaf, repair_design with 20% slew margin after hold repair; then the same without keep_port_buffers
+     - global route, stopped by the routing gate twice
+     - -120, then -119 GR
+     - -3,488, then -6,071 GR
+     - +10.7 FF (GR)
+     - 25, then 15 gcells (input buffers at the east pins)
+     - not routed
+     - -
+   * - TK6
+     - as I
+     - K5 without the slew margin (global route stage only)
+     - global route, stopped by the routing gate
+     - -94 GR
+     - -5,084 GR
+     - +10.2 FF (GR)
+     - 21 gcells, two tracks over
+     - not routed
      - -
 
 Bank first placement
