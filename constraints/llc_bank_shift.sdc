@@ -23,9 +23,13 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set top_share [expr {0.8 * 10000}]
 
+# The top's registers launch these inputs in shift as in function, so they change no earlier than 59 ps
+# after the mean arrival, as in the functional constraints.
+set top_hold [expr {0.05 * 1176}]
+
 # REQUEST INTERFACE
 set_input_delay {*}$outside -max $top_share [get_ports -filter "direction == input" req_*]
-set_input_delay {*}$outside -min 0 [get_ports -filter "direction == input" req_*]
+set_input_delay {*}$outside -min $top_hold [get_ports -filter "direction == input" req_*]
 set_output_delay {*}$outside -max $top_share [get_ports req_credit]
 set_output_delay {*}$outside -min 0 [get_ports req_credit]
 
@@ -38,22 +42,22 @@ set_output_delay {*}$outside -min 0 [get_ports -filter "direction == output" rsp
 # the cycle and the bank keeps 40% for the select tree.
 set grant_share [expr {0.6 * 10000}]
 set_input_delay {*}$outside -max $grant_share [get_ports rsp_grant_*]
-set_input_delay {*}$outside -min 0 [get_ports rsp_grant_*]
+set_input_delay {*}$outside -min $top_hold [get_ports rsp_grant_*]
 
 # AXI4 MASTER
 set_input_delay {*}$outside -max $top_share [get_ports -filter "direction == input" axi_*]
-set_input_delay {*}$outside -min 0 [get_ports -filter "direction == input" axi_*]
+set_input_delay {*}$outside -min $top_hold [get_ports -filter "direction == input" axi_*]
 set_output_delay {*}$outside -max $top_share [get_ports -filter "direction == output" axi_*]
 set_output_delay {*}$outside -min 0 [get_ports -filter "direction == output" axi_*]
 
 # RESET, INDEX AND STATUS
 set_input_delay {*}$outside -max $top_share [get_ports {rst_n bank_index*}]
-set_input_delay {*}$outside -min 0 [get_ports {rst_n bank_index*}]
+set_input_delay {*}$outside -min $top_hold [get_ports {rst_n bank_index*}]
 set_output_delay {*}$outside -max $top_share [get_ports wb_error]
 set_output_delay {*}$outside -min 0 [get_ports wb_error]
 
 # SCAN
 set_input_delay {*}$outside -max $top_share [get_ports scan_in*]
-set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_input_delay {*}$outside -min $top_hold [get_ports scan_in*]
 set_output_delay {*}$outside -max $top_share [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
