@@ -21,8 +21,8 @@ proc tool_extract_for_timing {} {
 }
 
 # REPAIR SETTINGS
-# Ends that cannot meet do not stop repair of the others, and area is weighed against period.
-proc tool_repair_settings {area_per_period} {
+# Repair closes every end within reach instead of giving up on those beside the worst one. The setting stays
+# in the database for later repairs.
+proc tool_repair_close_reachable {} {
   set_opt_config -close_reachable 1
-  set_opt_config -area_per_period $area_per_period
 }

@@ -1,3 +1,6 @@
+# The router's own commands stand in the tools' folder.
+source [file join [file dirname [info script]] .. .. tools layout_hooks.tcl]
+
 set platform $::env(PLATFORM_DIR)
 set results $::env(TOP_RESULTS)
 set reports $::env(TOP_REPORTS)
