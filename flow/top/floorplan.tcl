@@ -259,17 +259,42 @@ proc cell_area {names} {
   }
   return $area
 }
-# The reset synchronizers and the few registers that serve both ends join it too, beside the reset pins:
-# left to the placer, the core synchronizer's second stage went to the middle of the die.
+# The reset synchronizers and the few registers that serve both ends join it too, beside the reset pins.
+# The core synchronizer's second stage and the gates behind it are left to the placer: they reset every
+# register and bank, and held at the west end the reset took 900 ps through 30 buffers to u_bank3 and the
+# east slices.
 set register_insts {}
 foreach name [dict keys $registers] {
   dict set register_insts [[$block findInst $name] getName] 1
 }
+# The cone is the stage and the gates that follow it while its net drives no more than four pins.
+set reset_stage [$block findInst [get_full_name [get_cells u_core_reset_sync.stage2\$*]]]
+set reset_cone [dict create [$reset_stage getName] 1]
+set front [list $reset_stage]
+while {[llength $front]} {
+  set next {}
+  foreach inst $front {
+    foreach term [$inst getITerms] {
+      if {![$term isOutputSignal] || [$term getNet] eq "NULL"} continue
+      set loads [lmap load [[$term getNet] getITerms] {if {[$load isInputSignal]} {set load} else continue}]
+      if {[llength $loads] > 4} continue
+      foreach load $loads {
+        set cell [$load getInst]
+        if {[[$cell getMaster] isBlock] || [dict exists $register_insts [$cell getName]] || [dict exists $reset_cone [$cell getName]]} continue
+        dict set reset_cone [$cell getName] 1
+        lappend next $cell
+      }
+    }
+  }
+  set front $next
+}
+puts "reset cone left to the placer: [dict size $reset_cone] cells"
 set west_registers {}
 set west_logic {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master getType] ne "CORE" || [$inst getGroup] ne "NULL"} continue
+  if {[dict exists $reset_cone [$inst getName]]} continue
   if {[dict exists $register_insts [$inst getName]]} {
     lappend west_registers [$inst getName]
   } else {

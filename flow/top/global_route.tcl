@@ -62,18 +62,46 @@ report_stage_timing route_before_repair
 global_route -start_incremental
 set_dont_use $small_buffers
 repair_design -case_ports
+
 repair_timing -setup -skip_buffer_removal
+
+# CRITICAL PATHS IN SLVT
+# Gates still on failing paths take their SLVT twin, which has the same footprint.
+set swapped 0
+foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0 \
+  -sort_by_slack -scenes ss] {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port]} continue
+    set inst [$block findInst [get_full_name [get_property $pin instance]]]
+    if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem]} continue
+    if {[string match SDF* $master] || [string match ICG* $master]} continue
+    set twin [[ord::get_db] findMaster ${stem}SL]
+    if {$twin eq "NULL"} continue
+    $inst swapMaster $twin
+    incr swapped
+  }
+}
+puts "critical paths: $swapped gates to SLVT"
 unset_dont_use $small_buffers
 repair_timing -hold -hold_margin 10
+
+# Hold repair resizes cells as well, and left weak drivers on long nets at up to 180 ps of slew once
+# extracted.
+set_dont_use $small_buffers
+repair_design -case_ports
+unset_dont_use $small_buffers
 detailed_placement
 global_route -end_incremental
 check_placement
 report_overflow
 
 # LAST OVERFLOW
-# The nets through the gcells still over capacity are routed again, in up to three rounds; the repair's
+# The nets through the gcells still over capacity are routed again, in up to eight rounds; the repair's
 # buffers often leave a place or two one track over.
-for {set round 0} {$round < 3 && [overflow_count] > 0} {incr round} {
+for {set round 0} {$round < 8 && [overflow_count] > 0} {incr round} {
   set channel [open $reports/route_congestion.rpt]
   set nets [lsort -unique [regexp -all -inline {net:\S+} [read $channel]]]
   close $channel

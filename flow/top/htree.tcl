@@ -11,11 +11,11 @@ proc dbu {value} {
 }
 
 # TREE CELLS AND SEGMENTS
-# On the trunk rule below (M6 at 0.16 um, about 2.4 ohm/um), a BUFx16f SLVT chain at the slow corner,
-# derated, takes 0.26 ps/um at a 200 um pitch with 54 ps of slew; at the least width it would take 0.44 ps/um
-# at 100 um, which misses the 420 ps budget over 1,180 um. Segments of at most 180 um keep slew near 50 ps.
+# Extraction prices the trunk wire at the least width's resistance, about 11.7 ohm/um on M6, whatever rule it
+# is routed with. Segments of 160 um then reached 93 ps of slew at the slow corner and the 300 um taps 250 ps,
+# so no segment of a BUFx16f SLVT chain runs over 105 um, which keeps slew near 50 ps.
 set trunk_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
-set segment_limit 180.0
+set segment_limit 105.0
 
 # GEOMETRY FROM THE FLOORPLAN
 set clock_port [$block findBTerm clk]
@@ -96,12 +96,15 @@ foreach side {west east} x $pair_x {
 }
 
 # SECOND SPLIT: BANK COLUMNS
+# Each column ends on a node buffer in the middle of the spine, which drives the two legs up and down. With
+# the legs on the last segment's net, that net ran 320 um and the edge buffers saw 170 to 200 ps of slew.
 set column_nets {}
 foreach pair {0 1} {
   foreach half {0 1} {
     set column [expr {2 * $pair + $half}]
-    lappend column_nets [branch htree_column$column [lindex $pair_nets $pair] \
-      [lindex $pair_x $pair] $root_y [lindex $column_x $column] $root_y]
+    set x [lindex $column_x $column]
+    set net [branch htree_column$column [lindex $pair_nets $pair] [lindex $pair_x $pair] $root_y $x $root_y]
+    lappend column_nets [tree_buffer htree_column${column}_node $net $x $root_y]
   }
 }
 
@@ -118,15 +121,8 @@ foreach x $column_x net $column_nets column {0 1 2 3} {
   }
 }
 
-# REGISTER TAPS
-# The registers of both strips take their clock from the trunk's first buffer over branches of their own, of
-# equal length and stage count: the east one runs straight along the spine to the east strip, and the west one
-# runs east and back by the same length, so that both track each other at both corners. Segments of 300 um of
-# the largest SLVT buffer reach the strips in about 300 ps at the slow corner, where the H-tree takes about
-# 400 ps to the bank pins, and the local trees below take the difference and more: taken from the trunk's end
-# instead, the taps put the top's registers 170 ps after the banks' clock pins. The few registers placed
-# between the strips get a branch of the same length. The taps run 3 um off the trunk's line, since three wide
-# wires on one row of gcells pushed one of them down to M4. Registers are sorted by quarters of the die's width.
+# REGISTER GROUPS
+# Registers are sorted by quarters of the die's width: the west strip, the east strip and the few between.
 set die_width [um [[$block getDieArea] dx]]
 set groups {west {} middle {} east {}}
 foreach term $top_registers {
@@ -138,10 +134,11 @@ foreach term $top_registers {
 # LOCAL TREES
 # Below each tap the registers get a tree built here from their places, in place of the tree builder's five
 # to seven levels, which put the top's registers 180 to 255 ps after the banks' clock pins. The group is cut
-# into equal parts by x and y, with one buffer for each part, and each part into leaf buffers of up to 24
-# registers or 8 clock gates. The gates drive leaf buffers of their own, so gated registers are a gate and a
-# buffer later than the rest. Gates straight on the part buffers took those to 350 ps of slew.
+# into halves and those into equal parts by x and y, with one buffer for each, and each part into leaf
+# buffers of up to 24 registers or 8 clock gates. The gates drive leaf buffers of their own. Gates straight
+# on the part buffers took those to 350 ps of slew.
 set leaf_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+set leaf_names {}
 set node_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
 set register_group 24
 set gate_group 8
@@ -189,6 +186,7 @@ proc leaves {name net terms size} {
   set index 0
   foreach part [split_terms $terms [expr {int(ceil([llength $terms] / double($size)))}]] {
     set leaf [tree_buffer ${name}_leaf[incr index] $net {*}[center $part] $::leaf_master]
+    lappend ::leaf_names ${name}_leaf$index
     foreach term $part {
       $term connect $leaf
     }
@@ -216,8 +214,15 @@ proc local_tree {name net terms levels fanout} {
         lappend registers $term
       }
     }
+    # Registers without a gate get a buffer level of their own in place of the gates' leaf buffers, so
+    # that both kinds lie about equally deep.
     if {[llength $registers]} {
-      leaves $name $net $registers $::register_group
+      set count [expr {int(ceil([llength $registers] / double($::register_group * $::gate_group)))}]
+      set index 0
+      foreach part [split_terms $registers $count] {
+        set before [tree_buffer ${name}_before[incr index] $net {*}[center $part] $::leaf_master]
+        leaves ${name}_before$index $before $part $::register_group
+      }
     }
     if {[llength $gates]} {
       leaves ${name}_gates $net $gates $::gate_group
@@ -231,10 +236,12 @@ proc local_tree {name net terms levels fanout} {
   }
 }
 
-# A tap's buffers sit at the ends of its segments, so that the last one stands at the middle of its group and
-# drives one buffer for each half of the group, which drive the first level. Each tap also starts on a buffer
-# of its own beside the trunk's first buffer, which drove the first segments of all three taps at 190 ps of
-# slew. Ending the tap 300 um short of the group, on the halves' buffers, gave 320 ps of slew once routed.
+# REGISTER TAPS
+# Each group takes its clock from the node of the nearest bank column, at the depth of the banks' edge
+# buffers, and runs to a buffer at its middle in segments of the trunk's length: the west strip from column 0, the east
+# strip from column 3 and registers between them from the nearer inner column. Both strips so share every
+# trunk buffer ahead of the node with the banks. Taken from the trunk's first buffer over 1,170 um of 300 um
+# segments, the taps reached 250 ps of slew and put the west registers 60 ps ahead of the east ones.
 proc chain {name input points master} {
   set net $input
   set index 0
@@ -244,36 +251,29 @@ proc chain {name input points master} {
   return $net
 }
 
-set tap_source [$block findNet htree_trunk_0_net]
-set tap_x [expr {$root_x + 2.0}]
-set tap_limit 300.0
-set targets [dict map {side terms} $groups {if {[llength $terms]} {center $terms} else continue}]
-set tap_length [expr {[lindex [dict get $targets east] 0] - $tap_x}]
-set stages [expr {int(ceil($tap_length / $tap_limit))}]
 dict for {side terms} $groups {
   if {![llength $terms]} continue
-  set fanout [expr {max(2, int(ceil(sqrt([llength $terms] / double($register_group)))))}]
-  lassign [dict get $targets $side] target_x target_y
-  set tap_y [expr {$root_y + [dict get {west 3.0 middle 0.0 east -3.0} $side]}]
-
-  # Out along the spine and back by the same length, in equal steps.
-  set turn [expr {($tap_length + $tap_x + $target_x) / 2}]
-  set step [expr {$tap_length / $stages}]
-  set points [list [list $tap_x $tap_y]]
-  for {set i 1} {$i <= $stages} {incr i} {
-    set along [expr {$i * $step}]
-    set x [expr {$along <= $turn - $tap_x ? $tap_x + $along : 2 * $turn - $tap_x - $along}]
-    lappend points [list $x $tap_y]
+  lassign [center $terms] target_x target_y
+  set column [expr {$side eq "west" ? 0 : $side eq "east" ? 3 : $target_x < $die_width / 2 ? 1 : 2}]
+  set node_x [lindex $column_x $column]
+  set tap_y [expr {$root_y + 3.0}]
+  set length [expr {abs($target_x - $node_x) + abs($target_y - $tap_y)}]
+  set stages [expr {max(1, int(ceil($length / $segment_limit)))}]
+  set points {}
+  for {set i 1} {$i < $stages} {incr i} {
+    lappend points [list [expr {$node_x + ($target_x - $node_x) * $i / double($stages)}] \
+      [expr {$tap_y + ($target_y - $tap_y) * $i / double($stages)}]]
   }
-  lset points end [list $target_x $target_y]
-  set tap [chain htree_tap_$side $tap_source $points $node_master]
+  lappend points [list $target_x $target_y]
+  set tap [chain htree_tap_$side [lindex $column_nets $column] $points $node_master]
+  set fanout [expr {max(2, int(ceil(sqrt([llength $terms] / double($register_group)))))}]
   set half 0
   foreach part [split_terms $terms 2] {
     set last [tree_buffer htree_tap_${side}_end[incr half] $tap {*}[center $part] $node_master]
     local_tree htree_local_${side}_$half $last $part $local_levels [expr {max(2, ($fanout + 1) / 2)}]
   }
-  puts [format "local tree %s: %d registers and gates, tap of %.0f um in %d stages, %d level of up to %d buffers" \
-    $side [llength $terms] $tap_length $stages $local_levels $fanout]
+  puts [format "local tree %s: %d registers and gates, tap of %.0f um in %d stages from column %d, %d level of up to %d buffers" \
+    $side [llength $terms] $length $stages $column $local_levels $fanout]
 }
 
 # TRUNK WIRES
@@ -294,8 +294,57 @@ foreach net $tree_nets {
     }
   }
 }
+
+# SKEW PADDING
+# Gated registers still lie a clock gate deeper than the rest, and the strips' taps differ in length. The
+# target is the arrival at the latest tenth of the leaf buffers, on placement estimates at the slow corner.
+# Each leaf whose registers the edge reaches more than 10 ps ahead of it gets a small SLVT buffer in front,
+# one a round.
+set_propagated_clock [all_clocks]
+set pad_master BUFx2_ASAP7_75t_SL
+proc leaf_arrivals {} {
+  estimate_parasitics -placement
+  set arrivals {}
+  foreach name $::leaf_names {
+    set inst [$::block findInst $name]
+    set values {}
+    foreach term [[[$inst findITerm Y] getNet] getITerms] {
+      if {![$term isInputSignal] || [is_gate $term]} continue
+      lappend values [get_property [get_pins [$term getName]] arrival_max_rise]
+    }
+    if {[llength $values]} {
+      dict set arrivals $name [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    }
+  }
+  return $arrivals
+}
+set pads 0
+set arrivals [leaf_arrivals]
+set sorted [lsort -real [dict values $arrivals]]
+set target [lindex $sorted [expr {int(0.9 * ([llength $sorted] - 1))}]]
+for {set round 0} {$round < 8} {incr round} {
+  if {$round > 0} {
+    set arrivals [leaf_arrivals]
+    set sorted [lsort -real [dict values $arrivals]]
+  }
+  set padded 0
+  dict for {name arrival} $arrivals {
+    if {$target - $arrival <= 10.0} continue
+    set inst [$block findInst $name]
+    lassign [lrange [[$inst findITerm A] getAvgXY] 1 2] x y
+    set pad [insert_buffer -buffer_cell $pad_master -load_pins [get_pins [$inst getName]/A] \
+      -buffer_name htree_pad$pads -net_name htree_pad${pads}_net -location [list [um $x] [um $y]]]
+    [[[$block findInst [get_full_name $pad]] findITerm Y] getNet] setSigType CLOCK
+    incr pads
+    incr padded
+  }
+  puts [format "skew padding, round %d: target %.1f ps, leaves from %.1f to %.1f, %d padded" \
+    $round $target [lindex $sorted 0] [lindex $sorted end] $padded]
+  if {!$padded} break
+}
+detailed_placement
 global_connect
-puts "H-tree: [llength $tree_nets] nets, [llength $top_registers] top registers and gates on the register taps"
+puts "H-tree: [llength $tree_nets] nets, [llength $top_registers] top registers and gates on the register taps, $pads pads"
 
 write_db $results/4_htree.odb
 write_def $results/4_htree.def

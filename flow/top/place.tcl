@@ -39,13 +39,15 @@ foreach region [$block getRegions] {
 }
 
 # SPINE REPEATERS
-# At the slow corner, derated, on the mean of M4 and M6 (16 ohm/um), a chain of BUFx12f LVT takes
-# 0.54 ps/um at a 100 um pitch with 57 ps of slew, within 15% of the best of the x4 to x16 buffers; the
-# 90 ps slew limit bars pitches much over 120 um. SLVT would gain 13% but is kept for the clock.
-# A 1,100 um hop thus takes about 600 ps of its 940 ps.
+# At the slow corner, derated, on the mean of M4 and M6 (16 ohm/um), a chain of BUFx12f LVT takes about
+# 0.6 ps/um at a 100 um pitch. Routed, a tenth of its wires came out longer or on M4 alone, and 650 inputs
+# saw 100 to 120 ps of slew against the 90 ps limit, so the pitch is 80 um. Chains of six or more, the hops
+# between the banks and the far end of the spine, take SLVT, which gains about 13%; the top's SLVT share
+# stays near 20%.
 # Far loads within the spine's height of each other share one chain, such as the four port response
 # registers behind one bank output.
-plan_repeaters [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] 100.0 160.0
+plan_repeaters [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL] 6 \
+  80.0 160.0
 detailed_placement
 
 # The repeaters and the wires between them are kept from here on. The repairs below time the spine on
@@ -69,12 +71,20 @@ foreach net [get_nets spine_rep_net_*] {
 # Every port gets a buffer of its own, as the sign-off's electrical check asks.
 buffer_ports
 
+
 # SIZING AND REPAIR
 # repair_design mends slew with the smallest buffer that meets the limit, which on the spine strings a
 # BUFx5 every 55 um at about 1 ps/um. Without the buffers under x6 its chains come out near the planned ones.
+# The repair goes by the worst end and gives up on those beside it once that end seems out of reach; the
+# setting below, kept in the database for the later repairs, has it close every end within reach.
+tool_repair_close_reachable
+
 estimate_parasitics -placement
 set_dont_use $small_buffers
 repair_design
+
+# Setup repair removes no buffers: left free, it took out port buffers and the scan enable's tree, which is
+# idle in this mode and then reached 150 ps of slew.
 repair_timing -setup -skip_buffer_removal
 detailed_placement
 check_placement -verbose

@@ -1,8 +1,9 @@
 # SPINE REPEATERS
 # Long nets get repeaters at a fixed pitch along an L-shaped path: along the spine at the height of the
 # end that lies among the cells, then up or down at the bank pin or port. The sizer tunes them later.
-# Loads near the driver stay on its net. A net whose far loads lie apart, or that drives a port, is left
-# to repair_design.
+# Nets shorter than two pitches, such as those within a slice at the east end, are left to repair_design:
+# chained there, they put kept repeaters between the slice's gates. Loads near the driver stay on its net.
+# A net whose far loads lie apart, or that drives a port, is left to repair_design.
 proc terminal_xy {term} {
   if {[string match *dbBTerm* $term]} {
     return [lrange [$term getFirstPinLocation] 1 2]
@@ -17,7 +18,7 @@ proc terminal_fixed {term} {
   return [[[$term getInst] getMaster] isBlock]
 }
 
-proc plan_repeaters {master pitch cluster} {
+proc plan_repeaters {master long_master long_steps pitch cluster} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set pitch_dbu [expr {round($pitch * $dbu)}]
@@ -73,7 +74,7 @@ proc plan_repeaters {master pitch cluster} {
     set y1 [expr {($ymin + $ymax) / 2}]
     set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
     set steps [expr {int($length / $pitch_dbu)}]
-    if {$steps < 1} continue
+    if {$steps < 2} continue
 
     # Bend at the fixed end: the along-spine leg runs at the height of the cells' end.
     if {[terminal_fixed $driver] && !$fixed_load} {
@@ -81,9 +82,12 @@ proc plan_repeaters {master pitch cluster} {
     } else {
       set bend [list $x1 $y0]
     }
+    # A bank's output pins are weak, so a chain from one starts right at the pin. Started beside every
+    # driver, the first repeaters crowded the strips and global routing left 75 places over capacity.
+    set start [expr {[terminal_fixed $driver] && ![string match *dbBTerm* $driver] ? 0 : 1}]
     set points {}
-    for {set step 1} {$step <= $steps} {incr step} {
-      set distance [expr {$step * $length / double($steps + 1)}]
+    for {set step $start} {$step < $steps + $start} {incr step} {
+      set distance [expr {$step * $length / double($steps + $start)}]
       set first [expr {abs([lindex $bend 0] - $x0) + abs([lindex $bend 1] - $y0)}]
       if {$distance <= $first} {
         set share [expr {$first > 0 ? $distance / $first : 0}]
@@ -101,10 +105,11 @@ proc plan_repeaters {master pitch cluster} {
     foreach term $far {
       $term disconnect
     }
+    set chain_master [expr {$steps >= $long_steps ? $long_master : $master}]
     set index 0
     foreach point $points {
-      set inst [odb::dbInst_create $block $master spine_rep_${nets}_$index]
-      $inst setLocation [expr {round([lindex $point 0]) - [$master getWidth] / 2}] [expr {round([lindex $point 1])}]
+      set inst [odb::dbInst_create $block $chain_master spine_rep_${nets}_$index]
+      $inst setLocation [expr {round([lindex $point 0]) - [$chain_master getWidth] / 2}] [expr {round([lindex $point 1])}]
       $inst setPlacementStatus PLACED
       [$inst findITerm A] connect $input
       set input [odb::dbNet_create $block spine_rep_net_${nets}_$index]
@@ -117,5 +122,5 @@ proc plan_repeaters {master pitch cluster} {
     }
     incr nets
   }
-  puts "spine repeaters: $count on $nets nets, [$master getName] every $pitch um"
+  puts "spine repeaters: $count on $nets nets, [$master getName] every $pitch um, [$long_master getName] on chains of $long_steps or more"
 }
