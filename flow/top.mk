@@ -13,12 +13,21 @@ OPENROAD      ?= openroad
 PYTHON_EXE    ?= python3
 
 TOP_SCRIPTS := flow/top
-TOP_COMMON  := $(TOP_SCRIPTS)/setup.tcl $(TOP_SDC) constraints/grade.tcl $(BANK_LIB_SLOW) $(BANK_LIB_FAST)
+TOP_COMMON  := $(TOP_SCRIPTS)/setup.tcl tools/layout_hooks.tcl $(TOP_SDC) constraints/grade.tcl $(BANK_LIB_SLOW) $(BANK_LIB_FAST)
 
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 top_env = TOP_RESULTS=$(TOP_BUILD) TOP_REPORTS=$(TOP_BUILD)/reports THREADS=$(TOP_THREADS) \
   TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) \
   BANK_LEF=$(BANK_LEF) BANK_LIB_SLOW=$(BANK_LIB_SLOW) BANK_LIB_FAST=$(BANK_LIB_FAST)
+
+# CONTENT STAMPS
+# A stage depends on the stamp of its scripts and inputs (the Makefile's %.sum rule), so a stage is redone when
+# their content changes, not their dates. The thread count is left out.
+define top_stamp
+$$(TOP_BUILD)/$(1).sum: $(2)
+$$(TOP_BUILD)/$(1).sum: private STAMP_FILES = $(2)
+$$(TOP_BUILD)/$(1).sum: private export STAMP_SETTINGS = $(1) $$(TOP_NETLIST) $$(TOP_SDC) $$(BANK_LEF)
+endef
 
 # Each stage reads the checkpoint of the one before and writes its own, with a log beside it.
 define top_stage
@@ -43,40 +52,45 @@ top-gds: $(TOP_FINAL)/llc_top.gds
 top-clock-reports: $(foreach corner,ss ff,$(foreach stage,planned tree route final,$(TOP_BUILD)/reports/clock_$(corner)_$(stage).rpt))
 top-pictures: doc/images/top_placed.png doc/images/top_routed.png
 
-$(TOP_BUILD)/1_floorplan.odb: $(TOP_SCRIPTS)/floorplan.tcl $(TOP_SCRIPTS)/pin_order.tcl flow/scan/swap_flops.tcl $(TOP_COMMON) \
-  $(TOP_NETLIST) $(BANK_LEF)
+$(eval $(call top_stamp,1_floorplan,$(TOP_SCRIPTS)/floorplan.tcl $(TOP_SCRIPTS)/pin_order.tcl flow/scan/swap_flops.tcl $(TOP_COMMON) $(TOP_NETLIST) $(BANK_LEF)))
+$(TOP_BUILD)/1_floorplan.odb: $(TOP_BUILD)/1_floorplan.sum
 	$(call top_stage,floorplan)
 
-$(TOP_BUILD)/2_grid.odb: $(TOP_SCRIPTS)/grid.tcl $(TOP_SCRIPTS)/bumps.tcl $(TOP_COMMON) $(TOP_BUILD)/1_floorplan.odb
+$(eval $(call top_stamp,2_grid,$(TOP_SCRIPTS)/grid.tcl $(TOP_SCRIPTS)/bumps.tcl $(TOP_COMMON) $(TOP_BUILD)/1_floorplan.odb))
+$(TOP_BUILD)/2_grid.odb: $(TOP_BUILD)/2_grid.sum
 	$(call top_stage,grid)
 
-$(TOP_BUILD)/3_place.odb: $(TOP_SCRIPTS)/place.tcl $(TOP_SCRIPTS)/repeaters.tcl $(TOP_SCRIPTS)/scan.tcl flow/scan/stitch_chains.tcl \
-  $(TOP_SCRIPTS)/reports.tcl $(TOP_COMMON) $(TOP_BUILD)/2_grid.odb
+$(eval $(call top_stamp,3_place,$(TOP_SCRIPTS)/place.tcl $(TOP_SCRIPTS)/repeaters.tcl $(TOP_SCRIPTS)/scan.tcl flow/scan/stitch_chains.tcl $(TOP_SCRIPTS)/reports.tcl $(TOP_COMMON) $(TOP_BUILD)/2_grid.odb))
+$(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/3_place.sum
 	$(call top_stage,place)
 
-$(TOP_BUILD)/reports/place_spine_hops.rpt: $(TOP_SCRIPTS)/spine_report.tcl $(TOP_SCRIPTS)/reports.tcl $(TOP_COMMON) \
-  $(TOP_BUILD)/3_place.odb
+$(eval $(call top_stamp,place_spine_hops,$(TOP_SCRIPTS)/spine_report.tcl $(TOP_SCRIPTS)/reports.tcl $(TOP_COMMON) $(TOP_BUILD)/3_place.odb))
+$(TOP_BUILD)/reports/place_spine_hops.rpt: $(TOP_BUILD)/place_spine_hops.sum
 	$(call top_stage,spine_report)
 
-$(TOP_BUILD)/4_htree.odb: $(TOP_SCRIPTS)/htree.tcl $(TOP_COMMON) $(TOP_BUILD)/3_place.odb
+$(eval $(call top_stamp,4_htree,$(TOP_SCRIPTS)/htree.tcl $(TOP_COMMON) $(TOP_BUILD)/3_place.odb))
+$(TOP_BUILD)/4_htree.odb: $(TOP_BUILD)/4_htree.sum
 	$(call top_stage,htree)
 
-$(TOP_BUILD)/5_tree.odb: $(TOP_SCRIPTS)/tree.tcl $(TOP_SCRIPTS)/reports.tcl $(TOP_COMMON) $(TOP_BUILD)/4_htree.odb
+$(eval $(call top_stamp,5_tree,$(TOP_SCRIPTS)/tree.tcl $(TOP_SCRIPTS)/reports.tcl $(TOP_COMMON) $(TOP_BUILD)/4_htree.odb))
+$(TOP_BUILD)/5_tree.odb: $(TOP_BUILD)/5_tree.sum
 	$(call top_stage,tree)
 
 # The constraints are read again behind the tree, so that the port budgets count from its mean arrival.
-$(TOP_BUILD)/6_repair.odb: $(TOP_SCRIPTS)/repair.tcl $(TOP_SCRIPTS)/reports.tcl $(TOP_COMMON) $(TOP_BUILD)/5_tree.odb
+$(eval $(call top_stamp,6_repair,$(TOP_SCRIPTS)/repair.tcl $(TOP_SCRIPTS)/reports.tcl $(TOP_COMMON) $(TOP_BUILD)/5_tree.odb))
+$(TOP_BUILD)/6_repair.odb: $(TOP_BUILD)/6_repair.sum
 	$(call top_stage,repair)
 
-$(TOP_BUILD)/7_global_route.odb: $(TOP_SCRIPTS)/global_route.tcl $(TOP_SCRIPTS)/reports.tcl $(TOP_COMMON) \
-  $(TOP_BUILD)/6_repair.odb
+$(eval $(call top_stamp,7_global_route,$(TOP_SCRIPTS)/global_route.tcl $(TOP_SCRIPTS)/reports.tcl $(TOP_COMMON) $(TOP_BUILD)/6_repair.odb))
+$(TOP_BUILD)/7_global_route.odb: $(TOP_BUILD)/7_global_route.sum
 	$(call top_stage,global_route)
 
-$(TOP_BUILD)/8_detail_route.odb: $(TOP_SCRIPTS)/detail_route.tcl $(TOP_COMMON) $(TOP_BUILD)/7_global_route.odb
+$(eval $(call top_stamp,8_detail_route,$(TOP_SCRIPTS)/detail_route.tcl $(TOP_COMMON) $(TOP_BUILD)/7_global_route.odb))
+$(TOP_BUILD)/8_detail_route.odb: $(TOP_BUILD)/8_detail_route.sum
 	$(call top_stage,detail_route,THREADS=$(TOP_ROUTE_THREADS))
 
-$(TOP_BUILD)/9_finish.odb $(TOP_FINAL)/llc_top.def $(TOP_FINAL)/llc_top.v &: $(TOP_SCRIPTS)/finish.tcl $(TOP_SCRIPTS)/reports.tcl $(TOP_COMMON) \
-  $(TOP_BUILD)/8_detail_route.odb
+$(eval $(call top_stamp,9_finish,$(TOP_SCRIPTS)/finish.tcl $(TOP_SCRIPTS)/reports.tcl $(TOP_COMMON) $(TOP_BUILD)/8_detail_route.odb))
+$(TOP_BUILD)/9_finish.odb $(TOP_FINAL)/llc_top.def $(TOP_FINAL)/llc_top.v &: $(TOP_BUILD)/9_finish.sum
 	$(call top_stage,finish)
 
 # GDS
@@ -86,8 +100,9 @@ TOP_LEFS = $(abspath $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach flavor,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) $(BANK_LEF))
 TOP_CELL_GDS = $(abspath $(foreach flavor,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds) $(BANK_GDS))
 
-$(TOP_FINAL)/llc_top.gds: flow/bank/stream.py $(TOP_FINAL)/llc_top.def $(BANK_GDS)
-	$(PYTHON_EXE) $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --def $(TOP_FINAL)/llc_top.def --top llc_top \
+$(eval $(call top_stamp,stream,flow/bank/stream.py $(TOP_FINAL)/llc_top.def $(BANK_GDS)))
+$(TOP_FINAL)/llc_top.gds: $(TOP_BUILD)/stream.sum
+	$(PYTHON_EXE) flow/bank/stream.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --def $(TOP_FINAL)/llc_top.def --top llc_top \
 	  --lef $(TOP_LEFS) --gds $(TOP_CELL_GDS) --black-boxes 'fakeram.*' --out $@ > $(TOP_BUILD)/logs/stream.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/logs/stream.log; exit 1; }
 
@@ -95,7 +110,8 @@ $(TOP_FINAL)/llc_top.gds: flow/bank/stream.py $(TOP_FINAL)/llc_top.def $(BANK_GD
 # Insertion and skew are read with one corner loaded at a time: after the tree on the wire that the trunk was
 # planned for and on placement estimates, on global routes, and extracted from the routed design.
 define top_clock_report
-$(TOP_BUILD)/reports/clock_$(1)_$(2).rpt: $(TOP_SCRIPTS)/clock_report.tcl $(TOP_COMMON) $(TOP_BUILD)/$(3)
+$$(eval $$(call top_stamp,clock_$(1)_$(2),$(TOP_SCRIPTS)/clock_report.tcl $(TOP_COMMON) $(TOP_BUILD)/$(3)))
+$(TOP_BUILD)/reports/clock_$(1)_$(2).rpt: $(TOP_BUILD)/clock_$(1)_$(2).sum
 	$$(call top_stage,clock_report,TOP_CORNER=$(1) TOP_REPORT_STAGE=$(4) $(5),_$(1)_$(2))
 endef
 $(foreach corner,ss ff,\
