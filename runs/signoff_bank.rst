@@ -1,42 +1,60 @@
-Bank sign-off, run 11
-=====================
+Bank sign-off
+=============
 
-The whole sign-off command on the bank's run-11 database (synthesis of 01:50 with every clock gate's test enable
-on ``scan_en``, a buffered scan-enable tree and input buffers). Verdict FAIL. Lines from its report:
+The whole run of ``signoff run signoff/llc_bank.toml --record`` on bank run 22 (run 17's
+routed database with the post-route ECO), at commit ``73112dd``, eight cores, 59
+minutes. Its figures are in ``runs/signoff.csv``. The verdict lines, shortened:
 
 .. code-block:: text
 
-   slack        setup/func/SS   -0.035801 ns, axi_rdata[91] to u_miss_unit.fill_data[91]$_DFFE_PP_/D;
-                                267 of 23913 endpoints miss, by 2.879 ns in all
-                hold/func/FF    -0.021054 ns
-                hold/func/TT    -0.009994 ns, axi_wready to u_axi_master.axi_wvalid$_DFF_P_/D
-   electrical   slew/func/SS    5207 pins over; worst clockgate$_39_copy7/SE 2.028 ns (at most 0.09)
-   structure    constant_output 60 constant outputs not listed: axi_araddr[0] ... (and 55 more)
-                unread_input    11 unread inputs not listed: axi_bid[0] ... (and 6 more)
-   clocks       port_skew/func/SS/clk 0.051197 ns (at most 0.0588); slew/func/TT 30.259 ps (at most 60)
-   ir           drop/VDD 0.63614 % (at most 0.7); drop/VSS 0.65257 % (at most 0.7)
-   power        31.05 mW on the run test=workload,seed=1, mode func, corner TT
-   drc, lvs     pass; router_violations 0
-   mutants      open (tool: fault listed in the pending list)
-   record       runs/signoff.csv has no row for llc_bank
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  size         2 of 2 items passed, 59 s
+   PASS  structure    7 of 7 items passed, 69 s
+   PASS  design       14 of 14 items passed, 70 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  coverage     3 of 3 items passed, 187 s
+   PASS  bench        14 of 14 items passed, 187 s
+   PASS  equiv        6 of 6 items passed, 217 s
+   PASS  crossings    2 of 2 items passed, 278 s
+   PASS  placement    4 of 4 items passed, 305 s
+   PASS  rtl          6 of 6 items passed, 569 s
+   PASS  grid         7 of 7 items passed, 745 s
+   PASS  lvs          7 of 7 items passed, 770 s
+   OPEN  electrical   7 of 13 items passed, 1140 s
+           fail slew/func/SS: 37 pins over; worst load_slew81532/A 0.1915 ns (at most 0.09), load_slew81570/Y 0.1702 ns (at most 0.09) [open: 5,207 pins over 90 ps, all on scan_en at copies of synthesized clock gates that t
+           fail slew/func/TT: 10 pins over; worst load_slew34487/A 0.1434 ns (at most 0.09), load_slew81532/A 0.1388 ns (at most 0.09) [open: 5,207 pins over 90 ps, all on scan_en at copies of synthesized clock gates that t
+           fail slew/func/FF: 6 pins over; worst load_slew34487/A 0.1353 ns (at most 0.09), clock_level4_1/A 0.1197 ns (at most 0.09) [open: 5,207 pins over 90 ps, all on scan_en at copies of synthesized clock gates that th
+           fail slew/shift/SS: 37 pins over; worst load_slew81532/A 0.1915 ns (at most 0.09), load_slew81570/Y 0.1702 ns (at most 0.09) [open: 5,207 pins over 90 ps, all on scan_en at copies of synthesized clock gates that 
+           fail slew/shift/TT: 10 pins over; worst load_slew34487/A 0.1434 ns (at most 0.09), load_slew81532/A 0.1388 ns (at most 0.09) [open: 5,207 pins over 90 ps, all on scan_en at copies of synthesized clock gates that 
+           fail slew/shift/FF: 6 pins over; worst load_slew34487/A 0.1353 ns (at most 0.09), clock_level4_1/A 0.1197 ns (at most 0.09) [open: 5,207 pins over 90 ps, all on scan_en at copies of synthesized clock gates that t
+   PASS  parasitics   3 of 3 items passed, 1142 s
+   OPEN  slack        33 of 36 items passed, 1146 s
+           fail setup/func/SS: -0.022399 ns (at least 0), axi_rdata[102] to u_miss_unit.fill_data[358]$_DFFE_PP_/D; 503 of 23913 endpoints miss, by 5.682 ns in all [open: -35.8 ps, 267 endpoints, bank inputs into pin regist
+           fail hold/shift/TT: -0.006073 ns (at least 0), axi_rdata[118] to u_miss_unit.fill_data[118]$_DFFE_PP_/D; 12 of 23913 endpoints miss, by 0.03249 ns in all [open: -21.1 ps at FF, -10.0 ps at TT, input pin registers
+           fail hold/shift/FF: -0.017719 ns (at least 0), bank_index[1] to pin_bank_index[1]$_DFF_P_/D; 148 of 23913 endpoints miss, by 0.5124 ns in all [open: -21.1 ps at FF, -10.0 ps at TT, input pin registers and the W h
+   PASS  corners      11 of 11 items passed, 1148 s
+   PASS  macros       15 of 15 items passed, 1994 s
+   PASS  power        3 of 3 items passed, 2584 s
+   PASS  exceptions   3 of 3 items passed, 2731 s
+   PASS  constrained  19 of 19 items passed, 2732 s
+   PASS  clocks       10 of 10 items passed, 2732 s
+   PASS  sdc          22 of 22 items passed, 2734 s
+   PASS  routing      6 of 6 items passed, 2873 s
+   PASS  gatesim      22 of 22 items passed, 2950 s
+   PASS  mutants      3 of 3 items passed, 3223 s
+   PASS  ir           2 of 2 items passed, 3230 s
+   PASS  drc          3 of 3 items passed, 3552 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   N/A   goals        no [[goal]] has a bound
+   N/A   faults       no [[fault]] is listed for this run
+   FAIL  record       0 of 1 items passed, 0 s
+           fail pending/*: nothing fails under the pending row llc_bank:record: remove the row
+   SIGNOFF FAIL llc_bank (not signed off): 25 passed; failed: record; open: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults
 
-Diagnosis and what follows:
-
-- The setup misses are bank inputs captured in pin registers (``axi_rdata`` into the fill register) that the
-  repair did not bring inside the bank's 20% of the cycle once the wires were extracted. The hold misses are the
-  same pin registers at FF and the W handshake. Both belong to a post-route ECO on this database.
-- The slew misses are all on ``scan_en`` where it reaches the copies of synthesized clock gates that the clock
-  tree builder cloned after the scan enable was buffered; the enable tree must be rebuilt after the clock tree.
-- The structure misses were design choices without their listing: the AXI4 fields that the bank fixes, and the
-  response IDs, RLAST and low response bits that it does not need. They are now listed with their reasons, and a
-  run of the structure check alone passes.
-- Not run on this database: the project's own checks (``make own-checks``).
-
-Run 17, not adopted
--------------------
-
-A later run on the same netlist (gates driving their registers from an own trunk, a buffer feeding each macro
-gate) cut the slew misses from 5,207 to 588 pins and passed the structure check, but failed IR (VDD 0.795% and VSS
-0.706% against 0.7%) and kept setup at -34.2 ps (313 endpoints) and hold at -25.2 ps. Its tree inserted 331.8 ps
-at SS with 100.1 ps of skew. Its scripts are not committed, because they did not pass CI before the end of the
-session; the committed flow is that of run 11.
+The record check failed only on a stale pending row, since removed. The hold misses are
+in shift mode, whose constraints still gave the inputs a minimum delay of 0 when the run
+read them; they have the functional 59 ps since commit ``86bf419``, not yet seen by a
+run. Earlier runs: run 11 (first whole run) failed slack (-35.8 ps, -21.1 ps), electrical
+(5,207 slew pins) and structure; run 17 failed IR (0.795%).
