@@ -7,55 +7,61 @@ times, 19 SRAM macros each) and a top (`llc_top`) with the crossbars, the regist
 
 ![The top after routing, eight banks about the spine](doc/images/top_routed.png)
 
-**Status: not signed off.** Both levels are routed to GDS. The bank's whole sign-off run ends in FAIL on three
-checks (slack by 36 ps, clock-gate test-enable slew, then-unlisted constant outputs) and the record; the top's whole
-sign-off has not been run. RTL freeze has not been declared. The figures below come from commit `56f1579`
-(layout) and the sign-off run of the bank on its run-11 database (`build/signoff/llc_bank`, not committed);
-excerpts are in `runs/signoff_bank.rst`.
+**Status: not signed off.** Both levels are routed to GDS. The RTL is frozen as of commit `7795a71`. The bank's
+whole sign-off run (bank run 22, at commit `73112dd`) passes 25 checks, DRC, LVS, IR, clocks, mutants and
+coverage among them, and leaves setup (-22.4 ps) and slew (37 pins) open. The top's whole sign-off run on top run N
+was started at commit `70ab520` and had not finished when this README was written; its partial runs are in
+`runs/signoff_top.rst`. Figures below come from those runs, named in each row; excerpts are in `runs/`.
 
 ## Targets
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C, derated, 35 ps uncertainty | 1,176 ps | bank: setup -35.8 ps (267 endpoints, `axi_rdata` to the fill register); top: -428 ps extracted (`rst_n` to the AXI4 valids) | bank sign-off; top run P2 |
-| hold at SS and FF, 8 ps uncertainty | no violation | bank: -21.1 ps at FF (input pin registers) | bank sign-off |
-| insertion delay, clk pin to any flop or SRAM | at most 590 ps | bank alone 316 ps at SS (share 160 ps); top tree to the bank pins 605 ps at SS on global routes (share 420 ps); flat figure not measured | bank run 11; top run 0 |
-| skew | within 100 ps | bank 80.6 ps; flat not measured | bank sign-off |
-| clock slew | 60 ps | bank 30.3 ps at register clock pins (TT); every tree pin at each corner not measured on the final layout | bank sign-off |
-| data transition | 90 ps | bank: 5,207 pins over at SS, all on the scan-enable net to clock-gate copies | bank sign-off |
-| SLVT share | at most 35% | bank 18.9% on a scratch route; final not measured | own check |
-| static IR drop | 2% per rail, bank 0.7% | bank 0.65% (VSS), 0.64% (VDD); top not run | bank sign-off |
+| core clock at SS 0.63 V 100 C, derated, 35 ps uncertainty | 1,176 ps | bank: setup -22.4 ps (503 endpoints, `axi_rdata` to the fill lanes, `axi_wready` to the W registers); top: -61 ps (63 endpoints, synchronized reset to the far banks) | bank whole run 22; top run N, slack only |
+| hold at SS, TT and FF, 8 ps uncertainty | no violation | bank: passes in function, -17.7 ps in shift mode (read before its 59 ps input budget); top: passes | bank whole run 22; top run N |
+| insertion delay, clk pin to any flop or SRAM | at most 590 ps | bank 263 ps mean at SS inside; top tree 515 ps to the bank pins at SS; about 780 ps flat (not measured flat) | bank run 22; top run N |
+| skew | within 100 ps | bank port skew 54.5 ps; top registers' west and east means 6 ps apart; flat not measured | bank run 22; top run N |
+| clock slew | 60 ps | bank 38 ps at clock pins (TT), passes; top 46.6 ps (TT, run J) with 68 ps at SS at one pin | sign-off clocks |
+| data transition | 90 ps | bank 37 pins over at SS; top 29 pins over at SS | bank run 22; top run N |
+| SLVT share | at most 35% | bank 20.5%, top 8.2% (runs 17 and H) | own check |
+| static IR drop | 2% per rail, bank 0.7%, top 1.3% | bank 0.636% VDD, 0.652% VSS; top not yet measured | bank whole run 22 |
 | read-hit latency | at most 9 cycles | 8 | bench workload run |
-| port beat rate | 100% | 91.3% (lowest port) | bench workload run |
-| cells, synthesized | bank 26,000, top 17,000 | bank 28,634, top 40,908 | synthesis |
+| port beat rate | 100% | 94.8% (lowest port, Verilator, bench of `c5e91ff`) | bench workload run |
+| mutants caught | 26 of 30, control 14 of 20 | bank 27 and 19, top 28 and 20 | `runs/mutants.rst` |
+| cells, synthesized | bank 26,000, top 17,000 | bank 28,634, top 36,909 | synthesis |
 
 ## What is closed and what is open
 
-Closed at the bank, by its whole sign-off run: lock, design, bench, coverage (100% of lines and branches), gate
-simulation, size, equivalence with the synthesized netlist and with the RTL, crossings, placement, macros, grid,
-routing (no router violation, no open), power (31.0 mW on the workload), IR drop, DRC, LVS, corners,
-parasitics, clocks (port skew and slew), SDC, constraints and exceptions.
+Closed at the bank by its whole run: lock, design, bench, coverage, mutants, gate simulation, size, equivalence
+with the synthesized netlist and with the RTL, structure, crossings, placement, macros, grid, routing, power
+(31.2 mW), IR drop, DRC, LVS, corners, parasitics, clocks, SDC, constraints and exceptions. At the top, checks
+that passed in partial or interrupted runs: structure, crossings, equivalence, rtl, placement, coverage, bench,
+grid, macros, power, hold, clocks (run J).
 
-Open, each listed in `signoff/pending` or below:
+Open, each listed in `signoff/pending` with its figure:
 
-- Bank setup (-35.8 ps) and hold (-21.1 ps), and the test-enable slew at the copies of synthesized clock gates.
-- Bank structure: the AXI4 constants and unread response fields are now listed with their reasons, and a run of
-  the structure check alone passes; a whole run has not seen it yet.
-- Mutants at both levels: the check fails before judging any mutant because of a fault in how it simulates the
-  RTL (the row starts with `tool:`); the bench's own table of 14 injected faults, each caught, stands in.
-- The port beat rate (91.3% against 100%), limited by the bank's two line slots.
-- The top: timing (-428 ps from `rst_n` to the east-edge AXI4 valids), the clock tree's insertion and skew, and
-  its whole sign-off. A whole run on database P2 hit its time limit without a verdict; before that it reported
-  unlisted constant outputs and crossings, scan inputs that differ from the synthesized netlist, slew misses and
-  -409 ps setup, and never reached routing, DRC, LVS, clocks or levels.
-- The project's own checks (`make own-checks`) were written and each seen to fail on a bad input, but were not
-  run on the final databases.
-- The `record` check needs `runs/signoff.csv`, written by a whole run with `--record`.
+- Bank setup (-22.4 ps). The capturing registers of `axi_rdata` and `axi_wready` are clocked about 50 ps before
+  the mean arrival that the port budget counts from, and the clock derates take about 50 ps from each side of a
+  235 ps window. An RTL pin register on `axi_wready`, or ungated registers balanced with the gated ones, would free
+  it. Runs 23 and 24 with the new hold budget reached -24 to -27 ps after routing, and the ECO made them worse.
+- Bank database: run 22 was built by the flow before the bank's inputs got their 59 ps hold budget. A rebuild from
+  the committed flow gives a different database (run 23), which has not reached sign-off.
+- Slew at both levels (37 and 29 pins) and the bank's root trunk leg (`clock_level4_1`, 120 to 133 ps).
+- The top: setup -61 ps (synchronized reset to the far banks over about 1,100 um; an east-end copy of the reset
+  flop is the fix, an RTL change), `scan_out[15]` in functional mode, the banks' minimum period by 0.6 ps, and its
+  whole run, which has not finished. `levels` stays open while the bank's run is not PASS.
+- Insertion delay: about 780 ps flat against 590 ps. The clock enters at the west edge and must cross 1,000 um.
+- The beat-rate goal (94.8% against 100%), limited by the bank's two line slots.
+- `make own-checks` ran only in part (clock layers fail at the top: 204 um of trunk wire off M6-M7); flat timing,
+  insertion, clock slew, scan shift and four-state checks were not run on the final databases.
+- The mutants check simulates the request queue as written, with no mutant inside, because Verilator 5.046
+  miscomputes Yosys's rewrite of its lane write. Five survivors remain with reasons in `runs/mutants.rst`. The
+  bank's `rsp_port` output is unused at the top.
 
 ## Building and testing
 
-The test command, run by `.ci/run`, is `make ci` (about 13 minutes on 8 threads, plus the mutants check): the
-sign-off command's lock, design, bench and mutants checks at the top, the bank's flow through placement with the
+The test command, run by `.ci/run`, is `make ci` on 8 threads: the sign-off command's lock, design, bench,
+coverage and mutants checks at the top, beside the bank's flow through placement with the
 floorplan and scan check, equivalence of the placed bank with its RTL, and the early sign-off of both levels.
 `make signoff` rebuilds both levels to GDS and runs the sign-off command and the project's own checks.
 `make model` runs the protocol models (outside CI, needs the Debian package `rumur`).
