@@ -32,7 +32,7 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 10.512 -pitch 21.6 \
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 6.25
 
-# M9 straps lie under the bump columns: VDD under the even columns, VSS under the odd ones.
+# M9 straps lie under the bump columns: VSS under the even columns, VDD under the odd ones.
 set bumps [bump_array $die_width $die_height]
 set first_column [lindex $bumps 0 1]
 set m9_width 1.6
@@ -69,6 +69,43 @@ foreach bump $bumps {
   set strap_x [expr {$x - $m9_width / 2}]
   foreach offset [list [expr {-$bump_size / 4}] 0 [expr {$bump_size / 4}]] {
     dict lappend sources $net [format {["M9", %.3f, %.3f]} $strap_x [expr {$y + $offset}]]
+  }
+}
+# Each feed point must lie inside an M9 strap of its own net, off the strap's edges; the stage fails
+# otherwise.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach net {VDD VSS} {
+  set boxes {}
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M9"} {
+        lappend boxes [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+      }
+    }
+  }
+  set missed 0
+  foreach point [dict get $sources $net] {
+    lassign [string map {[ "" ] "" , ""} $point] layer x y
+    set x [expr {round($x * $dbu)}]
+    set y [expr {round($y * $dbu)}]
+    set inside 0
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+        set inside 1
+        break
+      }
+    }
+    if {!$inside} {
+      incr missed
+      if {$missed == 1} {
+        puts "feed point $point of $net lies inside no M9 strap of $net"
+      }
+    }
+  }
+  if {$missed} {
+    error "$missed of [llength [dict get $sources $net]] feed points of $net lie inside no M9 strap of $net"
   }
 }
 set channel [open $results/power_sources.toml w]
