@@ -102,6 +102,9 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 # below and the placer see the cells that will be stitched.
 source [file join [file dirname [info script]] .. scan swap_flops.tcl]
 scan_swap_flops scan_en {*reset_sync*}
+# Gates that synthesis added come with their test enable tied low. Left so in run N, three of the top's
+# chains shifted nothing in the project's scan shift check: the flops behind 108 such gates never clocked.
+scan_connect_clock_gates scan_en
 
 # CLOCK GATES
 # Synthesis maps every inferred gate to the smallest cell. Each drives 45 to 140 registers through its own
