@@ -15,6 +15,7 @@
     "rtl/llc_bank.v",
     "rtl/llc_sync.v",
     "rtl/llc_reset_sync.v",
+    "rtl/llc_reset_copy.v",
     "rtl/llc_port_stage.v",
     "rtl/llc_req_xbar.v",
     "rtl/llc_rsp_xbar.v",

@@ -646,8 +646,19 @@ Clocks, resets and modes
 active low, asserted asynchronously and released through a two-flop
 ``llc_reset_sync`` in their domain. The reset synchronizers are the only flops
 with an asynchronous reset, because ASAP7's scan flops have none, and all other
-registers reset synchronously or not at all. The bank's ``rst_n`` input is the
-top's synchronized core reset, which the bank registers at its pin.
+registers reset synchronously or not at all. The bank's ``rst_n`` input is a
+copy of the top's synchronized core reset, which the bank registers at its pin.
+
+The core synchronizer sits at the west end, and from there one period did not
+carry its second stage to ``u_bank3`` and the AXI4 slices at the east end (top
+sign-off on run N: -61 ps at the slow corner). So ``llc_reset_copy`` registers it
+again beside each bank's ``rst_n`` pin and, once, at the inner edge of the east
+strip for the slices; the floorplan holds each copy there through global
+placement. The copies assert with the reset and release one edge after the
+synchronized reset, together with the port gates, so no port opens before the
+logic behind it. Banks and slices leave reset one edge later than the spine,
+which changes nothing at the ports: the requester readies wait for every bank's
+first credits.
 
 Each synchronizer has a second output from a flop of its own, which asserts
 with the reset and releases one edge after the synchronized reset, so that the

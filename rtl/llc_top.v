@@ -390,6 +390,83 @@ module llc_top (
     .far_port_reset_n ()
   );
 
+  // Copies of the core reset beside each bank's rst_n pin and in the middle of the east strip, for the AXI4
+  // slices. Banks and slices leave reset one edge after the spine, together with the port gates.
+  wire [7:0] bank_reset_n;
+  wire       slice_reset_n;
+
+  llc_reset_copy u_core_reset_sync_bank0 (
+    .clk           (clk),
+    .async_reset_n (rst_n),
+    .scan_mode     (scan_mode),
+    .sync_reset_n  (core_reset_n),
+    .copy_reset_n  (bank_reset_n[0])
+  );
+
+  llc_reset_copy u_core_reset_sync_bank1 (
+    .clk           (clk),
+    .async_reset_n (rst_n),
+    .scan_mode     (scan_mode),
+    .sync_reset_n  (core_reset_n),
+    .copy_reset_n  (bank_reset_n[1])
+  );
+
+  llc_reset_copy u_core_reset_sync_bank2 (
+    .clk           (clk),
+    .async_reset_n (rst_n),
+    .scan_mode     (scan_mode),
+    .sync_reset_n  (core_reset_n),
+    .copy_reset_n  (bank_reset_n[2])
+  );
+
+  llc_reset_copy u_core_reset_sync_bank3 (
+    .clk           (clk),
+    .async_reset_n (rst_n),
+    .scan_mode     (scan_mode),
+    .sync_reset_n  (core_reset_n),
+    .copy_reset_n  (bank_reset_n[3])
+  );
+
+  llc_reset_copy u_core_reset_sync_bank4 (
+    .clk           (clk),
+    .async_reset_n (rst_n),
+    .scan_mode     (scan_mode),
+    .sync_reset_n  (core_reset_n),
+    .copy_reset_n  (bank_reset_n[4])
+  );
+
+  llc_reset_copy u_core_reset_sync_bank5 (
+    .clk           (clk),
+    .async_reset_n (rst_n),
+    .scan_mode     (scan_mode),
+    .sync_reset_n  (core_reset_n),
+    .copy_reset_n  (bank_reset_n[5])
+  );
+
+  llc_reset_copy u_core_reset_sync_bank6 (
+    .clk           (clk),
+    .async_reset_n (rst_n),
+    .scan_mode     (scan_mode),
+    .sync_reset_n  (core_reset_n),
+    .copy_reset_n  (bank_reset_n[6])
+  );
+
+  llc_reset_copy u_core_reset_sync_bank7 (
+    .clk           (clk),
+    .async_reset_n (rst_n),
+    .scan_mode     (scan_mode),
+    .sync_reset_n  (core_reset_n),
+    .copy_reset_n  (bank_reset_n[7])
+  );
+
+  llc_reset_copy u_core_reset_sync_slices (
+    .clk           (clk),
+    .async_reset_n (rst_n),
+    .scan_mode     (scan_mode),
+    .sync_reset_n  (core_reset_n),
+    .copy_reset_n  (slice_reset_n)
+  );
+
   // REGISTER FILE AND TABLE COPY
   wire [431:0] apb_table;
   wire         table_written;
@@ -727,7 +804,7 @@ module llc_top (
 
   llc_bank u_bank0 (
     .clk              (clk),
-    .rst_n            (core_reset_n),
+    .rst_n            (bank_reset_n[0]),
     .bank_index       (3'd0),
     .scan_en          (scan_en),
     .scan_in          (8'd0),
@@ -798,7 +875,7 @@ module llc_top (
 
   llc_bank u_bank1 (
     .clk              (clk),
-    .rst_n            (core_reset_n),
+    .rst_n            (bank_reset_n[1]),
     .bank_index       (3'd1),
     .scan_en          (scan_en),
     .scan_in          (8'd0),
@@ -869,7 +946,7 @@ module llc_top (
 
   llc_bank u_bank2 (
     .clk              (clk),
-    .rst_n            (core_reset_n),
+    .rst_n            (bank_reset_n[2]),
     .bank_index       (3'd2),
     .scan_en          (scan_en),
     .scan_in          (8'd0),
@@ -940,7 +1017,7 @@ module llc_top (
 
   llc_bank u_bank3 (
     .clk              (clk),
-    .rst_n            (core_reset_n),
+    .rst_n            (bank_reset_n[3]),
     .bank_index       (3'd3),
     .scan_en          (scan_en),
     .scan_in          (8'd0),
@@ -1011,7 +1088,7 @@ module llc_top (
 
   llc_bank u_bank4 (
     .clk              (clk),
-    .rst_n            (core_reset_n),
+    .rst_n            (bank_reset_n[4]),
     .bank_index       (3'd4),
     .scan_en          (scan_en),
     .scan_in          (8'd0),
@@ -1082,7 +1159,7 @@ module llc_top (
 
   llc_bank u_bank5 (
     .clk              (clk),
-    .rst_n            (core_reset_n),
+    .rst_n            (bank_reset_n[5]),
     .bank_index       (3'd5),
     .scan_en          (scan_en),
     .scan_in          (8'd0),
@@ -1153,7 +1230,7 @@ module llc_top (
 
   llc_bank u_bank6 (
     .clk              (clk),
-    .rst_n            (core_reset_n),
+    .rst_n            (bank_reset_n[6]),
     .bank_index       (3'd6),
     .scan_en          (scan_en),
     .scan_in          (8'd0),
@@ -1224,7 +1301,7 @@ module llc_top (
 
   llc_bank u_bank7 (
     .clk              (clk),
-    .rst_n            (core_reset_n),
+    .rst_n            (bank_reset_n[7]),
     .bank_index       (3'd7),
     .scan_en          (scan_en),
     .scan_in          (8'd0),
@@ -1314,7 +1391,7 @@ module llc_top (
     for (b = 0; b < 8; b = b + 1) begin : g_axi
       llc_axi_slice #(.WIDTH(34)) u_aw (
         .clk       (clk),
-        .rst_n     (core_reset_n),
+        .rst_n     (slice_reset_n),
         .in_valid  (bank_awvalid[b]),
         .in_ready  (bank_awready[b]),
         .in_data   (bank_awline[34*b +: 34]),
@@ -1325,7 +1402,7 @@ module llc_top (
 
       llc_axi_slice #(.WIDTH(145), .CLEAR_LAST(1)) u_w (
         .clk       (clk),
-        .rst_n     (core_reset_n),
+        .rst_n     (slice_reset_n),
         .in_valid  (bank_wvalid[b]),
         .in_ready  (bank_wready[b]),
         .in_data   ({bank_wstrb[16*b +: 16], bank_wdata[128*b +: 128], bank_wlast[b]}),
@@ -1336,7 +1413,7 @@ module llc_top (
 
       llc_axi_slice #(.WIDTH(6)) u_b (
         .clk       (clk),
-        .rst_n     (core_reset_n),
+        .rst_n     (slice_reset_n),
         .in_valid  (east_bvalid[b]),
         .in_ready  (east_bready[b]),
         .in_data   (east_b[6*b +: 6]),
@@ -1347,7 +1424,7 @@ module llc_top (
 
       llc_axi_slice #(.WIDTH(34)) u_ar (
         .clk       (clk),
-        .rst_n     (core_reset_n),
+        .rst_n     (slice_reset_n),
         .in_valid  (bank_arvalid[b]),
         .in_ready  (bank_arready[b]),
         .in_data   (bank_arline[34*b +: 34]),
@@ -1358,7 +1435,7 @@ module llc_top (
 
       llc_axi_slice #(.WIDTH(135), .CLEAR_LAST(1)) u_r (
         .clk       (clk),
-        .rst_n     (core_reset_n),
+        .rst_n     (slice_reset_n),
         .in_valid  (east_rvalid[b]),
         .in_ready  (east_rready[b]),
         .in_data   (east_r[135*b +: 135]),

@@ -249,6 +249,77 @@ if {$placed_east != [llength $east_registers]} {
   puts "east registers in no bank's band, left to the placer: [expr {[llength $east_registers] - $placed_east}]"
 }
 
+# RESET COPIES
+# The core reset's copies, one beside each bank's rst_n pin and one at the inner edge of the east strip for the
+# AXI4 slices, each with the scan-mode multiplexer behind it. From the synchronizer at the west end one cycle
+# did not reach u_bank3 and the east slices (run N, -61 ps at the slow corner). Like the end groups, these
+# regions hold their cells only through global placement.
+proc reset_copy_group {name box names} {
+  set region [odb::dbRegion_create $::block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $::dbu)}}]
+  set group [odb::dbGroup_create $region $name]
+  set count 0
+  foreach full $names {
+    set inst [$::block findInst $full]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL"} continue
+    if {[string match ICG* [[$inst getMaster] getName]]} continue
+    if {[dict exists $::registers $full] && ![string match u_core_reset_sync_* $full]} continue
+    $group addInst $inst
+    incr count
+  }
+  if {$count < 2} {
+    error "$name: expected the copy and its multiplexer, found $count cells"
+  }
+  puts [format "%s: %d cells in (%.1f %.1f) to (%.1f %.1f)" $name $count {*}$box]
+}
+# The copy's cells are those between it and what it resets: the cone into the bank's rst_n pin, or the
+# cells that the slices' copy drives before its net fans out.
+set copy_height 3.0
+foreach {name inst} $banks {
+  regexp {(\d+)$} $name -> index
+  set pin [[$inst findITerm rst_n] getBBox]
+  set pin_x [um [expr {([$pin xMin] + [$pin xMax]) / 2}]]
+  if {$index < 4} {
+    set top_y [expr {$spine_top - $row_halo}]
+    set box [list [expr {$pin_x - 6.0}] [expr {$top_y - $copy_height}] [expr {$pin_x + 6.0}] $top_y]
+  } else {
+    set bottom_y [expr {$spine_bottom + $row_halo}]
+    set box [list [expr {$pin_x - 6.0}] $bottom_y [expr {$pin_x + 6.0}] [expr {$bottom_y + $copy_height}]]
+  }
+  set cone [lmap cell [get_fanin -to [get_pins $name/rst_n] -only_cells] {get_full_name $cell}]
+  reset_copy_group reset_copy_$index $box $cone
+}
+set copy [get_cells u_core_reset_sync_slices.stage*]
+if {[llength $copy] != 1} {
+  error "expected one flop in u_core_reset_sync_slices, found [llength $copy]"
+}
+# The slices' copy: the flop and the gates after it while each net drives no more than four pins.
+set copy_inst [$block findInst [get_full_name $copy]]
+set copy_cells [list [$copy_inst getName]]
+set front [list $copy_inst]
+while {[llength $front]} {
+  set next {}
+  foreach inst $front {
+    foreach term [$inst getITerms] {
+      if {![$term isOutputSignal] || [$term getNet] eq "NULL"} continue
+      set loads [lmap load [[$term getNet] getITerms] {if {[$load isInputSignal]} {set load} else continue}]
+      if {[llength $loads] > 4} continue
+      foreach load $loads {
+        set cell [$load getInst]
+        if {[[$cell getMaster] isBlock] || [lsearch -exact $next $cell] >= 0} continue
+        lappend copy_cells [$cell getName]
+        lappend next $cell
+      }
+    }
+  }
+  set front $next
+}
+set strip_x [expr {$die_width - $strip_width}]
+set middle_y [expr {$spine_bottom + $spine_height / 2}]
+reset_copy_group reset_copy_slices [list [expr {$strip_x - 8.0}] [expr {$middle_y - $copy_height / 2}] $strip_x \
+  [expr {$middle_y + $copy_height / 2}]] $copy_cells
+
 # WEST GROUP
 # The west group's strip holds its registers at 10% density, as the east strip does, and beside them all
 # the logic that no east band took: the port stages, both crossbars, the register file and the table copy,
