@@ -654,11 +654,13 @@ carry its second stage to ``u_bank3`` and the AXI4 slices at the east end (top
 sign-off on run N: -61 ps at the slow corner). So ``llc_reset_copy`` registers it
 again beside each bank's ``rst_n`` pin and, once, at the inner edge of the east
 strip for the slices; the floorplan holds each copy there through global
-placement. The copies assert with the reset and release one edge after the
-synchronized reset, together with the port gates, so no port opens before the
-logic behind it. Banks and slices leave reset one edge later than the spine,
-which changes nothing at the ports: the requester readies wait for every bank's
-first credits.
+placement. Each copy registers the synchronized reset, so banks and slices enter
+and leave reset one edge after the spine; they leave it together with the port
+gates, so no port opens before the logic behind it, and they enter it while the
+port gates, cleared asynchronously, already hold every handshake low. The
+requester readies wait for every bank's first credits, so nothing changes at the
+ports. The copies have no asynchronous clear, which keeps ``rst_n`` itself at the
+west end.
 
 Each synchronizer has a second output from a flop of its own, which asserts
 with the reset and releases one edge after the synchronized reset, so that the

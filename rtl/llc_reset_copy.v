@@ -1,26 +1,22 @@
 // Copy of a synchronized reset, placed beside the registers that it resets. The top's synchronizer sits at
 // the west end; from there one cycle was too short for its second stage to reach the banks and AXI4 slices
-// up to 1,100 um east (top sign-off, run N: -61 ps at the slow corner). Each copy takes the second stage and
-// releases one edge after it, together with the port gates, so no port opens before the logic behind it has
-// left reset. Assertion stays asynchronous.
+// up to 1,100 um east (top sign-off, run N: -61 ps at the slow corner). Each copy registers the synchronized
+// reset, so the registers behind it enter and leave reset one edge after it. The copy has no asynchronous
+// clear: rst_n itself then stays at the west end, where a die-wide rst_n net had put the port gates' reset
+// term at its far end (top run O, global routes: rst_n to port3_rsp_valid at -1,194 ps).
 module llc_reset_copy (
   input  wire clk,
-  input  wire async_reset_n,
   input  wire scan_mode,
-  input  wire sync_reset_n,                // the synchronizer's second stage
+  input  wire sync_reset_n,                // the synchronizer's output, the raw reset in scan mode
   output wire copy_reset_n
 );
 
   reg stage;
 
-  always @(posedge clk or negedge async_reset_n) begin
-    if (!async_reset_n)
-      stage <= 1'b0;
-    else
-      stage <= sync_reset_n;
-  end
+  always @(posedge clk)
+    stage <= sync_reset_n;
 
-  // Scan mode hands the tester the raw reset, as the synchronizer does; this flop stays off the chains.
-  assign copy_reset_n = scan_mode ? async_reset_n : stage;
+  // Scan mode passes the synchronizer's output, which is then the raw reset; this flop stays off the chains.
+  assign copy_reset_n = scan_mode ? sync_reset_n : stage;
 
 endmodule

@@ -397,7 +397,6 @@ module llc_top (
 
   llc_reset_copy u_core_reset_sync_bank0 (
     .clk           (clk),
-    .async_reset_n (rst_n),
     .scan_mode     (scan_mode),
     .sync_reset_n  (core_reset_n),
     .copy_reset_n  (bank_reset_n[0])
@@ -405,7 +404,6 @@ module llc_top (
 
   llc_reset_copy u_core_reset_sync_bank1 (
     .clk           (clk),
-    .async_reset_n (rst_n),
     .scan_mode     (scan_mode),
     .sync_reset_n  (core_reset_n),
     .copy_reset_n  (bank_reset_n[1])
@@ -413,7 +411,6 @@ module llc_top (
 
   llc_reset_copy u_core_reset_sync_bank2 (
     .clk           (clk),
-    .async_reset_n (rst_n),
     .scan_mode     (scan_mode),
     .sync_reset_n  (core_reset_n),
     .copy_reset_n  (bank_reset_n[2])
@@ -421,7 +418,6 @@ module llc_top (
 
   llc_reset_copy u_core_reset_sync_bank3 (
     .clk           (clk),
-    .async_reset_n (rst_n),
     .scan_mode     (scan_mode),
     .sync_reset_n  (core_reset_n),
     .copy_reset_n  (bank_reset_n[3])
@@ -429,7 +425,6 @@ module llc_top (
 
   llc_reset_copy u_core_reset_sync_bank4 (
     .clk           (clk),
-    .async_reset_n (rst_n),
     .scan_mode     (scan_mode),
     .sync_reset_n  (core_reset_n),
     .copy_reset_n  (bank_reset_n[4])
@@ -437,7 +432,6 @@ module llc_top (
 
   llc_reset_copy u_core_reset_sync_bank5 (
     .clk           (clk),
-    .async_reset_n (rst_n),
     .scan_mode     (scan_mode),
     .sync_reset_n  (core_reset_n),
     .copy_reset_n  (bank_reset_n[5])
@@ -445,7 +439,6 @@ module llc_top (
 
   llc_reset_copy u_core_reset_sync_bank6 (
     .clk           (clk),
-    .async_reset_n (rst_n),
     .scan_mode     (scan_mode),
     .sync_reset_n  (core_reset_n),
     .copy_reset_n  (bank_reset_n[6])
@@ -453,7 +446,6 @@ module llc_top (
 
   llc_reset_copy u_core_reset_sync_bank7 (
     .clk           (clk),
-    .async_reset_n (rst_n),
     .scan_mode     (scan_mode),
     .sync_reset_n  (core_reset_n),
     .copy_reset_n  (bank_reset_n[7])
@@ -461,7 +453,6 @@ module llc_top (
 
   llc_reset_copy u_core_reset_sync_slices (
     .clk           (clk),
-    .async_reset_n (rst_n),
     .scan_mode     (scan_mode),
     .sync_reset_n  (core_reset_n),
     .copy_reset_n  (slice_reset_n)

@@ -85,11 +85,8 @@ reason = "the registers are 16 bits wide; a request is one 64-byte line, so addr
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2", "u_core_reset_sync.port_stage", "u_core_reset_sync.far_port_stage",
-      "u_core_reset_sync_bank0.stage", "u_core_reset_sync_bank1.stage", "u_core_reset_sync_bank2.stage",
-      "u_core_reset_sync_bank3.stage", "u_core_reset_sync_bank4.stage", "u_core_reset_sync_bank5.stage",
-      "u_core_reset_sync_bank6.stage", "u_core_reset_sync_bank7.stage", "u_core_reset_sync_slices.stage"]
-reason = "two-flop reset synchronizer of the core domain, asserted asynchronously, with its copies beside the banks and the AXI4 slices"
+to = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2", "u_core_reset_sync.port_stage", "u_core_reset_sync.far_port_stage"]
+reason = "two-flop reset synchronizer of the core domain, asserted asynchronously"
 
 [[crossing]]
 scheme = "reset"

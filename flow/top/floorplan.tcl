@@ -319,6 +319,17 @@ set strip_x [expr {$die_width - $strip_width}]
 set middle_y [expr {$spine_bottom + $spine_height / 2}]
 reset_copy_group reset_copy_slices [list [expr {$strip_x - 8.0}] [expr {$middle_y - $copy_height / 2}] $strip_x \
   [expr {$middle_y + $copy_height / 2}]] $copy_cells
+# The logic between the copies and the registers that they reset stays out of the west group and is left to
+# the placer. In the west group the slices' reset gates took the slices' copy 500 um west and back (run O,
+# global routes: -383 ps).
+set copy_cone {}
+foreach cell [get_fanout -from [get_pins -of_objects [get_cells u_core_reset_sync_*.stage*] -filter "direction == output"] \
+    -only_cells] {
+  set inst [$block findInst [get_full_name $cell]]
+  if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [dict exists $registers [get_full_name $cell]]} continue
+  dict set copy_cone [$inst getName] 1
+}
+puts "logic behind the reset copies left to the placer: [dict size $copy_cone] cells"
 
 # WEST GROUP
 # The west group's strip holds its registers at 10% density, as the east strip does, and beside them all
@@ -368,7 +379,7 @@ set west_logic {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master getType] ne "CORE" || [$inst getGroup] ne "NULL"} continue
-  if {[dict exists $reset_cone [$inst getName]]} continue
+  if {[dict exists $reset_cone [$inst getName]] || [dict exists $copy_cone [$inst getName]]} continue
   if {[dict exists $register_insts [$inst getName]]} {
     lappend west_registers [$inst getName]
   } else {
