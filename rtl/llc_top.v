@@ -397,63 +397,54 @@ module llc_top (
 
   llc_reset_copy u_core_reset_sync_bank0 (
     .clk           (clk),
-    .scan_mode     (scan_mode),
     .sync_reset_n  (core_reset_n),
     .copy_reset_n  (bank_reset_n[0])
   );
 
   llc_reset_copy u_core_reset_sync_bank1 (
     .clk           (clk),
-    .scan_mode     (scan_mode),
     .sync_reset_n  (core_reset_n),
     .copy_reset_n  (bank_reset_n[1])
   );
 
   llc_reset_copy u_core_reset_sync_bank2 (
     .clk           (clk),
-    .scan_mode     (scan_mode),
     .sync_reset_n  (core_reset_n),
     .copy_reset_n  (bank_reset_n[2])
   );
 
   llc_reset_copy u_core_reset_sync_bank3 (
     .clk           (clk),
-    .scan_mode     (scan_mode),
     .sync_reset_n  (core_reset_n),
     .copy_reset_n  (bank_reset_n[3])
   );
 
   llc_reset_copy u_core_reset_sync_bank4 (
     .clk           (clk),
-    .scan_mode     (scan_mode),
     .sync_reset_n  (core_reset_n),
     .copy_reset_n  (bank_reset_n[4])
   );
 
   llc_reset_copy u_core_reset_sync_bank5 (
     .clk           (clk),
-    .scan_mode     (scan_mode),
     .sync_reset_n  (core_reset_n),
     .copy_reset_n  (bank_reset_n[5])
   );
 
   llc_reset_copy u_core_reset_sync_bank6 (
     .clk           (clk),
-    .scan_mode     (scan_mode),
     .sync_reset_n  (core_reset_n),
     .copy_reset_n  (bank_reset_n[6])
   );
 
   llc_reset_copy u_core_reset_sync_bank7 (
     .clk           (clk),
-    .scan_mode     (scan_mode),
     .sync_reset_n  (core_reset_n),
     .copy_reset_n  (bank_reset_n[7])
   );
 
   llc_reset_copy u_core_reset_sync_slices (
     .clk           (clk),
-    .scan_mode     (scan_mode),
     .sync_reset_n  (core_reset_n),
     .copy_reset_n  (slice_reset_n)
   );

@@ -251,7 +251,7 @@ if {$placed_east != [llength $east_registers]} {
 
 # RESET COPIES
 # The core reset's copies, one beside each bank's rst_n pin and one at the inner edge of the east strip for the
-# AXI4 slices, each with the scan-mode multiplexer behind it. From the synchronizer at the west end one cycle
+# AXI4 slices, each with the cells between it and its loads. From the synchronizer at the west end one cycle
 # did not reach u_bank3 and the east slices (run N, -61 ps at the slow corner). Like the end groups, these
 # regions hold their cells only through global placement.
 proc reset_copy_group {name box names} {
@@ -268,8 +268,8 @@ proc reset_copy_group {name box names} {
     $group addInst $inst
     incr count
   }
-  if {$count < 2} {
-    error "$name: expected the copy and its multiplexer, found $count cells"
+  if {$count < 1} {
+    error "$name: the copy's flop was not found"
   }
   puts [format "%s: %d cells in (%.1f %.1f) to (%.1f %.1f)" $name $count {*}$box]
 }
