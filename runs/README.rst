@@ -576,6 +576,66 @@ figures are estimates.
      - 21 gcells, two tracks over
      - not routed
      - -
+   * - TL
+     - as I
+     - K8 with area_per_period only at the global route's repair
+     - global route, stopped by the routing gate
+     - -98 GR
+     - -4,540 GR
+     - +10.3 FF
+     - 30 gcells, up to 3 tracks (east edge, bands of banks 6, 7, 1, 2)
+     - not routed
+     - 26,557 hold cells
+   * - TM, TM2
+     - J's tree / bank views of 08:29 from the repair on
+     - J's configuration with gates of failing paths to SLVT and repair_design after hold repair; TM2 also area_per_period 20 at global route
+     - global route (stopped when TN started)
+     - -102, -103 GR
+     - -1,419, -1,029 GR
+     - +10.7 FF
+     - 0 and 2 gcells
+     - not routed
+     - -
+   * - TN
+     - 06:23 synthesis / bank views of 08:29 (bank run 22; LEF unchanged)
+     - J's configuration (105 um clock segments, column-node taps, skew padding, 80 um spine repeaters with SLVT on long chains, skip buffer removal) with gates of failing paths to SLVT and repair_design after hold repair; build/llc_top from 10:28
+     - final DEF, GDS, pictures; whole sign-off (runs/signoff_top.rst)
+     - -121 GR, -39 flow extracted; sign-off -61 SS (core reset synchronizer to u_bank3 and the east slices)
+     - -499 GR, -3,653 extracted
+     - +5.9 FF extracted; sign-off hold passes
+     - 0
+     - 0
+     - 21,122 hold cells; 29 slew pins over at SS; scan shift check: chains 16-18 shift nothing (gates inferred by synthesis with the test enable tied low)
+   * - TO
+     - 13:06 synthesis of commit 965bd8e (reset copies with asynchronous clear) / bank run 22's views
+     - reset copy beside each bank pin and for the slices, held in regions through global placement; synthesis's clock gates on scan_en (build/rc/llc_top)
+     - global route (stopped)
+     - -1,194 GR: rst_n to port3_rsp_valid, the rst_n net (now die-wide, to the copies' clears) buffered as one chain with the port gates' shared inverter at its far end; -383 the slices' copy through reset gates placed in the west group
+     - -78,699 GR
+     - +8.4 FF (GR)
+     - 13 gcells, one track each
+     - not routed
+     - dropped; the copies lose their asynchronous clear and the logic behind them leaves the west group
+   * - TO2
+     - 13:45 synthesis of commit 2eacd5a (copies without clear, with a scan-mode bypass)
+     - TO's regions; the 348 cells behind the copies left to the placer
+     - global route (stopped)
+     - -174 GR (u_bank3 and u_bank0 pins); rst_n to port0_req_ready -172: synthesis merged the copies' bypass with the synchronizer's, so rst_n reached every copy again
+     - -22,420 GR
+     - +11.1 FF (GR)
+     - 1 gcell, one track
+     - not routed
+     - dropped; the copies lose the bypass
+   * - TO3
+     - 14:15 synthesis of commit a597d09 / bank run 22's views
+     - copies without clear or bypass (build/llc_top from 15:00; run N kept in build/flow-top3/runN)
+     - final DEF, GDS, pictures; whole sign-off started at 15:00
+     - -91 GR (scan_out[6] from u_bank3 in functional mode), -17.8 flow extracted (requester inputs); every rst_n path meets
+     - -3,248 GR, -800 extracted
+     - +9.6 FF extracted
+     - 1 gcell
+     - 0 (router)
+     - 21,249 hold cells, 37,318 repair buffers, 33,138 spine repeaters
 
 Bank first placement
 --------------------
