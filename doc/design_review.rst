@@ -331,3 +331,34 @@ These came from sign-off reports of the routed design, not from the review.
      - The stitching moves the last flop of a chain that is no first stage to
        the end.
      - Top sign-off, ``crossings``.
+   * - LR-4
+     - The core reset synchronizer's second stage sits at the west end and
+       did not reach ``u_bank3/rst_n`` and the AXI4 slices, about 1,100 um
+       east, within one period: -61 ps at the slow corner, 63 endpoints (top
+       run N).
+     - medium
+     - A copy of the synchronized reset beside each bank's ``rst_n`` pin and
+       one for the slices (``llc_reset_copy``), without clear or bypass, so
+       that ``rst_n`` itself stays at the west end. Banks and slices enter and
+       leave reset one edge after the spine; the port gates are unchanged.
+       Stated in the plan, section Clocks, resets and modes.
+     - Top sign-off, slack (whole run on top run O3); ``test=resets``,
+       ``test=reset_phases`` (readies 66 to 80 cycles after ``rst_n``).
+   * - LR-5
+     - The clock gates that synthesis inferred at the top kept their test
+       enable tied low, so the flops behind them never clocked while shifting:
+       three of the twenty chains shifted nothing (project's scan shift check,
+       top run N).
+     - high
+     - The top's floorplan connects every gate's test enable to ``scan_en``,
+       as the bank's flow does.
+     - ``make own-scan-shift``: all 22 items pass on top run O3.
+   * - LR-6
+     - The top's bump columns began with VDD while the grid generator lays the
+       M9 straps VSS first, so every feed point given to sign-off lay on the
+       other rail's strap (top sign-off, ir, run N).
+     - medium
+     - The bump columns begin with VSS, and the grid stage fails when a feed
+       point lies inside no M9 strap of its own net.
+     - Top sign-off, ir (whole run on top run O3); the grid stage failed on the
+       old bump order (825 of 825 VDD points).
