@@ -30,15 +30,16 @@ proc own_report_tree {name arrivals insertion skew sinks} {
 }
 
 own_run insertion_skew {
-  set level [own_env OWN_LEVEL]
+  # The constraints set a variable named level for their grade set-up, so the level checked has its own name.
+  set check_level [own_env OWN_LEVEL]
   set corner [own_env OWN_CORNER]
-  set ::own_name $level/$corner
+  set ::own_name $check_level/$corner
   own_read_corner $corner
 
   # LEVELS
   # A level is timed from its DEF and parasitics, the top with the bank's timing view. The flat design is the
   # top's netlist with every bank's netlist below it, and each bank's parasitics read at its instance.
-  if {$level eq "flat"} {
+  if {$check_level eq "flat"} {
     own_read_kit_lefs
     read_verilog [own_file [own_env OWN_TOP_NETLIST]]
     read_verilog [own_file [own_env OWN_BANK_NETLIST]]
@@ -49,11 +50,11 @@ own_run insertion_skew {
       read_spef -path u_bank$bank [own_file [own_env OWN_BANK_SPEF]]
     }
   } else {
-    if {$level eq "llc_top"} {
+    if {$check_level eq "llc_top"} {
       read_liberty [own_file [own_env OWN_BANK_LIB]]
     }
-    own_read_layout $level [own_env OWN_DEF]
-    own_read_constraints $level func
+    own_read_layout $check_level [own_env OWN_DEF]
+    own_read_constraints $check_level func
     read_spef [own_file [own_env OWN_SPEF]]
   }
   own_check_annotation $::own_name
@@ -63,7 +64,7 @@ own_run insertion_skew {
   # 590 ps from clk to any flop or SRAM, split as 420 ps to each bank's clock pin and 160 ps inside the bank.
   # Skew within 100 ps overall, 50 ps inside a bank, 25 ps between bank clock pins and 25 ps between the
   # top's registers and the mean of the banks' registers.
-  switch $level {
+  switch $check_level {
     llc_bank {
       own_report_tree $::own_name [own_arrivals $sinks] 160 50 "flop and SRAM clock pins"
     }
@@ -98,7 +99,7 @@ own_run insertion_skew {
         [format ", top registers %.1f to %.1f ps against the banks' mean %.1f ps" $top_earliest $top_latest $mean]
     }
     default {
-      error "unknown level $level"
+      error "unknown level $check_level"
     }
   }
 }
