@@ -165,7 +165,12 @@ proc own_check_path {end side} {
       lappend launch $pin
     }
   }
-  set capture [lreverse [[$end target_clk_path] pins]]
+  # A path under a maximum delay from a port has no capture clock path.
+  set capture {}
+  set target [$end target_clk_path]
+  if {$target ne "" && $target ne "NULL"} {
+    set capture [lreverse [$target pins]]
+  }
   foreach clock_pins [list $launch $capture] {
     foreach pair [own_pairs $clock_pins] {
       incr arcs
