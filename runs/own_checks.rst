@@ -1,0 +1,93 @@
+The project's own checks
+========================
+
+``make own-checks`` (scripts/signoff, tools/own_checks.mk) on bank run 22 (build/llc_bank, the database
+of the bank's whole sign-off run) and top run O3 (build/llc_top, commit ``a597d09``), run one check at a
+time on 24 December between 15:05 and 15:50, beside the top's whole sign-off run. The floorplan and IR
+split check (``own-floorplan-ir``) needs the top's sign-off report and had not run when this record was
+written. Lines as the scripts print them, cut at 200 characters.
+
+Scan shift (the simulator, both levels)
+---------------------------------------
+
+All 22 items pass: the bank's eight chains (1,266 and 1,267 flops) and the top's twenty chains (sixteen of
+5,065 flops through the banks, three core chains of 3,714 and 3,715, the APB chain of 935), 128 bits each,
+none unknown. On top run N the same check failed chains 16 to 18, 128 unknown bits each: the clock gates
+that synthesis inferred had their test enable tied low (fixed at ``c9ecae0``).
+
+Four-state simulation
+---------------------
+
+``xcheck: 74 passed, 0 failed``: no requester, AXI4 or APB3 control output is unknown in 3,000 cycles after
+reset, on the RTL of commit ``a597d09``.
+
+Clock slew at every clock-tree pin (limit 60 ps)
+------------------------------------------------
+
+.. code-block:: text
+
+   FAIL clock_slew llc_bank/func/ss: 136 ps (at most 60), worst at clock_level4_1/A, 25 pins over, such as clock_level4_1/A, clock_level4_2/A, clock_level2_12/A
+   FAIL clock_slew llc_bank/func/ff: 134.4 ps (at most 60), worst at clock_level4_1/A, 17 pins over
+   FAIL clock_slew llc_top/func/ss: 75.57 ps (at most 60), worst at htree_local_west_2_1/A, 29 pins over, such as clockgate$_41/CLK, clockgate$_37/CLK, clockgate$_40/CLK
+   FAIL clock_slew llc_top/func/ff: 62.65 ps (at most 60), worst at htree_local_west_2_1/A, 2 pins over
+
+Shift mode gives the same figures. The bank's worst pins are the root trunk's legs, routed at the least
+width; the top's are the west strip's local tree and the clock inputs of the gates that synthesis
+inferred. The flow's own report on the routed top also names the new middle tap, ``htree_tap_middle_end1/A``
+at 88.5 ps (placement of the reset copies of banks 1, 2, 5 and 6 between the strips).
+
+Insertion delay and skew (limits: 590 ps flat, 420 ps to the bank pins, 160 ps inside a bank)
+----------------------------------------------------------------------------------------------
+
+.. code-block:: text
+
+   FAIL insertion_skew llc_bank/ss/insertion: 357 ps (at most 160), at u_sram_data.group[1].lane[0].u_ram/clk, over 10149 flop and SRAM clock pins
+   FAIL insertion_skew llc_bank/ss/skew: 121 ps (at most 50)
+   FAIL insertion_skew llc_top/ss/insertion: 475.1 ps (at most 420), at u_bank5/clk, over 8 bank clock pins
+   pass insertion_skew llc_top/ss/skew: 9.388 ps (at most 25)
+   pass insertion_skew llc_top/ff/insertion: 314.3 ps (at most 420)
+   FAIL insertion_skew flat/ss/insertion: 813.4 ps (at most 590), at u_bank5/u_sram_data.group[1].lane[0].u_ram/clk, over 92349 flop and SRAM clock pins
+   FAIL insertion_skew flat/ss/skew: 148.6 ps (at most 100), earliest 664.8 ps at g_axi[5].u_r.entry1[4]$_DFFE_PP_/CLK
+   FAIL insertion_skew flat/ss/top_to_banks: 91.22 ps (at most 25), top registers 664.8 to 800.3 ps against the banks' mean 756.1 ps
+   pass insertion_skew flat/ff/insertion: 575.8 ps (at most 590)
+   FAIL insertion_skew flat/ff/skew: 136.8 ps (at most 100)
+
+The flat session first stopped (160 bank clock pins, not 8): the constraints' own variable ``level``
+overwrote the script's. Fixed at the commit that follows ``c1250d8``; the figures above are from the fixed script.
+
+Flat timing of the top with all eight banks (netlists and parasitics read at each bank instance)
+---------------------------------------------------------------------------------------------------
+
+.. code-block:: text
+
+   FAIL flat_timing flat/func/ss/setup: -76.64 ps (at least 0), tns -24451.3 ps, at u_core_reset_sync.far_port_stage$_DFF_PN0_/RESETN
+   FAIL flat_timing flat/func/ss/hold: -51.68 ps (at least 0), tns -6326.3 ps, at u_config_sync.table_copy[135]$_DFFE_PP_/SI
+   pass flat_timing flat/func/ff/setup: 209.3 ps (at least 0)
+   FAIL flat_timing flat/func/ff/hold: -41.43 ps (at least 0), tns -11335.6 ps, at u_config_sync.table_copy[135]$_DFFE_PP_/SI
+   pass flat_timing flat/shift/ss/setup: 3787 ps (at least 0)
+   FAIL flat_timing flat/shift/ss/hold: -51.68 ps (at least 0), tns -6326.3 ps
+   pass flat_timing flat/shift/ff/setup: 4290 ps (at least 0)
+   FAIL flat_timing flat/shift/ff/hold: -41.43 ps (at least 0), tns -11335.6 ps
+   pass flat_timing flat/*/*/derate_settings: cells 1.12 and 0.92, SRAMs 1.17 and 0.87, on clock and data
+   pass flat_timing flat/*/*/derate_paths_late and _early: no cell arc on the worst paths lacks the derate
+
+The flat check applies the full aging derate (1.12 late, 0.92 early) to every arc, which the sign-off
+command's own timing does not, so it is stricter: the worst setup path is rst_n's release into the east
+port-gate flop under its one-period maximum delay, and the worst hold the scan input of the APB domain's
+table copy register. Neither path was read further in this session. The first run stopped in the
+functional, slow session on a path under a maximum delay, which has no capture clock path; fixed at
+the following commit, and the figures above are from the fixed script.
+
+Clock trunk layers, SLVT share, cell kinds
+------------------------------------------
+
+.. code-block:: text
+
+   pass clock_layers llc_bank/trunk_layers: 0.0 um of 5417.2 um of trunk wire off M5-M6 (at most 0) on 0 nets
+   FAIL clock_layers llc_top/trunk_layers: 194.9 um of 16569.4 um of trunk wire off M6-M7 (at most 0) on 23 nets, such as _15600_
+   pass slvt_share llc_bank: 19.49 % (at most 35), 13778 SLVT of 70698 cells
+   pass slvt_share llc_top: 32.12 % (at most 35), 41866 SLVT of 130350 cells
+   pass cell_kinds design/srams: 152 placed SRAM macros over the design, 8 x 19 + 0 at the top (exactly 152)
+
+The net named, ``_15600_``, is the output of the clock gate ``u_port1.g_bank[5].u_clock_gate.u_icg``, which
+drives two leaf buffers and a slew buffer that the repair added; the other 22 nets were not read.
