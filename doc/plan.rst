@@ -957,3 +957,8 @@ The RTL is frozen as of commit ``7795a71``, whose change released the port gates
 one edge after the synchronized reset. A later change to ``rtl/`` needs a reason
 from a report, a review finding or a failing test, written in its commit. CI
 checks coverage from then on.
+
+Changes since the freeze, each with its report in the commit: the copies of the
+core reset beside the banks and the AXI4 slices (``965bd8e``, from the top's
+sign-off on run N; ``2eacd5a`` and ``a597d09``, from the layout's timing on
+global routes of runs O and O2), review finding LR-4.

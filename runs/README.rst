@@ -629,8 +629,8 @@ figures are estimates.
    * - TO3
      - 14:15 synthesis of commit a597d09 / bank run 22's views
      - copies without clear or bypass (build/llc_top from 15:00; run N kept in build/flow-top3/runN)
-     - final DEF, GDS, pictures; whole sign-off started at 15:00
-     - -91 GR (scan_out[6] from u_bank3 in functional mode), -17.8 flow extracted (requester inputs); every rst_n path meets
+     - final DEF, GDS, pictures; whole sign-off (runs/signoff_top.rst): setup and hold pass in both modes at every corner; ir and clocks fail, slack (min_period) and electrical open
+     - -91 GR (scan_out[6] from u_bank3 in functional mode), -17.8 flow extracted (requester inputs); every rst_n path meets; sign-off setup met
      - -3,248 GR, -800 extracted
      - +9.6 FF extracted
      - 1 gcell

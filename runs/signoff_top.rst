@@ -1,6 +1,68 @@
 Top sign-off
 ============
 
+Whole run on top run O3
+-----------------------
+
+``signoff run signoff/llc_top.toml --out build/signoff/llc_top -j 8`` on top run O3 (build/llc_top, commit
+``a597d09``, bank run 22's views), started at 15:00. It was still running when this record was written (17:48); the checks not listed had not reported. The lines are the run's own, cut at 200
+characters, with the pending rows' text left out:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   PASS  size         2 of 2 items passed, 72 s
+   PASS  structure    7 of 7 items passed, 106 s
+   PASS  design       14 of 14 items passed, 128 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  bench        15 of 15 items passed, 156 s
+   PASS  coverage     3 of 3 items passed, 288 s
+   PASS  crossings    7 of 7 items passed, 312 s
+   PASS  equiv        6 of 6 items passed, 320 s
+   PASS  placement    4 of 4 items passed, 436 s
+   PASS  rtl          6 of 6 items passed, 604 s
+   PASS  gatesim      22 of 22 items passed, 978 s
+   PASS  parasitics   3 of 3 items passed, 2038 s
+   OPEN  electrical   7 of 13 items passed, 2039 s
+           fail slew/func/SS: 12 pins over; worst _41141_/A1 0.2564 ns (at most 0.09), load_slew845707/A 0.2564 ns (at most 0.09)
+           fail slew/func/TT: 8 pins over; worst _41141_/A1 0.1653 ns (at most 0.09), load_slew845707/A 0.1653 ns (at most 0.09)
+           fail slew/func/FF: 8 pins over; worst _41141_/A1 0.1188 ns (at most 0.09), load_slew845707/A 0.1187 ns (at most 0.09)
+           fail slew/shift/SS: 12 pins over; worst _41141_/A1 0.2564 ns (at most 0.09), load_slew845707/A 0.2564 ns (at most 0.09)
+           fail slew/shift/TT: 8 pins over; worst _41141_/A1 0.1653 ns (at most 0.09), load_slew845707/A 0.1653 ns (at most 0.09)
+           fail slew/shift/FF: 8 pins over; worst _41141_/A1 0.1188 ns (at most 0.09), load_slew845707/A 0.1187 ns (at most 0.09)
+   OPEN  slack        41 of 42 items passed, 2045 s
+           fail min_period/func/SS: -0.000647 ns (at least 0), u_bank0/clk; 8 of 8 endpoints miss, by 0.005176 ns in all
+   PASS  corners      11 of 11 items passed, 2049 s
+   PASS  mutants      3 of 3 items passed, 2124 s
+   PASS  grid         7 of 7 items passed, 2286 s
+   PASS  macros       7 of 7 items passed, 2401 s
+   PASS  power        4 of 4 items passed, 2412 s
+   FAIL  ir           0 of 2 items passed, 4886 s
+           fail drop/VDD: 3.0521 % (at most 1.3), 21.4 mV at u_bank4 (161.568, 101.163)
+           fail drop/VSS: 2.0347 % (at most 1.3), 14.2 mV at u_bank6 (784.512, 101.547)
+   PASS  exceptions   3 of 3 items passed, 7374 s
+   FAIL  clocks       13 of 16 items passed, 7376 s
+           fail port_skew/func/SS/clk: 0.11213 ns (at most 0.0588), u_port3.last$_DFFE_PP_/CLK at 0.7395, mean 0.6273; 48 of 7196 port registers over
+           fail port_skew/func/TT/clk: 0.085396 ns (at most 0.0588), u_port3.last$_DFFE_PP_/CLK at 0.5959, mean 0.5105; 48 of 7196 port registers over
+           fail port_skew/func/FF/clk: 0.070685 ns (at most 0.0588), u_port3.last$_DFFE_PP_/CLK at 0.5202, mean 0.4495; 22 of 7196 port registers over
+   PASS  constrained  19 of 19 items passed, 7377 s
+   PASS  sdc          23 of 23 items passed, 7387 s
+   PASS  lvs          7 of 7 items passed, 8338 s
+
+Setup and hold now pass in both modes at every corner: the reset copies removed run N's -61 ps, and the
+requester inputs and ``scan_out`` met as well. What stays open:
+
+- slack, min_period: the banks' Liberty view gives its clock pin a minimum period of 1,176.65 ps, from
+  the bank's own timing, 0.6 ps over the period.
+- electrical: 12 pins over 90 ps at SS; the worst (256 ps) is the inverted ``scan_mode`` net, an INVx1
+  that reaches the east port gate's multiplexer. Case analysis holds it constant, so the repair leaves it.
+- ir: 3.05% on VDD and 2.03% on VSS against the top's 1.3%, worst at the banks' centres, where the analysis draws each bank's current; the
+  top's cells see about 1.0%.
+- clocks: port skew up to 112 ps at SS against 58.8 ps, 48 port registers, the worst ``u_port3.last``
+  at 739.5 ps against a mean of 627.3 ps.
+
 Whole run on top run N
 ----------------------
 

@@ -7,36 +7,41 @@ times, 19 SRAM macros each) and a top (`llc_top`) with the crossbars, the regist
 
 ![The top after routing, eight banks about the spine](doc/images/top_routed.png)
 
-**Status: not signed off.** Both levels are routed to GDS. The RTL is frozen as of commit `7795a71`. The bank's
-whole sign-off run (bank run 22, at commit `73112dd`) passes 25 checks, DRC, LVS, IR, clocks, mutants and
-coverage among them, and leaves setup (-22.4 ps) and slew (37 pins) open. The top's whole sign-off run on top run N
-was started at commit `70ab520` and had not finished when this README was written; its partial runs are in
-`runs/signoff_top.rst`. Figures below come from those runs, named in each row; excerpts are in `runs/`.
+**Status: not signed off.** Both levels are routed to GDS. The RTL was frozen at commit `7795a71`; three
+changes since, each with its report in the commit, put copies of the core reset beside the banks and the AXI4 slices
+(commits `965bd8e`, `2eacd5a`, `a597d09`). The bank's whole sign-off run (bank run 22, commit `73112dd`) passes 25
+checks, DRC, LVS, IR, clocks, mutants and coverage among them, and leaves setup (-22.4 ps) and slew (37 pins)
+open. The top's whole sign-off run on top run O3 (commit `a597d09`, started 15:00) meets setup and hold in both
+modes at every corner; its state when this README was written is below and in `runs/signoff_top.rst`. Figures
+below name their run; excerpts are in `runs/`.
 
 ## Targets
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C, derated, 35 ps uncertainty | 1,176 ps | bank: setup -22.4 ps (503 endpoints, `axi_rdata` to the fill lanes, `axi_wready` to the W registers); top: -61 ps (63 endpoints, synchronized reset to the far banks) | bank whole run 22; top run N, slack only |
-| hold at SS, TT and FF, 8 ps uncertainty | no violation | bank: passes in function, -17.7 ps in shift mode (read before its 59 ps input budget); top: passes | bank whole run 22; top run N |
-| insertion delay, clk pin to any flop or SRAM | at most 590 ps | bank 263 ps mean at SS inside; top tree 515 ps to the bank pins at SS; about 780 ps flat (not measured flat) | bank run 22; top run N |
-| skew | within 100 ps | bank port skew 54.5 ps; top registers' west and east means 6 ps apart; flat not measured | bank run 22; top run N |
-| clock slew | 60 ps | bank 38 ps at clock pins (TT), passes; top 46.6 ps (TT, run J) with 68 ps at SS at one pin | sign-off clocks |
-| data transition | 90 ps | bank 37 pins over at SS; top 29 pins over at SS | bank run 22; top run N |
-| SLVT share | at most 35% | bank 20.5%, top 8.2% (runs 17 and H) | own check |
-| static IR drop | 2% per rail, bank 0.7%, top 1.3% | bank 0.636% VDD, 0.652% VSS; top not yet measured | bank whole run 22 |
+| core clock at SS 0.63 V 100 C, derated, 35 ps uncertainty | 1,176 ps | bank: setup -22.4 ps (503 endpoints, `axi_rdata` to the fill lanes, `axi_wready` to the W registers); top: setup met in both modes at SS, TT and FF; the banks' Liberty minimum period is 0.6 ps over the period | bank whole run 22; top whole run on O3 |
+| hold at SS, TT and FF, 8 ps uncertainty | no violation | bank: passes in both modes (shift mode +9.7 ps with the 59 ps input budget); top: passes | bank run 22 (`--only slack` of this session); top whole run on O3 |
+| flat timing, aging derate on every path | no violation | setup -76.6 ps at SS (rst_n release into the east port-gate flop), hold -51.7 ps at SS (scan input of the APB table copy) | own check, `runs/own_checks.rst` |
+| insertion delay, clk pin to any flop or SRAM | at most 590 ps | 813 ps flat at SS, 576 ps at FF; bank 357 ps inside at SS; top 475 ps to the bank pins at SS | own check on bank run 22 and top run O3 |
+| skew | within 100 ps | 148.6 ps flat at SS; top bank pins 9.4 ps; top registers to the banks' mean 91 ps; top port registers 112 ps at SS against 58.8 | own check; top whole run on O3 |
+| clock slew | 60 ps | bank 136 ps at the root trunk leg (25 pins over at SS); top 75.6 ps (29 pins over at SS, 2 at FF) | own check |
+| data transition | 90 ps | bank 37 pins over at SS; top 12 pins over at SS (worst 256 ps) | bank whole run 22; top whole run on O3 |
+| SLVT share | at most 35% | bank 19.5%, top 32.1% | own check |
+| static IR drop | 2% per rail, bank 0.7%, top 1.3% | bank 0.636% VDD, 0.652% VSS; top 3.05% VDD, 2.03% VSS at the banks' centres, where the analysis draws each bank's current; about 1.0% at the top's cells | bank whole run 22; top whole run on O3 |
 | read-hit latency | at most 9 cycles | 8 | bench workload run |
-| port beat rate | 100% | 94.8% (lowest port, Verilator, bench of `c5e91ff`) | bench workload run |
+| port beat rate | 100% | 94.8% (lowest port, Verilator) | bench workload run |
 | mutants caught | 26 of 30, control 14 of 20 | bank 27 and 19, top 28 and 20 | `runs/mutants.rst` |
-| cells, synthesized | bank 26,000, top 17,000 | bank 28,634, top 36,909 | synthesis |
+| cells, synthesized | bank 26,000, top 17,000 | bank 28,634, top 36,970 | synthesis |
 
 ## What is closed and what is open
 
 Closed at the bank by its whole run: lock, design, bench, coverage, mutants, gate simulation, size, equivalence
 with the synthesized netlist and with the RTL, structure, crossings, placement, macros, grid, routing, power
-(31.2 mW), IR drop, DRC, LVS, corners, parasitics, clocks, SDC, constraints and exceptions. At the top, checks
-that passed in partial or interrupted runs: structure, crossings, equivalence, rtl, placement, coverage, bench,
-grid, macros, power, hold, clocks (run J).
+(31.2 mW), IR drop, DRC, LVS, corners, parasitics, clocks, SDC, constraints and exceptions. At the top, by its
+whole run on O3 so far: lock, size, structure, design, bench, coverage, crossings, equivalence, placement, rtl,
+gate simulation, mutants, corners, grid, macros, power, constraints, SDC, LVS, and setup and hold everywhere;
+routing and DRC had not reported when this README was written. The project's scan shift
+(all 28 chains) and four-state checks pass.
 
 Open, each listed in `signoff/pending` with its figure:
 
@@ -44,23 +49,25 @@ Open, each listed in `signoff/pending` with its figure:
   the mean arrival that the port budget counts from, and the clock derates take about 50 ps from each side of a
   235 ps window. An RTL pin register on `axi_wready`, or ungated registers balanced with the gated ones, would free
   it. Runs 23 and 24 with the new hold budget reached -24 to -27 ps after routing, and the ECO made them worse.
-- Bank database: run 22 was built by the flow before the bank's inputs got their 59 ps hold budget. A rebuild from
-  the committed flow gives a different database (run 23), which has not reached sign-off.
-- Slew at both levels (37 and 29 pins) and the bank's root trunk leg (`clock_level4_1`, 120 to 133 ps).
-- The top: setup -61 ps (synchronized reset to the far banks over about 1,100 um; an east-end copy of the reset
-  flop is the fix, an RTL change), `scan_out[15]` in functional mode, the banks' minimum period by 0.6 ps, and its
-  whole run, which has not finished. `levels` stays open while the bank's run is not PASS.
-- Insertion delay: about 780 ps flat against 590 ps. The clock enters at the west edge and must cross 1,000 um.
+- Bank database: run 22 was built before the bank's inputs got their 59 ps hold budget, and its early stages
+  were rebuilt by accident in this session; a rebuild from the committed flow gives a different database (run 23),
+  which has not reached sign-off.
+- Slew at both levels (bank 37 and top 12 pins) and clock slew (bank root trunk leg 136 ps, top west local tree
+  and gate inputs 75.6 ps, the new middle tap 88.5 ps in the flow's report).
+- The banks' Liberty minimum period (0.6 ps over), written from the bank's own timing.
+- Top IR drop: 3.05% on VDD and 2.03% on VSS against the top's 1.3%, worst at the banks' centres, where the analysis draws each bank's current.
+- Top port skew: 112 ps at SS against 58.8 ps on 48 port registers (`u_port3.last` the latest).
+- Insertion delay: 813 ps flat against 590 ps. The clock enters at the west edge and must cross 1,000 um.
+- Flat timing with the full aging derate (setup -76.6 ps, hold -51.7 ps), and 195 um of top clock wire off
+  M6-M7 on 23 nets.
+- `levels` at the top stays open while the bank's run is not PASS.
 - The beat-rate goal (94.8% against 100%), limited by the bank's two line slots.
-- `make own-checks` ran only in part (clock layers fail at the top: 204 um of trunk wire off M6-M7); flat timing,
-  insertion, clock slew, scan shift and four-state checks were not run on the final databases.
 - The mutants check simulates the request queue as written, with no mutant inside, because Verilator 5.046
-  miscomputes Yosys's rewrite of its lane write. Five survivors remain with reasons in `runs/mutants.rst`. The
-  bank's `rsp_port` output is unused at the top.
+  miscomputes Yosys's rewrite of its lane write. Survivors remain with reasons in `runs/mutants.rst`.
 
 ## Building and testing
 
-The test command, run by `.ci/run`, is `make ci` on 8 threads (12 minutes on a fresh clone at commit `d70bfb6`): the sign-off command's lock, design, bench,
+The test command, run by `.ci/run`, is `make ci` on 8 threads (12 minutes on a fresh clone at commit `970ac47`): the sign-off command's lock, design, bench,
 coverage and mutants checks at the top, beside the bank's flow through placement with the
 floorplan and scan check, equivalence of the placed bank with its RTL, and the early sign-off of both levels.
 `make signoff` rebuilds both levels to GDS and runs the sign-off command and the project's own checks.
