@@ -61,7 +61,7 @@ estimate_parasitics -global_routing
 report_stage_timing route_before_repair
 global_route -start_incremental
 set_dont_use $small_buffers
-repair_design -case_ports
+repair_design_with_test_ports
 
 repair_timing -setup -skip_buffer_removal
 
@@ -91,7 +91,7 @@ repair_timing -hold -hold_margin 10
 # Hold repair resizes cells as well, and left weak drivers on long nets at up to 180 ps of slew once
 # extracted.
 set_dont_use $small_buffers
-repair_design -case_ports
+repair_design_with_test_ports
 unset_dont_use $small_buffers
 detailed_placement
 global_route -end_incremental

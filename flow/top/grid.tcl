@@ -30,14 +30,21 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 5.28 -pitch 10.8 -offset
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 10.512 -pitch 21.6 \
   -offset [expr {fmod($spine_bottom + 5.4, 21.6)}]
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 6.25
 
-# M9 straps lie under the bump columns: VSS under the even columns, VDD under the odd ones.
+# M8 carries each bank's current sideways to the M9 straps: sign-off draws a bank's current where its
+# supply straps cross its middle, so the whole bank feeds one M7 strap of each rail. At 1.6 um every 25 um
+# the M8 straps left 3.0% of drop at the banks' centres, at 2 um (the layer's widest) every 6.25 um 0.8%.
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.125 -pitch 6.25 -offset 3.125
+
+# M9 straps lie under the bump columns: VSS under the even columns, VDD under the odd ones. Each column
+# has three straps of 2 um, the layer's widest, 5 um apart under its 16 um pad; closer than that, the grid
+# generator drops every second one.
 set bumps [bump_array $die_width $die_height]
 set first_column [lindex $bumps 0 1]
-set m9_width 1.6
-add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing [expr {$bump_column_pitch - $m9_width}] \
-  -pitch [expr {2 * $bump_column_pitch}] -offset [expr {$first_column - $m9_width / 2}]
+foreach shift {-5.0 0.0 5.0} {
+  add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing [expr {$bump_column_pitch - 2.0}] \
+    -pitch [expr {2 * $bump_column_pitch}] -offset [expr {$first_column + $shift}]
+}
 
 # Vias between M6 and M7 and between M8 and M9 are spaced by hand, because the generated arrays break
 # the cut spacing of V6 (45 nm) and the stream-out of V8.
@@ -59,38 +66,53 @@ foreach net {VDD VSS} {
   check_power_grid -net $net
 }
 
-# POWER SOURCES
-# One feed point where each bump's strap passes under the pad and one at either side of it, for the
-# sign-off configuration's power.sources. The strap's centre line lies at its offset, half a strap west of
-# the bump's centre, and a point on the strap's edge counts as on no wire.
-set sources {VDD {} VSS {}}
-foreach bump $bumps {
-  lassign $bump net x y
-  set strap_x [expr {$x - $m9_width / 2}]
-  foreach offset [list [expr {-$bump_size / 4}] 0 [expr {$bump_size / 4}]] {
-    dict lappend sources $net [format {["M9", %.3f, %.3f]} $strap_x [expr {$y + $offset}]]
-  }
+proc dbu_of {value} {
+  return [expr {round($value * $::dbu)}]
 }
-# Each feed point must lie inside an M9 strap of its own net, off the strap's edges; the stage fails
-# otherwise.
+
+# POWER SOURCES
+# Three feed points on each M9 strap under a bump's pad, at its middle and a quarter of the pad to either
+# side, for the sign-off configuration's power.sources.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set straps {VDD {} VSS {}}
 foreach net {VDD VSS} {
-  set boxes {}
   foreach swire [[$block findNet $net] getSWires] {
     foreach wire [$swire getWires] {
       if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M9"} {
-        lappend boxes [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+        dict lappend straps $net [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
       }
     }
   }
+}
+set sources {VDD {} VSS {}}
+foreach bump $bumps {
+  lassign $bump net x y
+  set under 0
+  foreach strap [dict get $straps $net] {
+    lassign $strap x0 y0 x1 y1
+    set middle [expr {($x0 + $x1) / 2.0 / $dbu}]
+    if {abs($middle - $x) > $bump_size / 2 || [dbu_of $y] <= $y0 || [dbu_of $y] >= $y1} continue
+    incr under
+    foreach offset [list [expr {-$bump_size / 4}] 0 [expr {$bump_size / 4}]] {
+      dict lappend sources $net [format {["M9", %.3f, %.3f]} $middle [expr {$y + $offset}]]
+    }
+  }
+  if {$under != 3} {
+    error "bump of $net at ($x, $y) lies over $under M9 straps of its net, not 3"
+  }
+}
+
+# Each feed point must lie inside an M9 strap of its own net, off the strap's edges; the stage fails
+# otherwise.
+foreach net {VDD VSS} {
   set missed 0
   foreach point [dict get $sources $net] {
     lassign [string map {[ "" ] "" , ""} $point] layer x y
-    set x [expr {round($x * $dbu)}]
-    set y [expr {round($y * $dbu)}]
+    set x [dbu_of $x]
+    set y [dbu_of $y]
     set inside 0
-    foreach box $boxes {
+    foreach box [dict get $straps $net] {
       lassign $box x0 y0 x1 y1
       if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
         set inside 1

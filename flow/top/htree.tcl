@@ -209,6 +209,16 @@ proc local_tree {name net terms levels fanout} {
         foreach load $gated {
           $load disconnect
         }
+        # The gate moves to the middle of its registers: left where the placer put it, its output ran up to
+        # 120 um to the leaf buffers and the repair's slew buffers on that net made its 48 port registers
+        # 130 ps late.
+        if {[llength $gated]} {
+          lassign [center $gated] gate_x gate_y
+          set master [$inst getMaster]
+          $inst setLocation [expr {[dbu $gate_x] - [$master getWidth] / 2}] [expr {[dbu $gate_y] - [$master getHeight] / 2}]
+        }
+        $gated_net setSigType CLOCK
+        lappend ::tree_nets $gated_net
         leaves [$inst getName]_gclk $gated_net $gated $::register_group
       } else {
         lappend registers $term
@@ -251,29 +261,62 @@ proc chain {name input points master} {
   return $net
 }
 
-dict for {side terms} $groups {
-  if {![llength $terms]} continue
-  lassign [center $terms] target_x target_y
-  set column [expr {$side eq "west" ? 0 : $side eq "east" ? 3 : $target_x < $die_width / 2 ? 1 : 2}]
-  set node_x [lindex $column_x $column]
-  set tap_y [expr {$root_y + 3.0}]
+proc tap_points {node_x target_x target_y} {
+  set tap_y [expr {$::root_y + 3.0}]
   set length [expr {abs($target_x - $node_x) + abs($target_y - $tap_y)}]
-  set stages [expr {max(1, int(ceil($length / $segment_limit)))}]
+  set stages [expr {max(1, int(ceil($length / $::segment_limit)))}]
   set points {}
   for {set i 1} {$i < $stages} {incr i} {
     lappend points [list [expr {$node_x + ($target_x - $node_x) * $i / double($stages)}] \
       [expr {$tap_y + ($target_y - $tap_y) * $i / double($stages)}]]
   }
   lappend points [list $target_x $target_y]
-  set tap [chain htree_tap_$side [lindex $column_nets $column] $points $node_master]
+  return [list $length $points]
+}
+
+proc nearest_column {side x} {
+  return [expr {$side eq "west" ? 0 : $side eq "east" ? 3 : $x < $::die_width / 2 ? 1 : 2}]
+}
+
+dict for {side terms} $groups {
+  if {![llength $terms]} continue
+  lassign [center $terms] target_x target_y
+  set column [nearest_column $side $target_x]
+  lassign [tap_points [lindex $column_x $column] $target_x $target_y] length points
   set fanout [expr {max(2, int(ceil(sqrt([llength $terms] / double($register_group)))))}]
+  set parts [split_terms $terms 2]
+  set spread 0.0
+  foreach part $parts {
+    lassign [center $part] x y
+    set spread [expr {max($spread, abs($x - $target_x) + abs($y - $target_y))}]
+  }
+
+  # Halves further apart than a segment, such as the registers between the strips, get a tap each from
+  # their nearer column: from one tap in the middle, their last legs reached 88 ps of slew.
+  if {$spread > $segment_limit} {
+    set half 0
+    foreach part $parts {
+      lassign [center $part] x y
+      set part_column [nearest_column $side $x]
+      lassign [tap_points [lindex $column_x $part_column] $x $y] part_length part_points
+      incr half
+      set tap [chain htree_tap_${side}${half} [lindex $column_nets $part_column] [lrange $part_points 0 end-1] $node_master]
+      set last [tree_buffer htree_tap_${side}_end$half $tap {*}[lindex $part_points end] $node_master]
+      local_tree htree_local_${side}_$half $last $part $local_levels [expr {max(2, ($fanout + 1) / 2)}]
+      puts [format "local tree %s, half %d: %d registers and gates, tap of %.0f um in %d stages from column %d" \
+        $side $half [llength $part] $part_length [llength $part_points] $part_column]
+    }
+    continue
+  }
+
+  set tap [chain htree_tap_$side [lindex $column_nets $column] $points $node_master]
   set half 0
-  foreach part [split_terms $terms 2] {
+  foreach part $parts {
     set last [tree_buffer htree_tap_${side}_end[incr half] $tap {*}[center $part] $node_master]
     local_tree htree_local_${side}_$half $last $part $local_levels [expr {max(2, ($fanout + 1) / 2)}]
   }
   puts [format "local tree %s: %d registers and gates, tap of %.0f um in %d stages from column %d, %d level of up to %d buffers" \
-    $side [llength $terms] $length $stages $column $local_levels $fanout]
+    $side [llength $terms] $length [llength $points] $column $local_levels $fanout]
 }
 
 # TRUNK WIRES

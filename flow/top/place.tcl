@@ -41,13 +41,14 @@ foreach region [$block getRegions] {
 # SPINE REPEATERS
 # At the slow corner, derated, on the mean of M4 and M6 (16 ohm/um), a chain of BUFx12f LVT takes about
 # 0.6 ps/um at a 100 um pitch. Routed, a tenth of its wires came out longer or on M4 alone, and 650 inputs
-# saw 100 to 120 ps of slew against the 90 ps limit, so the pitch is 80 um. Chains of six or more, the hops
+# saw 100 to 120 ps of slew against the 90 ps limit. At 80 um seven inputs still saw 90 to 98 ps (run O3), so
+# the pitch is 75 um. Chains of six or more, the hops
 # between the banks and the far end of the spine, take SLVT, which gains about 13%; the top's SLVT share
 # stays near 20%.
 # Far loads within the spine's height of each other share one chain, such as the four port response
 # registers behind one bank output.
 plan_repeaters [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL] 6 \
-  80.0 160.0
+  75.0 160.0
 detailed_placement
 
 # The repeaters and the wires between them are kept from here on. The repairs below time the spine on

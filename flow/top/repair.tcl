@@ -4,10 +4,8 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] reports.tcl]
 
 # ELECTRICAL REPAIR
-# scan_en is held by case analysis in the functional mode, so its net is buffered only on request; it
-# reaches every scan flop and must shift at the data slew limit.
 set_dont_use $small_buffers
-repair_design -case_ports
+repair_design_with_test_ports
 detailed_placement
 
 # SETUP AND HOLD

@@ -52,6 +52,16 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 # repair may use them.
 set small_buffers {BUFx2_* BUFx3_* BUFx4_* BUFx4f_* BUFx5_*}
 
+# Electrical repair with the test ports free. The functional mode holds scan_en and scan_mode by case
+# analysis, which leaves their nets and every net they hold constant out of the repair, yet they must shift
+# and switch within the slew limit (an INVx1 on scan_mode reached 256 ps).
+proc repair_design_with_test_ports {} {
+  set test_ports [get_ports {scan_en scan_mode}]
+  unset_case_analysis $test_ports
+  repair_design
+  set_case_analysis 0 $test_ports
+}
+
 # Fill for the rows, largest first, in each threshold voltage's implant.
 set fill_cells [concat {*}[lmap vt {R L SL} {
   list DECAPx10_ASAP7_75t_$vt DECAPx6_ASAP7_75t_$vt DECAPx4_ASAP7_75t_$vt DECAPx2_ASAP7_75t_$vt \
