@@ -866,6 +866,15 @@ leave on the east edge, in the team's pin order. Power uses M8 and M9 straps fed
 from a bump grid given to sign-off as sources, and M7 straps down to the banks'
 M6 pins and the spine grid. Signals route on M1-M7.
 
+The bumps are 16 um, in columns 25 um apart (VSS and VDD in turn) and 50 um apart
+along a column. Three M9 straps of 2 um lie under each column, and M8 straps of
+2 um run every 6.25 um. The static analysis draws a bank's current where each of
+its supply straps crosses the bank's middle, so a bank's whole current enters the
+top through the M7 straps nearest that line and spreads sideways on M8. With
+1.6 um straps every 25 um on M8 and one M9 strap a column, the banks' middles
+dropped 3.0% (run TO3); the denser grid brings the analysis of the banks alone to
+0.8% (VDD) and 0.9% (VSS).
+
 Clock tree
 ----------
 

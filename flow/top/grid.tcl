@@ -21,14 +21,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # SPINE AND TOP GRID
 # M1 and M2 rails under the cells, M5 and M6 straps in the spine, M7 straps over spine and banks, and
-# M8 and M9 straps fed from the bumps. The spine's M6 straps are sparse because M6 carries its longest
-# west-east wires.
+# M8 and M9 straps fed from the bumps.
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 5.28 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 10.512 -pitch 21.6 \
-  -offset [expr {fmod($spine_bottom + 5.4, 21.6)}]
+# In the spine, M6 joins the M5 straps to M7 every 10.8 um for each rail. At every 21.6 um, the rows between a
+# bank's edge and the first M6 strap hung on 15 um of M5 strap, and the east end's hold buffers dropped 1.8%.
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 5.112 -pitch 10.8 \
+  -offset [expr {fmod($spine_bottom + 2.7, 10.8)}]
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
 
 # M8 carries each bank's current sideways to the M9 straps: sign-off draws a bank's current where its
