@@ -385,6 +385,20 @@ first placement, recorded below.
      - -
      - -
      - not adopted
+   * - 25
+     - run 22's netlist and routed database
+     - run 22's ECO database through the finish stage of commit fa00288: logic cells of register-to-register
+       paths within 10 ps of the period go to SLVT (37 cells in three rounds; the tag address path from
+       u_req_queue went from -0.6 to +9.6 ps); views written again from the bank's current constraints
+       (run 22's views predated the inputs' 59 ps hold budget) (build/bk24)
+     - final DEF, GDS and views; sign-off --only slack,electrical,clocks (build/signoff/bank-24q)
+     - sign-off -22.4 SS (503 endpoints, unchanged); minimum period of the slow view 1,161.99 ps against
+       1,176.65 for run 22
+     - sign-off -5,682
+     - sign-off hold passes at every corner
+     - -
+     - no new routing
+     - slew 37 pins over at SS, 10 TT, 6 FF (unchanged)
 
 Top
 ---
@@ -636,6 +650,55 @@ figures are estimates.
      - 1 gcell
      - 0 (router)
      - 21,249 hold cells, 37,318 repair buffers, 33,138 spine repeaters
+   * - TP
+     - TO3's netlist / bank run 22's views
+     - clock gates moved to the middle of their registers, their output nets in the tree; a tap per half where
+       a group's halves lie more than a segment apart; electrical repair with scan_en and scan_mode free;
+       spine repeaters every 75 um (build/tp)
+     - final DEF
+     - -56 GR, -16.8 flow extracted (requester inputs into the port registers)
+     - -508 GR, -119 extracted
+     - +10.6 FF extracted
+     - 1 gcell, one track
+     - 0 (router)
+     - u_port3.last 59 ps after the mean of all registers on the flow's extraction, against 149 ps in TO3
+   * - TP2
+     - as TP
+     - TP with M8 at 2 um every 6.25 um and three 2 um M9 straps under each bump column, three feed points on
+       each (build/tp2)
+     - final DEF, GDS; sign-off --only ir (build/signoff/top-P2-ir)
+     - -65 GR (scan_out[7] in functional mode), -7.9 flow extracted
+     - -369 GR, -40 extracted
+     - +10.2 FF extracted
+     - 2 gcells, one track
+     - 0 (router)
+     - ir: VDD 1.82% at hold826730 (1257.3, 204.9), VSS 0.96% (passes); the banks' centres now 0.8%
+   * - TP3
+     - 21:00 synthesis (same netlist as TO3) / bank run 25's views
+     - TP2 on run 25's views (the placement and routing came out identical to TP2's) (build/tp3)
+     - final DEF, GDS; sign-off --only slack,electrical,clocks (build/signoff/top-P3-q; the clocks check
+       died when the disk filled at 23:10); own checks (build/own-checks-p3)
+     - -7.9 flow extracted; sign-off setup passes in both modes at every corner, and the minimum period too
+     - -40 extracted
+     - +10.2 FF extracted; sign-off hold passes
+     - 2 gcells, one track
+     - 0 (router)
+     - sign-off slew 2 pins over at SS (93.5 ps, spine_rep_1727_3/A and remap792671/B1), 1 at TT and FF. A
+       finish stage that gave the 46 drivers over 85 ps on the flow's extraction their SLVT twin moved the worst
+       pin from 113.0 to 110.7 ps (the wire dominates) and was dropped
+   * - TP4
+     - as TP3
+     - TP3 with the spine's M6 straps every 10.8 um for each rail, so that no row hangs on more than about 8 um
+       of M5 strap (build/tp4)
+     - final DEF, GDS; sign-off --only ir,slack,electrical (build/signoff/top-P4-q1; ir died when the disk
+       filled) and --only ir,clocks again (build/signoff/top-P4-ic); own checks (build/own-checks-p4)
+     - -1.2 flow extracted; sign-off setup passes in both modes at every corner, and the minimum period too
+     - -1.4 extracted
+     - +10.4 FF extracted; sign-off hold passes
+     - 2 gcells, one track
+     - 0 (router)
+     - sign-off slew 3 pins over at SS (up to 91.4 ps, spine repeater inputs), none at TT and FF; ir and clocks
+       had not reported at commit of this row; 130,794 cells, 31.7% SLVT
 
 Bank first placement
 --------------------

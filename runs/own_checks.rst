@@ -1,6 +1,50 @@
 The project's own checks
 ========================
 
+Bank run 25 and top run TP4
+---------------------------
+
+``make own-checks`` with the layout variables pointing at bank run 25 (build/bk24) and top run TP4 (build/tp4,
+commit ``c5366ca``), 24 December 23:28 to 23:42. A first attempt at 23:10 failed every timing session with
+RCX-0171 and missing parasitics when the disk filled; the checks reported that as failures. Lines as the
+scripts print them, cut at 200 characters:
+
+.. code-block:: text
+
+   FAIL clock_slew llc_bank/func/ss: 136 ps (at most 60), worst at clock_level4_1/A, 25 pins over
+   FAIL clock_slew llc_bank/func/ff: 134.4 ps (at most 60), worst at clock_level4_1/A, 17 pins over
+   FAIL clock_slew llc_top/func/ss: 83.09 ps (at most 60), worst at htree_local_west_2_1/A, 34 pins over, such as htree_column3_south/A, clockgate$_34/CLK, clockgate$_26/CLK
+   FAIL clock_slew llc_top/func/ff: 68.4 ps (at most 60), worst at htree_local_west_2_1/A, 6 pins over
+   FAIL insertion_skew llc_bank/ss/insertion: 357 ps (at most 160), at u_sram_data.group[1].lane[0].u_ram/clk, over 10149 flop and SRAM clock pins
+   FAIL insertion_skew llc_bank/ss/skew: 121 ps (at most 50), earliest 236.0 ps at u_req_queue.partition[6][1]$_DFFE_PP_/CLK
+   FAIL insertion_skew llc_top/ss/insertion: 479.8 ps (at most 420), at u_bank4/clk, over 8 bank clock pins
+   pass insertion_skew llc_top/ss/skew: 7.567 ps (at most 25), earliest 472.3 ps at u_bank2/clk
+   FAIL insertion_skew flat/ss/insertion: 818.2 ps (at most 590), at u_bank4/u_sram_data.group[1].lane[0].u_ram/clk, over 92349 flop and SRAM clock pins
+   FAIL insertion_skew flat/ss/skew: 144.5 ps (at most 100), earliest 673.7 ps at u_core_reset_sync_bank6.stage$_DFF_P_/CLK
+   FAIL insertion_skew flat/ss/top_to_banks: 85.77 ps (at most 25), top registers 673.7 to 722.7 ps against the banks' mean 759.5 ps
+   pass insertion_skew flat/ff/insertion: 577.8 ps (at most 590), at u_bank4/u_sram_data.group[1].lane[0].u_ram/clk, over 92349 flop and SRAM clock pins
+   FAIL flat_timing flat/func/ss/setup: -55.49 ps (at least 0), tns -13949.9 ps, at u_core_reset_sync.far_port_stage$_DFF_PN0_/RESETN
+   FAIL flat_timing flat/func/ss/hold: -50.34 ps (at least 0), tns -4545.8 ps, at u_config_sync.error_ack[5]$_DFF_P_/SI
+   FAIL flat_timing flat/func/ff/hold: -50.15 ps (at least 0), tns -19033.7 ps, at u_apb_regs.way_mask[83]$_DFFE_PP_/SI
+   FAIL clock_layers llc_top/trunk_layers: 1155.2 um of 13600.0 um of trunk wire off M6-M7 (at most 0) on 66 nets, such as _15592_
+   pass slvt_share llc_bank: 19.54 % (at most 35), 13815 SLVT of 70698 cells
+   pass slvt_share llc_top: 31.69 % (at most 35), 41444 SLVT of 130794 cells
+   FAIL floorplan_ir ir: cannot run: build/signoff/llc_bank/report.json is not of the current build/bk24/final/llc_bank.def
+   pass cell_kinds design/srams: 152 placed SRAM macros over the design, 8 x 19 + 0 at the top (exactly 152)
+   scan_shift: 9 passed, 0 failed
+   scan_shift: 22 passed, 0 failed
+   xcheck: 74 passed, 0 failed
+
+Shift mode gives the same clock slew and hold lines. Against TO3 (below): the flat setup miss fell from -76.6
+to -55.5 ps and the flat hold misses from -51.7 (SS) and -41.4 ps (FF) to -50.3 and -50.2 ps, now on other scan
+inputs. The top's clock slew rose from 75.6 to 83.1 ps, and the clock wire off M6-M7 from 195 to 1,155 um,
+because the clock gates' output nets, moved next to their registers, now count as tree nets and the short ones
+route on M2-M5 beside their pins. The floorplan items all pass; the IR split item could not run, since the
+bank's only whole sign-off report is of run 22.
+
+Bank run 22 and top run O3
+--------------------------
+
 ``make own-checks`` (scripts/signoff, tools/own_checks.mk) on bank run 22 (build/llc_bank, the database
 of the bank's whole sign-off run) and top run O3 (build/llc_top, commit ``a597d09``), run one check at a
 time on 24 December between 15:05 and 15:50, beside the top's whole sign-off run. The floorplan and IR

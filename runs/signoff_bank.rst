@@ -58,3 +58,31 @@ in shift mode, whose constraints still gave the inputs a minimum delay of 0 when
 read them; they have the functional 59 ps since commit ``86bf419``, not yet seen by a
 run. Earlier runs: run 11 (first whole run) failed slack (-35.8 ps, -21.1 ps), electrical
 (5,207 slew pins) and structure; run 17 failed IR (0.795%).
+
+Partial run on bank run 25
+--------------------------
+
+Bank run 25 is run 22's ECO database taken through the finish stage of commit ``fa00288``: the logic cells of
+register-to-register paths within 10 ps of the period went to SLVT (37 cells), and the views were written again
+from the bank's current constraints. Run 22's views had been written before the inputs got their 59 ps hold
+budget, so the top's timing had read a bank without it. The register-to-register worst path in the slow view's
+session went from -0.6 ps (the tag SRAM address from ``u_req_queue``) to at least +9.6 ps, and the slow view's
+minimum period from 1,176.65 to 1,161.99 ps.
+
+``signoff run`` of a copy of the configuration that names run 25's DEF and GDS, ``--only
+slack,electrical,clocks -j 2`` (build/signoff/bank-24q), 48 minutes beside the top's whole run:
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed, 1338 s
+           fail slew/func/SS: 37 pins over; worst load_slew81532/A 0.1915 ns (at most 0.09), load_slew81570/Y 0.1702 ns (at most 0.09)
+           fail slew/func/TT: 10 pins over; worst load_slew34487/A 0.1434 ns (at most 0.09), load_slew81532/A 0.1388 ns (at most 0.09)
+           fail slew/func/FF: 6 pins over; worst load_slew34487/A 0.1353 ns (at most 0.09), clock_level4_1/A 0.1197 ns (at most 0.09)
+   OPEN  slack        35 of 36 items passed, 1340 s
+           fail setup/func/SS: -0.022399 ns (at least 0), axi_rdata[102] to u_miss_unit.fill_data[358]$_DFFE_PP_/D; 503 of 23913 endpoints miss, by 5.682 ns in all
+   PASS  clocks       10 of 10 items passed, 2868 s
+   figures: period_ns=1.176 setup_slack_ns=-0.022399 hold_slack_ns=0.009712
+
+Shift mode gives the same slew lines. Setup, hold and slew are those of run 22: the swapped cells lie on no
+path that sign-off reports. The whole run was not repeated on run 25: the checks not listed, DRC and LVS among
+them, were last run on run 22.

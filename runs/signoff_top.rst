@@ -1,12 +1,64 @@
 Top sign-off
 ============
 
+Partial runs on top runs TP2, TP3 and TP4
+-----------------------------------------
+
+Runs TP to TP4 carry the fixes that run O3's misses called for (runs/README.rst). Each was given to a copy of
+the configuration that names its DEF and GDS, its feed points, and for TP3 and TP4 bank run 25's views and
+GDS. Lines as the runs print them, cut at 200 characters, with the pending rows' text left out.
+
+TP2, ``--only ir -j 2`` (build/signoff/top-P2-ir), on the denser M8 and M9 grid:
+
+.. code-block:: text
+
+   OPEN  ir           1 of 2 items passed, 6010 s
+           fail drop/VDD: 1.8153 % (at most 1.3), 12.7 mV at hold826730 (1257.31, 204.93)
+           note: static, with ideal supplies: VDD at the 2475 points of power.sources; VSS at the 2475 points of power.sources
+
+VSS dropped 0.96%. The banks' centres, at 3.05% in O3, are at 0.8%. All 513 cells over 9.1 mV lie in one
+spot, 1,240 to 1,260 um east and 200 to 220 um north: the rows between ``u_bank7``'s edge and the first spine
+M6 strap, fed over 15 um of 0.12 um M5 strap, under the east end's hold buffers. Run TP4 has an M6 strap
+every 10.8 um for each rail in the spine.
+
+TP3 (TP2's layout on bank run 25's views), ``--only slack,electrical,clocks -j 2`` (build/signoff/top-P3-q):
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed, 1685 s
+           fail slew/func/SS: 2 pins over; worst remap792671/B1 0.09351 ns (at most 0.09), spine_rep_1727_3/A 0.09346 ns (at most 0.09)
+           fail slew/func/TT: 1 pins over; worst spine_rep_1727_3/A 0.09107 ns (at most 0.09)
+           fail slew/func/FF: 1 pins over; worst spine_rep_1727_3/A 0.09145 ns (at most 0.09)
+   FAIL  slack        42 of 43 items passed, 1687 s
+           fail pending/min_period/*: nothing fails under the pending row llc_top:slack:min_period/*: remove the row
+
+Setup and hold pass in both modes at every corner, and the banks' minimum period now holds (the row is
+removed). The scan_mode net of O3 (256 ps) is gone. The clocks check died with the disk at 23:10.
+
+TP4, ``--only ir,slack,electrical -j 3`` (build/signoff/top-P4-q1):
+
+.. code-block:: text
+
+   OPEN  electrical   11 of 13 items passed, 1920 s
+           fail slew/func/SS: 3 pins over; worst spine_rep_1789_3/A 0.09143 ns (at most 0.09), spine_rep_579_3/A 0.09098 ns (at most 0.09)
+           fail slew/shift/SS: 3 pins over; worst spine_rep_1789_3/A 0.09143 ns (at most 0.09), spine_rep_579_3/A 0.09098 ns (at most 0.09)
+   FAIL  slack        42 of 43 items passed, 1923 s
+           fail pending/min_period/*: nothing fails under the pending row llc_top:slack:min_period/*: remove the row
+
+Its ir check died with the disk. ``--only ir,clocks -j 4`` on TP4 (build/signoff/top-P4-ic) was started
+again at 23:26 and had not reported at this record's commit.
+
+
 Whole run on top run O3
 -----------------------
 
 ``signoff run signoff/llc_top.toml --out build/signoff/llc_top -j 8`` on top run O3 (build/llc_top, commit
-``a597d09``, bank run 22's views), started at 15:00. It was still running when this record was written (17:48); the checks not listed had not reported. The lines are the run's own, cut at 200
-characters, with the pending rows' text left out:
+``a597d09``, bank run 22's views). The first attempt, started at 15:00, ended with the session before its
+routing and DRC checks. The second, started at 18:31 on 24 December at commit ``884186d`` with the same
+database, reported the same lines up to LVS, then routing (below), and ended without a verdict at 23:10, in
+its DRC check (1,239 of 1,437 windows done), when the disk filled. DRC, levels, goals, faults and record
+were therefore not reported for run O3. The lines are the first attempt's, with the second's routing line,
+cut at 200 characters, with the pending rows' text left out:
 
 .. code-block:: text
 
@@ -50,6 +102,7 @@ characters, with the pending rows' text left out:
    PASS  constrained  19 of 19 items passed, 7377 s
    PASS  sdc          23 of 23 items passed, 7387 s
    PASS  lvs          7 of 7 items passed, 8338 s
+   PASS  routing      6 of 6 items passed, 12247 s
 
 Setup and hold now pass in both modes at every corner: the reset copies removed run N's -61 ps, and the
 requester inputs and ``scan_out`` met as well. What stays open:

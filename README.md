@@ -11,59 +11,76 @@ times, 19 SRAM macros each) and a top (`llc_top`) with the crossbars, the regist
 changes since, each with its report in the commit, put copies of the core reset beside the banks and the AXI4 slices
 (commits `965bd8e`, `2eacd5a`, `a597d09`). The bank's whole sign-off run (bank run 22, commit `73112dd`) passes 25
 checks, DRC, LVS, IR, clocks, mutants and coverage among them, and leaves setup (-22.4 ps) and slew (37 pins)
-open. The top's whole sign-off run on top run O3 (commit `a597d09`, started 15:00) meets setup and hold in both
-modes at every corner; its state when this README was written is below and in `runs/signoff_top.rst`. Figures
-below name their run; excerpts are in `runs/`.
+open; bank run 25 (run 22 with SLVT on its critical internal paths and views from the current constraints)
+gives the same figures. The top's whole run on top run O3 reported every check but DRC, levels, goals, faults
+and record, passing routing and LVS; it ended when the disk filled during DRC. The current top, run TP4
+(commits `fa00288`, `c5366ca`, on bank run 25), meets setup, hold and the banks' minimum period in both modes at
+every corner in partial runs; its IR and clocks checks had not reported at this commit. Figures below name
+their run; excerpts are in `runs/` (`runs/signoff_top.rst`, `runs/signoff_bank.rst`, `runs/own_checks.rst`).
+The picture shows run TP4.
 
 ## Targets
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C, derated, 35 ps uncertainty | 1,176 ps | bank: setup -22.4 ps (503 endpoints, `axi_rdata` to the fill lanes, `axi_wready` to the W registers); top: setup met in both modes at SS, TT and FF; the banks' Liberty minimum period is 0.6 ps over the period | bank whole run 22; top whole run on O3 |
-| hold at SS, TT and FF, 8 ps uncertainty | no violation | bank: passes in both modes (shift mode +9.7 ps with the 59 ps input budget); top: passes | bank run 22 (`--only slack` of this session); top whole run on O3 |
-| flat timing, aging derate on every path | no violation | setup -76.6 ps at SS (rst_n release into the east port-gate flop), hold -51.7 ps at SS (scan input of the APB table copy) | own check, `runs/own_checks.rst` |
-| insertion delay, clk pin to any flop or SRAM | at most 590 ps | 813 ps flat at SS, 576 ps at FF; bank 357 ps inside at SS; top 475 ps to the bank pins at SS | own check on bank run 22 and top run O3 |
-| skew | within 100 ps | 148.6 ps flat at SS; top bank pins 9.4 ps; top registers to the banks' mean 91 ps; top port registers 112 ps at SS against 58.8 | own check; top whole run on O3 |
-| clock slew | 60 ps | bank 136 ps at the root trunk leg (25 pins over at SS); top 75.6 ps (29 pins over at SS, 2 at FF) | own check |
-| data transition | 90 ps | bank 37 pins over at SS; top 12 pins over at SS (worst 256 ps) | bank whole run 22; top whole run on O3 |
-| SLVT share | at most 35% | bank 19.5%, top 32.1% | own check |
-| static IR drop | 2% per rail, bank 0.7%, top 1.3% | bank 0.636% VDD, 0.652% VSS; top 3.05% VDD, 2.03% VSS at the banks' centres, where the analysis draws each bank's current; about 1.0% at the top's cells | bank whole run 22; top whole run on O3 |
+| core clock at SS 0.63 V 100 C, derated, 35 ps uncertainty | 1,176 ps | bank: setup -22.4 ps (503 endpoints, `axi_rdata` to the fill lanes, `axi_wready` to the W registers); top: setup met in both modes at SS, TT and FF, and the banks' minimum period (1,161.99 ps in run 25's view) | bank runs 22 and 25; top runs TP3 and TP4 (`--only slack,electrical`) |
+| hold at SS, TT and FF, 8 ps uncertainty | no violation | bank: passes in both modes (+9.7 ps); top: passes | bank run 25; top run TP4 |
+| flat timing, aging derate on every path | no violation | setup -55.5 ps at SS (rst_n release into the east port-gate flop), hold -50.3 ps at SS and -50.2 ps at FF (scan inputs in the APB and configuration registers) | own check on runs 25 and TP4 |
+| insertion delay, clk pin to any flop or SRAM | at most 590 ps | 818 ps flat at SS, 578 ps at FF; bank 357 ps inside at SS; top 480 ps to the bank pins at SS | own check on runs 25 and TP4 |
+| skew | within 100 ps | 144.5 ps flat at SS; top bank pins 7.6 ps; top registers to the banks' mean 86 ps; top port registers 112 ps at SS against 58.8 in run O3 (not yet measured on TP4) | own check; top whole run on O3 |
+| clock slew | 60 ps | bank 136 ps at the root trunk leg (25 pins over at SS); top 83.1 ps (34 pins over at SS, 6 at FF) | own check on runs 25 and TP4 |
+| data transition | 90 ps | bank 37 pins over at SS; top 3 pins over at SS (worst 91.4 ps), none at TT and FF | bank run 25; top run TP4 |
+| SLVT share | at most 35% | bank 19.5%, top 31.7% | own check on runs 25 and TP4 |
+| static IR drop | 2% per rail, bank 0.7%, top 1.3% | bank 0.636% VDD, 0.652% VSS; top 1.82% VDD (one spot at the east end of the spine), 0.96% VSS in run TP2, against 3.05% and 2.03% in run O3; run TP4's grid fix not yet measured | bank whole run 22; top run TP2 (`--only ir`) |
 | read-hit latency | at most 9 cycles | 8 | bench workload run |
 | port beat rate | 100% | 94.8% (lowest port, Verilator) | bench workload run |
 | mutants caught | 26 of 30, control 14 of 20 | bank 27 and 19, top 28 and 20 | `runs/mutants.rst` |
 | cells, synthesized | bank 26,000, top 17,000 | bank 28,634, top 36,970 | synthesis |
+| SRAM macros placed | 152 | 152 (8 x 19) | own check |
 
 ## What is closed and what is open
 
 Closed at the bank by its whole run: lock, design, bench, coverage, mutants, gate simulation, size, equivalence
 with the synthesized netlist and with the RTL, structure, crossings, placement, macros, grid, routing, power
 (31.2 mW), IR drop, DRC, LVS, corners, parasitics, clocks, SDC, constraints and exceptions. At the top, by its
-whole run on O3 so far: lock, size, structure, design, bench, coverage, crossings, equivalence, placement, rtl,
-gate simulation, mutants, corners, grid, macros, power, constraints, SDC, LVS, and setup and hold everywhere;
-routing and DRC had not reported when this README was written. The project's scan shift
-(all 28 chains) and four-state checks pass.
+whole run on O3: lock, size, structure, design, bench, coverage, crossings, equivalence, placement, rtl, gate
+simulation, mutants, corners, grid, macros, power, constraints, SDC, exceptions, LVS and routing; by the partial
+runs on TP3 and TP4, setup and hold everywhere and the banks' minimum period. The project's scan shift (all 28
+chains) and four-state checks pass on runs 25 and TP4.
+
+Not run to the end: the top's DRC, levels, goals, faults and record (the whole run on O3 ended when the disk
+filled), and `make signoff` from a clean checkout (below).
 
 Open, each listed in `signoff/pending` with its figure:
 
 - Bank setup (-22.4 ps). The capturing registers of `axi_rdata` and `axi_wready` are clocked about 50 ps before
   the mean arrival that the port budget counts from, and the clock derates take about 50 ps from each side of a
   235 ps window. An RTL pin register on `axi_wready`, or ungated registers balanced with the gated ones, would free
-  it. Runs 23 and 24 with the new hold budget reached -24 to -27 ps after routing, and the ECO made them worse.
-- Bank database: run 22 was built before the bank's inputs got their 59 ps hold budget, and its early stages
-  were rebuilt by accident in this session; a rebuild from the committed flow gives a different database (run 23),
-  which has not reached sign-off.
-- Slew at both levels (bank 37 and top 12 pins) and clock slew (bank root trunk leg 136 ps, top west local tree
-  and gate inputs 75.6 ps, the new middle tap 88.5 ps in the flow's report).
-- The banks' Liberty minimum period (0.6 ps over), written from the bank's own timing.
-- Top IR drop: 3.05% on VDD and 2.03% on VSS against the top's 1.3%, worst at the banks' centres, where the analysis draws each bank's current.
-- Top port skew: 112 ps at SS against 58.8 ps on 48 port registers (`u_port3.last` the latest).
-- Insertion delay: 813 ps flat against 590 ps. The clock enters at the west edge and must cross 1,000 um.
-- Flat timing with the full aging derate (setup -76.6 ps, hold -51.7 ps), and 195 um of top clock wire off
-  M6-M7 on 23 nets.
+  it.
+- Bank database: run 22 is run 17's routed database with an ECO, and the committed flow does not rebuild it.
+  Run 25 takes run 22's ECO database through the committed finish and view stages. A rebuild from a clean
+  checkout (below) gave -24.3 ps after routing and -71.4 ps after the ECO stage, whose rounds made setup worse.
+- Slew at both levels (bank 37 pins, top 3 pins at 90.5 to 91.4 ps) and clock slew (bank root trunk leg 136 ps,
+  top west local tree 83.1 ps).
+- Top IR drop: 1.82% on VDD in TP2 against 1.3%, at one spot of the spine's east end; TP4 adds spine M6 straps
+  there, not yet measured by sign-off.
+- Top port skew: 112 ps at SS against 58.8 ps on 48 port registers in run O3, behind a clock gate 120 um from
+  them. The gate now moves to its registers (the flow's extraction puts the latest at 59 ps after the mean
+  instead of 149 ps); sign-off's clocks check on TP3 died with the disk and TP4's had not reported.
+- Insertion delay: 818 ps flat against 590 ps. The clock enters at the west edge and must cross 1,000 um.
+- Flat timing with the full aging derate (setup -55.5 ps, hold -50.3 ps), and 1,155 um of top clock wire off
+  M6-M7 on 66 nets (clock gate outputs, short nets routed beside their pins).
+- The floorplan and IR split check could not run: the only bank whole-run report is of run 22.
 - `levels` at the top stays open while the bank's run is not PASS.
 - The beat-rate goal (94.8% against 100%), limited by the bank's two line slots.
 - The mutants check simulates the request queue as written, with no mutant inside, because Verilator 5.046
   miscomputes Yosys's rewrite of its lane write. Survivors remain with reasons in `runs/mutants.rst`.
+
+`make signoff` from a clean checkout of commit `884186d` was started at 18:33 on 24 December with 4 threads. It
+rebuilt the bank to its views in about 80 minutes (setup -24.3 ps after routing, -71.4 ps after the ECO stage
+at the slow corner in the flow's own timing, hold met) and was then killed by the machine, out of memory, in the
+top's floorplan stage, beside the other runs of the session; it was not restarted, so its sign-off part did not
+run.
 
 ## Building and testing
 
