@@ -84,7 +84,7 @@ run.
 
 ## Building and testing
 
-The test command, run by `.ci/run`, is `make ci` on 8 threads (13 minutes on a fresh clone at commit `ded9c43`, exit 0): the sign-off command's lock, design, bench,
+The test command, run by `.ci/run`, is `make ci` on 8 threads (751 s on a fresh clone of commit `8657f7d` with an empty HOME, exit 0): the sign-off command's lock, design, bench,
 coverage and mutants checks at the top, beside the bank's flow through placement with the
 floorplan and scan check, equivalence of the placed bank with its RTL, and the early sign-off of both levels.
 `make signoff` rebuilds both levels to GDS and runs the sign-off command and the project's own checks.
