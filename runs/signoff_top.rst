@@ -45,8 +45,23 @@ TP4, ``--only ir,slack,electrical -j 3`` (build/signoff/top-P4-q1):
    FAIL  slack        42 of 43 items passed, 1923 s
            fail pending/min_period/*: nothing fails under the pending row llc_top:slack:min_period/*: remove the row
 
-Its ir check died with the disk. ``--only ir,clocks -j 4`` on TP4 (build/signoff/top-P4-ic) was started
-again at 23:26 and had not reported at this record's commit.
+Its ir check died with the disk. ``--only ir,clocks -j 4`` on TP4 (build/signoff/top-P4-ic), started again
+at 23:26:
+
+.. code-block:: text
+
+   FAIL  ir           2 of 3 items passed, 5789 s
+           fail pending/drop/*: nothing fails under the pending row llc_top:ir:drop/*: remove the row
+   FAIL  clocks       16 of 17 items passed, 7107 s
+           fail pending/port_skew/*: nothing fails under the pending row llc_top:clocks:port_skew/*: remove the row
+
+The clocks check passes every item: port skew 27.8 ps at SS (``u_port3.last`` at 656.8 ps against a mean of
+629.0 ps; 112 ps in O3), 28.1 ps at TT and 29.1 ps at FF, and the clock pins' slew at most 58.3 ps. The port
+skew row is removed. Its ir items (VDD 0.97%, VSS 0.70%) do not count, though: the configuration named bank run
+25's files, for which no whole bank run has recorded a power, and the run gave each bank 0 W. ``--only ir -j 4``
+with bank run 22's LEF, GDS and views in the configuration (the same outline and pins; build/signoff/top-P4-ir22),
+which gives each bank run 22's 31.2 mW, read VDD at 0.97% (worst at input759790, 1257.1 um east, 203.9 um north;
+the banks' middles 0.81%). Its VSS analysis had not reported at this record's commit.
 
 
 Whole run on top run O3

@@ -15,7 +15,7 @@ open; bank run 25 (run 22 with SLVT on its critical internal paths and views fro
 gives the same figures. The top's whole run on top run O3 reported every check but DRC, levels, goals, faults
 and record, passing routing and LVS; it ended when the disk filled during DRC. The current top, run TP4
 (commits `fa00288`, `c5366ca`, on bank run 25), meets setup, hold and the banks' minimum period in both modes at
-every corner in partial runs; its IR and clocks checks had not reported at this commit. Figures below name
+every corner in partial runs, passes the clocks check (port skew 27.8 ps against 58.8) and reads 0.97% of VDD in the IR analysis (with the banks at run 22's power; VSS not yet reported with the banks' power). Figures below name
 their run; excerpts are in `runs/` (`runs/signoff_top.rst`, `runs/signoff_bank.rst`, `runs/own_checks.rst`).
 The picture shows run TP4.
 
@@ -27,11 +27,11 @@ The picture shows run TP4.
 | hold at SS, TT and FF, 8 ps uncertainty | no violation | bank: passes in both modes (+9.7 ps); top: passes | bank run 25; top run TP4 |
 | flat timing, aging derate on every path | no violation | setup -55.5 ps at SS (rst_n release into the east port-gate flop), hold -50.3 ps at SS and -50.2 ps at FF (scan inputs in the APB and configuration registers) | own check on runs 25 and TP4 |
 | insertion delay, clk pin to any flop or SRAM | at most 590 ps | 818 ps flat at SS, 578 ps at FF; bank 357 ps inside at SS; top 480 ps to the bank pins at SS | own check on runs 25 and TP4 |
-| skew | within 100 ps | 144.5 ps flat at SS; top bank pins 7.6 ps; top registers to the banks' mean 86 ps; top port registers 112 ps at SS against 58.8 in run O3 (not yet measured on TP4) | own check; top whole run on O3 |
+| skew | within 100 ps | 144.5 ps flat at SS; top bank pins 7.6 ps; top registers to the banks' mean 86 ps; top port registers 27.8 ps at SS against 58.8 (112 ps in run O3) | own check; top run TP4 (`--only ir,clocks`) |
 | clock slew | 60 ps | bank 136 ps at the root trunk leg (25 pins over at SS); top 83.1 ps (34 pins over at SS, 6 at FF) | own check on runs 25 and TP4 |
 | data transition | 90 ps | bank 37 pins over at SS; top 3 pins over at SS (worst 91.4 ps), none at TT and FF | bank run 25; top run TP4 |
 | SLVT share | at most 35% | bank 19.5%, top 31.7% | own check on runs 25 and TP4 |
-| static IR drop | 2% per rail, bank 0.7%, top 1.3% | bank 0.636% VDD, 0.652% VSS; top 1.82% VDD (one spot at the east end of the spine), 0.96% VSS in run TP2, against 3.05% and 2.03% in run O3; run TP4's grid fix not yet measured | bank whole run 22; top run TP2 (`--only ir`) |
+| static IR drop | 2% per rail, bank 0.7%, top 1.3% | bank 0.636% VDD, 0.652% VSS; top VDD 0.97% in run TP4 (with the banks at run 22's 31.2 mW), VSS 0.96% in run TP2, not yet reported for TP4 with the banks' power; 3.05% and 2.03% in run O3 | bank whole run 22; top run TP4 (`--only ir`) |
 | read-hit latency | at most 9 cycles | 8 | bench workload run |
 | port beat rate | 100% | 94.8% (lowest port, Verilator) | bench workload run |
 | mutants caught | 26 of 30, control 14 of 20 | bank 27 and 19, top 28 and 20 | `runs/mutants.rst` |
@@ -45,7 +45,8 @@ with the synthesized netlist and with the RTL, structure, crossings, placement, 
 (31.2 mW), IR drop, DRC, LVS, corners, parasitics, clocks, SDC, constraints and exceptions. At the top, by its
 whole run on O3: lock, size, structure, design, bench, coverage, crossings, equivalence, placement, rtl, gate
 simulation, mutants, corners, grid, macros, power, constraints, SDC, exceptions, LVS and routing; by the partial
-runs on TP3 and TP4, setup and hold everywhere and the banks' minimum period. The project's scan shift (all 28
+runs on TP3 and TP4, setup and hold everywhere, the banks' minimum period and the clocks check (port skew and
+clock-pin slew). The project's scan shift (all 28
 chains) and four-state checks pass on runs 25 and TP4.
 
 Not run to the end: the top's DRC, levels, goals, faults and record (the whole run on O3 ended when the disk
@@ -62,11 +63,8 @@ Open, each listed in `signoff/pending` with its figure:
   checkout (below) gave -24.3 ps after routing and -71.4 ps after the ECO stage, whose rounds made setup worse.
 - Slew at both levels (bank 37 pins, top 3 pins at 90.5 to 91.4 ps) and clock slew (bank root trunk leg 136 ps,
   top west local tree 83.1 ps).
-- Top IR drop: 1.82% on VDD in TP2 against 1.3%, at one spot of the spine's east end; TP4 adds spine M6 straps
-  there, not yet measured by sign-off.
-- Top port skew: 112 ps at SS against 58.8 ps on 48 port registers in run O3, behind a clock gate 120 um from
-  them. The gate now moves to its registers (the flow's extraction puts the latest at 59 ps after the mean
-  instead of 149 ps); sign-off's clocks check on TP3 died with the disk and TP4's had not reported.
+- Top IR drop on TP4: VDD 0.97% measured with bank run 22's power in place of run 25's, which no whole bank
+  run has recorded; VSS with the banks' power not yet reported (0.96% on TP2).
 - Insertion delay: 818 ps flat against 590 ps. The clock enters at the west edge and must cross 1,000 um.
 - Flat timing with the full aging derate (setup -55.5 ps, hold -50.3 ps), and 1,155 um of top clock wire off
   M6-M7 on 66 nets (clock gate outputs, short nets routed beside their pins).
