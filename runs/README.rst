@@ -698,7 +698,7 @@ figures are estimates.
      - 2 gcells, one track
      - 0 (router)
      - sign-off slew 3 pins over at SS (up to 91.4 ps, spine repeater inputs), none at TT and FF; clocks pass
-       (port skew 27.8 ps at SS); ir with the banks' power VDD 0.97%, VSS not reported at this row's commit; 130,794 cells, 31.7% SLVT
+       (port skew 27.8 ps at SS); ir with the banks' power VDD 0.97%, VSS 0.95%; 130,794 cells, 31.7% SLVT
 
 Bank first placement
 --------------------

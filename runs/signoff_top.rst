@@ -61,7 +61,7 @@ skew row is removed. Its ir items (VDD 0.97%, VSS 0.70%) do not count, though: t
 25's files, for which no whole bank run has recorded a power, and the run gave each bank 0 W. ``--only ir -j 4``
 with bank run 22's LEF, GDS and views in the configuration (the same outline and pins; build/signoff/top-P4-ir22),
 which gives each bank run 22's 31.2 mW, read VDD at 0.97% (worst at input759790, 1257.1 um east, 203.9 um north;
-the banks' middles 0.81%). Its VSS analysis had not reported at this record's commit.
+the banks' middles 0.81%). VSS read 0.95% in the same run.
 
 
 Whole run on top run O3

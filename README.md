@@ -15,7 +15,7 @@ open; bank run 25 (run 22 with SLVT on its critical internal paths and views fro
 gives the same figures. The top's whole run on top run O3 reported every check but DRC, levels, goals, faults
 and record, passing routing and LVS; it ended when the disk filled during DRC. The current top, run TP4
 (commits `fa00288`, `c5366ca`, on bank run 25), meets setup, hold and the banks' minimum period in both modes at
-every corner in partial runs, passes the clocks check (port skew 27.8 ps against 58.8) and reads 0.97% of VDD in the IR analysis (with the banks at run 22's power; VSS not yet reported with the banks' power). Figures below name
+every corner in partial runs, passes the clocks check (port skew 27.8 ps against 58.8) and reads 0.97% of VDD and 0.95% of VSS in the IR analysis (with the banks at run 22's power). Figures below name
 their run; excerpts are in `runs/` (`runs/signoff_top.rst`, `runs/signoff_bank.rst`, `runs/own_checks.rst`).
 The picture shows run TP4.
 
@@ -31,7 +31,7 @@ The picture shows run TP4.
 | clock slew | 60 ps | bank 136 ps at the root trunk leg (25 pins over at SS); top 83.1 ps (34 pins over at SS, 6 at FF) | own check on runs 25 and TP4 |
 | data transition | 90 ps | bank 37 pins over at SS; top 3 pins over at SS (worst 91.4 ps), none at TT and FF | bank run 25; top run TP4 |
 | SLVT share | at most 35% | bank 19.5%, top 31.7% | own check on runs 25 and TP4 |
-| static IR drop | 2% per rail, bank 0.7%, top 1.3% | bank 0.636% VDD, 0.652% VSS; top VDD 0.97% in run TP4 (with the banks at run 22's 31.2 mW), VSS 0.96% in run TP2, not yet reported for TP4 with the banks' power; 3.05% and 2.03% in run O3 | bank whole run 22; top run TP4 (`--only ir`) |
+| static IR drop | 2% per rail, bank 0.7%, top 1.3% | bank 0.636% VDD, 0.652% VSS; top VDD 0.97% in run TP4 (with the banks at run 22's 31.2 mW), VSS 0.95%; 3.05% and 2.03% in run O3 | bank whole run 22; top run TP4 (`--only ir`) |
 | read-hit latency | at most 9 cycles | 8 | bench workload run |
 | port beat rate | 100% | 94.8% (lowest port, Verilator) | bench workload run |
 | mutants caught | 26 of 30, control 14 of 20 | bank 27 and 19, top 28 and 20 | `runs/mutants.rst` |
@@ -63,8 +63,8 @@ Open, each listed in `signoff/pending` with its figure:
   checkout (below) gave -24.3 ps after routing and -71.4 ps after the ECO stage, whose rounds made setup worse.
 - Slew at both levels (bank 37 pins, top 3 pins at 90.5 to 91.4 ps) and clock slew (bank root trunk leg 136 ps,
   top west local tree 83.1 ps).
-- Top IR drop on TP4: VDD 0.97% measured with bank run 22's power in place of run 25's, which no whole bank
-  run has recorded; VSS with the banks' power not yet reported (0.96% on TP2).
+- Top IR drop passes on TP4 (VDD 0.97%, VSS 0.95%), but only with bank run 22's power in place of run 25's,
+  which no whole bank run has recorded; with run 25's files the run counts the banks at 0 W.
 - Insertion delay: 818 ps flat against 590 ps. The clock enters at the west edge and must cross 1,000 um.
 - Flat timing with the full aging derate (setup -55.5 ps, hold -50.3 ps), and 1,155 um of top clock wire off
   M6-M7 on 66 nets (clock gate outputs, short nets routed beside their pins).
