@@ -108,6 +108,7 @@ export BANK_ROUTE_THREADS     = 8
 export BANK_ECO_SLEW_MARGIN = 10
 export BANK_ECO_SETUP_MARGIN = 5
 export BANK_ECO_HOLD_MARGIN = 10
+# Repair rounds after round 0, at most.
 export BANK_ECO_ROUNDS = 2
 # Clock drivers keep clear of the rail stubs between a row end and its first strap on this layer.
 export BANK_ECO_RAIL_LAYER = M5
@@ -181,8 +182,20 @@ $(BANK_BUILD)/9_detail_route.odb: $(BANK_BUILD)/9_detail_route.sum
 
 # POST-ROUTE ECO
 $(eval $(call bank_stamp,9_eco,flow/bank/eco.tcl $(BANK_COMMON) flow/common/bank_clock.tcl,$(BANK_BUILD)/9_detail_route.odb $(BANK_INPUTS)))
+# Round 0 moves clock drivers and is kept; a repair round is kept only where it gained (see
+# flow/bank/eco.tcl), and the rounds stop at the first that did not.
 $(BANK_BUILD)/9_eco.odb: $(BANK_BUILD)/9_eco.sum
-	BANK_CORNERS='$(BANK_REPAIR_CORNERS)' $(PNR) flow/bank/eco.tcl > $(BANK_BUILD)/logs/9_eco.log 2>&1
+	rm -f $(BANK_BUILD)/9_eco_round*.odb
+	best=9_detail_route; \
+	for round in $$(seq 0 $(BANK_ECO_ROUNDS)); do \
+	  BANK_CORNERS='$(BANK_REPAIR_CORNERS)' BANK_ECO_FROM=$$best BANK_ECO_ROUND=$$round \
+	    $(PNR) flow/bank/eco.tcl > $(BANK_BUILD)/logs/9_eco_round$$round.log 2>&1 || exit 1; \
+	  test -f $(BANK_BUILD)/9_eco_round$$round.odb || break; \
+	  best=9_eco_round$$round; \
+	done; \
+	echo "ECO: $$best kept" > $(BANK_BUILD)/reports/9_eco.kept.rpt; \
+	BANK_CORNERS='$(BANK_REPAIR_CORNERS)' BANK_ECO_FROM=$$best BANK_ECO_ROUND=final \
+	  $(PNR) flow/bank/eco.tcl > $(BANK_BUILD)/logs/9_eco.log 2>&1
 
 $(eval $(call bank_stamp,10_finish,flow/bank/finish.tcl $(BANK_COMMON),$(BANK_BUILD)/9_eco.odb $(BANK_INPUTS)))
 $(BANK_BUILD)/10_finish.odb $(BANK_FINAL)/llc_bank.def $(BANK_FINAL)/llc_bank.v $(BANK_FINAL)/llc_bank.lef &: \

@@ -1,12 +1,21 @@
 source $::env(FLOW_DIR)/common/bank_setup.tcl
 source $::env(FLOW_DIR)/common/bank_clock.tcl
 
-bank_open 9_detail_route
+# A STAGE OF ROUNDS
+# Each round runs in a session of its own, from the database that the rounds before it left
+# best (BANK_ECO_FROM). Round 0 moves the clock drivers off the rail stubs and is always kept;
+# a repair round is kept only where it left the worst setup slack at the slow corner plus the
+# worst hold slack at any corner (each counted only below 0) better than it found them, and the
+# rounds stop at the first that is not. A round that repairs on estimated wires can lose more
+# on the wires routed after it than it mends: on the committed flow's rebuild at commit
+# 884186d two rounds took the slow corner from -24.3 to -44.1 and -71.4 ps. The session
+# "final" reads the best database and writes the stage's reports and 9_eco.
+set eco_round_name $::env(BANK_ECO_ROUND)
+bank_open $::env(BANK_ECO_FROM)
 set_thread_count $::env(BANK_ROUTE_THREADS)
 
 # ROUTED TIMING
 bank_follow_tree extracted
-bank_report_corners 9_eco_start
 
 # CELLS AND NETS AS ROUTED
 proc eco_cell_state {inst} {
@@ -147,22 +156,26 @@ proc eco_round {round} {
 
   global_route -start_incremental
 
-  # Clock drivers leave the rail stubs and hold cells that cost setup come out in the first
-  # round. Later rounds keep the hold cells that the round before them placed on extracted wires.
-  if {$round == 1} {
+  if {$round == 0} {
+    # Clock drivers leave the rail stubs; nothing is repaired.
     set clock_net [[$block findBTerm clk] getNet]
     clock_clear_rail_ends $clock_net $::env(BANK_ECO_RAIL_LAYER)
-    eco_remove_costly_hold_cells [lindex $::env(BANK_CORNERS) 0]
+  } else {
+    # Hold cells that cost setup come out in the first repair round. Later rounds keep the
+    # hold cells that the round before them placed on extracted wires.
+    if {$round == 1} {
+      eco_remove_costly_hold_cells [lindex $::env(BANK_CORNERS) 0]
+    }
+
+    # The scan enable's case analysis is lifted, so that its tree is held to the limits too.
+    unset_case_analysis [get_ports scan_en]
+    repair_design -slew_margin $::env(BANK_ECO_SLEW_MARGIN) -cap_margin $::env(BANK_ECO_SLEW_MARGIN)
+    set_case_analysis 0 [get_ports scan_en]
+
+    # Both corners are loaded, so hold cells that would cost setup at the slow corner are refused.
+    repair_timing -setup -setup_margin $::env(BANK_ECO_SETUP_MARGIN)
+    repair_timing -hold -hold_margin $::env(BANK_ECO_HOLD_MARGIN)
   }
-
-  # The scan enable's case analysis is lifted, so that its tree is held to the limits too.
-  unset_case_analysis [get_ports scan_en]
-  repair_design -slew_margin $::env(BANK_ECO_SLEW_MARGIN) -cap_margin $::env(BANK_ECO_SLEW_MARGIN)
-  set_case_analysis 0 [get_ports scan_en]
-
-  # Both corners are loaded, so hold cells that would cost setup at the slow corner are refused.
-  repair_timing -setup -setup_margin $::env(BANK_ECO_SETUP_MARGIN)
-  repair_timing -hold -hold_margin $::env(BANK_ECO_HOLD_MARGIN)
 
   set locked {}
   foreach inst [$block getInsts] {
@@ -206,20 +219,40 @@ proc eco_round {round} {
   }
   puts "ECO round $round: [dict size $changed_cells] cells new, moved or resized, $rerouted nets routed again"
   global_route -end_incremental
-  detailed_route -output_drc $::env(BANK_BUILD)/reports/9_eco.drc.rpt -verbose 1
+  detailed_route -output_drc $::env(BANK_BUILD)/reports/9_eco_round$round.drc.rpt -verbose 1
 
   bank_follow_tree extracted
-  bank_report_corners 9_eco_round$round
 }
 
-# ROUNDS
-# The cells that a round adds are routed on wires that its repair could only estimate, so
-# a second round mends what the first one left on them.
-for {set round 1} {$round <= $::env(BANK_ECO_ROUNDS)} {incr round} {
+# SCORE
+# The worst setup slack at the slow corner (the first in BANK_CORNERS) and the worst hold slack
+# at any corner, each counted only below 0, in ps.
+proc eco_score {stage} {
+  bank_report_corners $stage
+  set corners $::env(BANK_CORNERS)
+  set score [expr {min(0.0, [bank_corner_slack [lindex $corners 0] max])}]
+  set hold 0.0
+  foreach corner $corners {
+    set hold [expr {min($hold, [bank_corner_slack $corner min])}]
+  }
+  return [expr {$score + $hold}]
+}
+
+if {$eco_round_name eq "final"} {
+  bank_report_corners 9_eco
+  check_antennas -report_file $::env(BANK_BUILD)/reports/9_eco.antenna.rpt
+  bank_report_timing 9_eco
+  bank_count_cells 9_eco
+  bank_save 9_eco
+} else {
+  set round $eco_round_name
+  set before [eco_score 9_eco_round${round}_start]
   eco_round $round
+  set after [eco_score 9_eco_round$round]
+  if {$round == 0 || $after > $before} {
+    puts [format "ECO round %s kept: score %.1f ps from %.1f" $round $after $before]
+    write_db $::env(BANK_BUILD)/9_eco_round$round.odb
+  } else {
+    puts [format "ECO round %s dropped: score %.1f ps against %.1f before it" $round $after $before]
+  }
 }
-check_antennas -report_file $::env(BANK_BUILD)/reports/9_eco.antenna.rpt
-
-bank_report_timing 9_eco
-bank_count_cells 9_eco
-bank_save 9_eco
