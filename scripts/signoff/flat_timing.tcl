@@ -204,7 +204,9 @@ own_run flat_timing {
   # SLACK
   foreach side {setup hold} delay {max min} {
     set slack [worst_slack -$delay]
-    set end [lindex [find_timing_paths -path_delay $delay -group_path_count 1] 0]
+    # One path a group, worst first: without the sort the first group's path was named, such as an apb_clk
+    # register at +11.8 ps where the worst, -50.2 ps, was an output port of clk (top run TP4).
+    set end [lindex [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack] 0]
     set where [expr {$end eq "" ? "" : ", at [get_full_name [get_property $end endpoint]]"}]
     own_at_least $::own_name/$side $slack 0 ps [format ", tns %.1f ps%s" [total_negative_slack -$delay] $where]
   }
