@@ -84,6 +84,8 @@ export BANK_CLOCK_LEAF_SPAN = 35
 export BANK_CLOCK_TRUNK_LOAD = 55
 export BANK_CLOCK_TRUNK_SPAN = 40
 export BANK_CLOCK_TRUNK_GROWTH = 2
+# Legs from the root at the clock pin longer than this (um) get a repeater at their middle.
+export BANK_CLOCK_ROOT_LEG = 60
 export BANK_CLOCK_WIRE_CAPACITANCE = 0.2
 export BANK_CLOCK_ADVANCE_INPUTS = 1
 export BANK_CLOCK_CLUSTER = 48

@@ -475,6 +475,7 @@ proc clock_build_trunk {clock_net master_name capacitance_limit span_limit growt
       set box [$pin getBBox]
       $root setLocation [$box xMin] [expr {[$box yMax] + 1000}]
       puts "Clock: root drives [llength [lindex $groups 0]] buffers of level [expr {$level - 1}]"
+      clock_root_legs $root $master_name $::env(BANK_CLOCK_ROOT_LEG)
       break
     }
     set drivers {}
@@ -485,6 +486,40 @@ proc clock_build_trunk {clock_net master_name capacitance_limit span_limit growt
     puts "Clock: trunk level $level of [llength $drivers] buffers within $span um"
     set loads [lmap driver $drivers { $driver findITerm A }]
     set span [expr {$growth * $span}]
+  }
+}
+
+# ROOT LEGS
+# The root sits at the clock pin on the bank's edge and drives the top level's buffers near
+# the middle: 123 and 135 um of trunk, whose far ends saw 120 to 136 ps of slew against the
+# 60 ps limit (bank runs 22 and 25). Where a leg is longer than the limit (um), every leg
+# gets a repeater at its middle, so that all of them keep the same number of stages.
+proc clock_root_legs {root master_name limit} {
+  if {$limit <= 0} {
+    return
+  }
+  set dbu [[ord::get_db_block] getDefUnits]
+  lassign [clock_center $root] x0 y0
+  set net [[$root findITerm Y] getNet]
+  set legs [clock_loads $net]
+  set longest 0
+  foreach iterm $legs {
+    lassign [clock_center [$iterm getInst]] x y
+    set longest [expr {max($longest, abs($x - $x0) + abs($y - $y0))}]
+  }
+  if {$longest <= $limit * $dbu} {
+    return
+  }
+  set index 0
+  foreach iterm $legs {
+    set load [$iterm getInst]
+    lassign [clock_center $load] x y
+    set repeater [clock_driver_for $master_name clock_root_leg[incr index] [list $iterm] $net]
+    set master [$repeater getMaster]
+    $repeater setLocation [expr {round(($x0 + $x) / 2.0) - [$master getWidth] / 2}] \
+      [expr {round(($y0 + $y) / 2.0) - [$master getHeight] / 2}]
+    puts [format "Clock: repeater %s on the %.1f um leg from the root to %s" [$repeater getName] \
+      [expr {(abs($x - $x0) + abs($y - $y0)) / double($dbu)}] [$load getName]]
   }
 }
 
