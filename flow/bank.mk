@@ -110,6 +110,8 @@ export BANK_ROUTE_THREADS     = 8
 export BANK_ECO_SLEW_MARGIN = 10
 export BANK_ECO_SETUP_MARGIN = 5
 export BANK_ECO_HOLD_MARGIN = 10
+# Buffers that the ECO's slew and setup repairs leave out.
+export BANK_ECO_SMALL_BUFFERS = BUFx2_* BUFx3_* BUFx4_* BUFx4f_* BUFx5_*
 # Repair rounds after round 0, at most.
 export BANK_ECO_ROUNDS = 2
 # Clock drivers keep clear of the rail stubs between a row end and its first strap on this layer.

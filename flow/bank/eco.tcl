@@ -168,12 +168,17 @@ proc eco_round {round} {
     }
 
     # The scan enable's case analysis is lifted, so that its tree is held to the limits too.
+    # Small buffers stay out of the electrical and setup repairs: on the rebuild at commit 884186d the worst
+    # path after two rounds ran through four BUFx2 slew buffers at 60 to 110 ps of slew each. Hold repair
+    # may use them.
+    set_dont_use $::env(BANK_ECO_SMALL_BUFFERS)
     unset_case_analysis [get_ports scan_en]
     repair_design -slew_margin $::env(BANK_ECO_SLEW_MARGIN) -cap_margin $::env(BANK_ECO_SLEW_MARGIN)
     set_case_analysis 0 [get_ports scan_en]
 
     # Both corners are loaded, so hold cells that would cost setup at the slow corner are refused.
     repair_timing -setup -setup_margin $::env(BANK_ECO_SETUP_MARGIN)
+    unset_dont_use $::env(BANK_ECO_SMALL_BUFFERS)
     repair_timing -hold -hold_margin $::env(BANK_ECO_HOLD_MARGIN)
   }
 
