@@ -36,7 +36,7 @@ define top_stage
 	  { tail -20 $(TOP_BUILD)/logs/$(1)$(3).log; exit 1; }
 endef
 
-.PHONY: top-floorplan top-grid top-place top-spine-report top-htree top-tree top-repair top-route top-detail-route \
+.PHONY: top-floorplan top-grid top-place top-spine-report top-htree top-tree top-repair top-route top-detail-route top-eco \
   top-final top-gds top-clock-reports top-pictures
 top-floorplan: $(TOP_BUILD)/1_floorplan.odb
 top-grid: $(TOP_BUILD)/2_grid.odb
@@ -47,6 +47,7 @@ top-tree: $(TOP_BUILD)/5_tree.odb
 top-repair: $(TOP_BUILD)/6_repair.odb
 top-route: $(TOP_BUILD)/7_global_route.odb
 top-detail-route: $(TOP_BUILD)/8_detail_route.odb
+top-eco: $(TOP_BUILD)/8_eco.odb
 top-final: $(TOP_FINAL)/llc_top.def
 top-gds: $(TOP_FINAL)/llc_top.gds
 top-clock-reports: $(foreach corner,ss ff,$(foreach stage,planned tree route final,$(TOP_BUILD)/reports/clock_$(corner)_$(stage).rpt))
@@ -89,7 +90,20 @@ $(eval $(call top_stamp,8_detail_route,$(TOP_SCRIPTS)/detail_route.tcl $(TOP_COM
 $(TOP_BUILD)/8_detail_route.odb: $(TOP_BUILD)/8_detail_route.sum
 	$(call top_stage,detail_route,THREADS=$(TOP_ROUTE_THREADS))
 
-$(eval $(call top_stamp,9_finish,$(TOP_SCRIPTS)/finish.tcl $(TOP_SCRIPTS)/reports.tcl $(TOP_COMMON) $(TOP_BUILD)/8_detail_route.odb))
+# POST-ROUTE ECO
+# Spine hops whose slew is over TOP_ECO_SLEW_LIMIT (ps) get a repeater at their middle. They are judged on
+# TOP_ECO_SPEF, the sign-off command's SS extraction of the routed design (its parasitics folder of a run on this
+# layout): the router's own extraction read 48.6 ps where sign-off read 91.4 (top run TP4), so without that file
+# the stage finds nothing to mend. Top run TP6 was made with TP4's whole-run extraction; a make that runs the
+# sign-off extraction between routing and this stage is not written yet.
+TOP_ECO_SLEW_LIMIT ?= 88
+TOP_ECO_SPEF ?=
+$(eval $(call top_stamp,8_eco,$(TOP_SCRIPTS)/eco.tcl $(TOP_SCRIPTS)/reports.tcl $(TOP_COMMON) $(TOP_ECO_SPEF) $(TOP_BUILD)/8_detail_route.odb))
+$(TOP_BUILD)/8_eco.sum: private export STAMP_SETTINGS = 8_eco $(TOP_NETLIST) $(TOP_SDC) $(BANK_LEF) TOP_ECO_SLEW_LIMIT=$(TOP_ECO_SLEW_LIMIT) TOP_ECO_SPEF=$(TOP_ECO_SPEF)
+$(TOP_BUILD)/8_eco.odb: $(TOP_BUILD)/8_eco.sum
+	$(call top_stage,eco,THREADS=$(TOP_ROUTE_THREADS) TOP_ECO_SLEW_LIMIT=$(TOP_ECO_SLEW_LIMIT) TOP_ECO_SPEF=$(TOP_ECO_SPEF))
+
+$(eval $(call top_stamp,9_finish,$(TOP_SCRIPTS)/finish.tcl $(TOP_SCRIPTS)/reports.tcl $(TOP_COMMON) $(TOP_BUILD)/8_eco.odb))
 $(TOP_BUILD)/9_finish.odb $(TOP_FINAL)/llc_top.def $(TOP_FINAL)/llc_top.v &: $(TOP_BUILD)/9_finish.sum
 	$(call top_stage,finish)
 

@@ -1,0 +1,132 @@
+set checkpoint 8_detail_route.odb
+set parasitics placement
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] reports.tcl]
+
+# POST-ROUTE ECO
+# The spine repeaters are placed at a fixed pitch before routing, and a few of their hops come out of the router
+# long enough to break the 90 ps slew limit at the next repeater (three inputs at 90.5 to 91.4 ps at SS in top run
+# TP4, behind 88 um hops). Planning one repeater more on every such chain (top runs TP5 and TP5b) met the limit
+# but moved the whole placement and missed setup by 26.7 and 70 ps elsewhere. This stage mends only the hops that
+# the extracted routes show over TOP_ECO_SLEW_LIMIT (ps, below the limit by the difference seen between this
+# extraction and sign-off's): each gets a repeater of its driver's kind at its middle. Every other cell stays where
+# it is, and only the nets whose pins changed are routed again.
+set block [ord::get_db_block]
+set limit $::env(TOP_ECO_SLEW_LIMIT)
+set_routing_layers -signal M2-M7 -clock M6-M7
+set_global_routing_layer_adjustment M2 0.55
+set_global_routing_layer_adjustment M3-M7 0.2
+
+# The hops are judged on the sign-off command's own extraction of the routed design, given as TOP_ECO_SPEF: this
+# session's extraction read 48.6 ps at spine_rep_1789_3/A where sign-off read 91.4 (top run TP4).
+if {[info exists ::env(TOP_ECO_SPEF)] && $::env(TOP_ECO_SPEF) ne ""} {
+  read_spef $::env(TOP_ECO_SPEF)
+} else {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+}
+report_stage_timing eco_start
+
+# SLOW HOPS
+set hops {}
+set others 0
+foreach pin [get_pins -hierarchical * -filter "direction == input"] {
+  set slew [get_property $pin slew_max]
+  if {$slew eq "" || $slew <= $limit} continue
+  set net [get_nets -of_objects $pin]
+  if {![string match spine_rep_net_* [get_full_name $net]]} {
+    incr others
+    puts [format "ECO: %s at %.1f ps is not behind a spine repeater and is left to sign-off" [get_full_name $pin] $slew]
+    continue
+  }
+  lappend hops [list [get_full_name $net] [get_full_name $pin] $slew]
+}
+puts "ECO: [llength $hops] spine repeater inputs over $limit ps, $others other inputs"
+
+# A REPEATER AT THE MIDDLE OF EACH
+# The router's incremental session records the edits from here on.
+global_route -start_incremental
+set edited [dict create]
+set index 0
+foreach hop $hops {
+  lassign $hop net_name pin_name slew
+  set net [$block findNet $net_name]
+  set load [$block findITerm $pin_name]
+  set driver [$net getFirstOutput]
+  if {$load eq "NULL" || $driver eq "NULL"} {
+    error "ECO: $pin_name or the driver of $net_name is not in the database"
+  }
+  set master [[$driver getInst] getMaster]
+  lassign [lrange [$driver getAvgXY] 1 2] x0 y0
+  lassign [lrange [$load getAvgXY] 1 2] x1 y1
+  set inst [odb::dbInst_create $block $master eco_spine_rep_[incr index]]
+  set output [odb::dbNet_create $block eco_spine_rep_net_$index]
+  $inst setLocation [expr {($x0 + $x1) / 2 - [$master getWidth] / 2}] [expr {($y0 + $y1) / 2}]
+  $inst setPlacementStatus PLACED
+  # The spine repeaters and their nets are kept from the repairs; the mark is lifted for the edit and set on the
+  # new repeater and net as well.
+  set load_inst [$load getInst]
+  set kept [list [$load_inst isDoNotTouch] [$net isDoNotTouch]]
+  $load_inst setDoNotTouch 0
+  $net setDoNotTouch 0
+  $load disconnect
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $output
+  $load connect $output
+  $load_inst setDoNotTouch [lindex $kept 0]
+  $net setDoNotTouch [lindex $kept 1]
+  $inst setDoNotTouch [lindex $kept 0]
+  $output setDoNotTouch [lindex $kept 1]
+  dict set edited $net_name 1
+  dict set edited [$output getName] 1
+  puts [format "ECO: %s (%.1f ps) behind %s at %.1f um, repeater %s" $pin_name $slew [[$driver getInst] getName] \
+    [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double([$block getDbUnitsPerMicron])}] [$inst getName]]
+}
+
+if {[dict size $edited]} {
+  # The rows were filled before routing; the fill comes out around the new cells and goes back after them.
+  remove_fillers
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_spine_rep_* [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  filler_placement $fill_cells
+  global_connect
+  check_placement
+  dict for {name _} $edited {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+  # Nets left with violations lose their wires and are routed again, in up to three rounds, as in the
+  # detailed route stage.
+  for {set round 0} {$round < 3} {incr round} {
+    set channel [open $reports/eco_drc.rpt]
+    set names [lsort -unique [regexp -all -inline {net:\S+} [read $channel]]]
+    close $channel
+    if {![llength $names]} break
+    foreach name $names {
+      set net [$block findNet [string range $name 4 end]]
+      if {$net eq "NULL"} continue
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "ECO: [llength $names] nets with violations routed again"
+    detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+  }
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+} else {
+  global_route -end_incremental
+}
+report_stage_timing eco
+write_db $results/8_eco.odb
