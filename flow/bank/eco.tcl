@@ -224,9 +224,36 @@ proc eco_round {round} {
   }
   puts "ECO round $round: [dict size $changed_cells] cells new, moved or resized, $rerouted nets routed again"
   global_route -end_incremental
-  detailed_route -output_drc $::env(BANK_BUILD)/reports/9_eco_round$round.drc.rpt -verbose 1
+  set drc $::env(BANK_BUILD)/reports/9_eco_round$round.drc.rpt
+  detailed_route -output_drc $drc -verbose 1
+
+  # LAST VIOLATIONS
+  # Nets that the router leaves with violations lose their wires and are routed again, in up to three
+  # sessions: bank run 28's first repair round kept a short on M6 and two spacing markers, and the views'
+  # extraction then refused the layout.
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set names [eco_violation_nets $drc]
+    if {![llength $names]} break
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "ECO round $round: [llength $names] nets with violations routed again"
+    detailed_route -output_drc $drc -verbose 1
+  }
+  set ::eco_violations [llength [eco_violation_nets $drc]]
+  puts "ECO round $round: $::eco_violations nets left with violations"
 
   bank_follow_tree extracted
+}
+
+proc eco_violation_nets {drc} {
+  set channel [open $drc]
+  set names [lsort -unique [regexp -all -inline {net:\S+} [read $channel]]]
+  close $channel
+  return [lmap name $names {string range $name 4 end}]
 }
 
 # SCORE
@@ -254,7 +281,8 @@ if {$eco_round_name eq "final"} {
   set before [eco_score 9_eco_round${round}_start]
   eco_round $round
   set after [eco_score 9_eco_round$round]
-  if {$round == 0 || $after > $before} {
+  # A round that leaves the router's violations is never kept.
+  if {$::eco_violations == 0 && ($round == 0 || $after > $before)} {
     puts [format "ECO round %s kept: score %.1f ps from %.1f" $round $after $before]
     write_db $::env(BANK_BUILD)/9_eco_round$round.odb
   } else {
