@@ -127,7 +127,9 @@ synchronizer and clock-gate cells.
        600 ps, so this stays the main timing risk.
      - Open until our insertion and skew check (``own-insertion-skew``) passes
        on the routed levels. The first trial trees missed both shares
-       (Kayonza-LLC specification, section Budgets).
+       (Kayonza-LLC specification, section Budgets). On bank run 25 and top
+       run TP4: 818 ps flat at SS, the top 480 ps to the bank pins and the
+       bank 357 ps inside.
    * - DR-10
      - A spine trunk tapped once per bank needs about 460 ps of padding cells
        on bank 0. Cells speed up at FF and wire does not, so bank clock pins
@@ -138,7 +140,9 @@ synchronizer and clock-gate cells.
        register groups.
      - Open until ``own-insertion-skew`` passes at SS and FF, between bank clock
        pins and flat. The top's trial tree had 110 ps of skew on global routes,
-       against 25 ps.
+       against 25 ps. On top run TP4 the bank clock pins are within 7.6 ps;
+       flat skew is 144.5 ps, the top's registers about 130 ps ahead of the
+       banks'.
    * - DR-11
      - 3.5 m of spine bus at the 90 ps slew limit needs about 20,000 to 30,000
        repeaters, which makes the top about twice its 17,000-cell estimate.

@@ -391,7 +391,9 @@ first placement, recorded below.
        paths within 10 ps of the period go to SLVT (37 cells in three rounds; the tag address path from
        u_req_queue went from -0.6 to +9.6 ps); views written again from the bank's current constraints
        (run 22's views predated the inputs' 59 ps hold budget) (build/bk24)
-     - final DEF, GDS and views; sign-off --only slack,electrical,clocks (build/signoff/bank-24q)
+     - final DEF, GDS and views; sign-off --only slack,electrical,clocks (build/signoff/bank-24q); whole
+       sign-off run with --record on 25 December (build/signoff/llc_bank, moved to build/llc_bank): OPEN, 25
+       checks pass, slack and electrical open (``runs/signoff_bank.rst``)
      - sign-off -22.4 SS (503 endpoints, unchanged); minimum period of the slow view 1,161.99 ps against
        1,176.65 for run 22
      - sign-off -5,682
@@ -399,6 +401,50 @@ first placement, recorded below.
      - -
      - no new routing
      - slew 37 pins over at SS, 10 TT, 6 FF (unchanged)
+   * - 26
+     - synthesis of 24 December 18:32 (same netlist as run 22's: the floorplan's content stamp did not change)
+     - the committed bank flow from a clean checkout of commit ``884186d`` (``make signoff``'s bank part, which had
+       stopped after the old ECO stage at -71.4 ps), with the ECO stage of commit ``9241793``: round 0 (66 clock
+       drivers off the rail stubs) kept, repair round 1 dropped (-95.7 ps against -24.2) (/var/cache clean
+       checkout)
+     - final DEF, GDS and views; sign-off --only slack,electrical (build/signoff/bank-26q; its clocks part was
+       stopped to give the top's whole run memory)
+     - -24.3 routed, -24.2 after the ECO (flow); sign-off -22.3 SS (148 endpoints, against 503 in run 25)
+     - sign-off -2,197
+     - sign-off -0.9 FF (1 endpoint, an SRAM address pin)
+     - 0
+     - 0 (router)
+     - sign-off slew 600 pins over at SS, 117 TT, 81 FF, and port_buffers fails (249 ports meet logic with no
+       buffer): the dropped repair round is the one that mends them. Not adopted
+   * - 27
+     - as 26
+     - run 26's placement with a repeater at the middle of each leg from the clock root to the top trunk level
+       (legs of 135.7 and 122.1 um, whose far ends saw 120 to 136 ps in runs 22 and 25)
+     - final DEF, GDS and views; sign-off --only slack,electrical (build/signoff/bank-27q, clocks part stopped
+       as for run 26)
+     - insertion 286.2 ps after the tree (271.2 in run 26); -26.6 routed, -24.2 after the ECO (flow); sign-off
+       -22.8 SS (148 endpoints)
+     - sign-off -2,805
+     - sign-off -0.2 FF (1 endpoint)
+     - 0
+     - 0 (router)
+     - sign-off slew 701 pins over at SS (the repair round dropped as in run 26), port_buffers fails (210 ports);
+       no input of a clock tree buffer is over 90 ps at SS any more (run 26: clock_level4_1/A 123.6 ps,
+       clock_level4_2/A 107.7 ps). Not adopted as a database; the root legs are kept in the flow
+   * - 28
+     - as 26
+     - run 27 with the ECO's slew and setup repairs kept off BUFx2 to BUFx5 (commit ``6168e54``); on run 26's
+       round-0 database the same round had gone from -24.2 to -24.0 ps instead of -95.7
+     - ECO: round 0 kept (-26.1), repair round 1 kept (-21.6 ps flow, hold +4.9 FF), round 2 dropped (-21.7);
+       the views stage then stopped: round 1's detailed route had left a short on M6 and two spacing markers
+       (RCX-0577). Rebuilt with commit ``28e63f1`` (violations routed again, a round with any left not kept):
+       had not finished at this commit
+     - -21.6 after the ECO (flow)
+     - -3,088 (flow)
+     - +4.9 FF (flow)
+     - 0
+     - 3 after ECO round 1 (router)
+     - not signed off
 
 Top
 ---
@@ -691,7 +737,9 @@ figures are estimates.
      - TP3 with the spine's M6 straps every 10.8 um for each rail, so that no row hangs on more than about 8 um
        of M5 strap (build/tp4)
      - final DEF, GDS; sign-off --only ir,slack,electrical (build/signoff/top-P4-q1; ir died when the disk
-       filled) and --only ir,clocks again (build/signoff/top-P4-ic); own checks (build/own-checks-p4)
+       filled) and --only ir,clocks again (build/signoff/top-P4-ic); own checks (build/own-checks-p4); whole
+       sign-off run with --record on 25 December (build/signoff/llc_top, moved to build/llc_top): OPEN, 26
+       checks pass, DRC among them; electrical, levels and goals open (``runs/signoff_top.rst``)
      - -1.2 flow extracted; sign-off setup passes in both modes at every corner, and the minimum period too
      - -1.4 extracted
      - +10.4 FF extracted; sign-off hold passes
@@ -699,6 +747,48 @@ figures are estimates.
      - 0 (router)
      - sign-off slew 3 pins over at SS (up to 91.4 ps, spine repeater inputs), none at TT and FF; clocks pass
        (port skew 27.8 ps at SS); ir with the banks' power VDD 0.97%, VSS 0.95%; 130,794 cells, 31.7% SLVT
+   * - TP5
+     - as TP4
+     - TP4's floorplan and grid; a chain of spine repeaters from a bank pin takes one repeater for each started
+       pitch instead of each whole pitch (its hops had run up to twice the pitch, 88 um in TP4): 38,122
+       repeaters against 35,860 (build/tp5)
+     - final DEF, GDS; sign-off --only slack,electrical (build/signoff/top-P5-q; a first try at -j 3 was killed
+       out of memory)
+     - -27.4 flow extracted; sign-off -26.7 SS at u_bank4/axi_bready to g_axi[4].u_b.valid_q (2 endpoints): the
+       1,050 um SLVT chain from bank 4 to the east slices got a 14th repeater, about 40 ps
+     - -782 flow
+     - sign-off +7.2 ps
+     - 4 gcells, one track
+     - 0 (router)
+     - sign-off slew passes (no pin over 90 ps at any corner). Not adopted: setup
+   * - TP5b
+     - as TP4
+     - TP5 with the extra repeater on the short LVT chains only (below six repeaters); the SLVT chains keep
+       TP4's count: 36,653 repeaters (build/tp5b)
+     - final DEF, GDS; not signed off
+     - -70.0 flow extracted at u_port1.ready_q: the new placement left that input register 131 ps before the
+       mean arrival, and hold repair put 118 ps of hold cells on its path
+     - -122 flow
+     - +10.6 FF flow
+     - 2 gcells, one track
+     - 0 (router)
+     - not adopted: a change of the placement moves the repairs everywhere, so the slew fix went to a
+       post-route ECO on TP4 instead (TP6)
+   * - TP6
+     - as TP4
+     - TP4's routed database through the new post-route ECO stage (``flow/top/eco.tcl``): on the sign-off
+       command's own SS extraction of TP4 (its whole run's parasitics) four spine hops read over 88 ps
+       (spine_rep_1789_3/A 91.4, 579_3 91.0, 383_3 90.0, 571_3 88.4 ps) and each got a repeater of its driver's
+       kind at its middle; 8 nets routed again, 0 router violations (build/tp6)
+     - final DEF, GDS; sign-off --only slack,electrical (build/signoff/top-P6-q; a first start was stopped to give
+       the top's whole run memory)
+     - sign-off +9.2 SS, setup met in both modes at every corner
+     - 0
+     - sign-off +8.2
+     - -
+     - 0 (router)
+     - sign-off slew passes at every corner. The stage's own extraction read 48.6 ps at spine_rep_1789_3/A
+       where sign-off read 91.4 ps, so it needs sign-off's parasitics (TOP_ECO_SPEF). No whole run yet
 
 Bank first placement
 --------------------

@@ -1,6 +1,50 @@
 The project's own checks
 ========================
 
+Floorplan and IR split, and flat timing again, 25 December
+----------------------------------------------------------
+
+``make own-floorplan-ir`` and ``make own-flat-timing`` (CHECKS_DIR=build/own-checks-p4) on bank run 25 and top
+run TP4 in build/llc_bank and build/llc_top, after both levels' whole sign-off runs of 25 December, at commit
+``b5d3f2f`` (the flat check now names the worst path's endpoint). Floorplan and IR split:
+
+.. code-block:: text
+
+   pass floorplan_ir llc_bank/outline: core 297.6 x 198.2 um, aspect 1.50 (about 1.5, within 0.1)
+   pass floorplan_ir llc_bank/start_utilization: 52.1 % of the core for 28653 synthesized cells and macros (about 52, within 2 points)
+   pass floorplan_ir llc_bank/final_utilization: 61.3 % of the core for cells, taps and macros, no fill or decap (figure)
+   pass floorplan_ir llc_top/outline: die 1257.6 x 560.8 um (about 1260 x 560, within 5%)
+   pass floorplan_ir llc_top/bank_rows: u_bank0-3 west to east above the spine (N), u_bank4-7 below it (FS): u_bank0 N, u_bank1 N, u_bank2 N, u_bank3 N, u_bank4 FS, u_bank5 FS, u_bank6 FS, u_bank7 FS
+   pass floorplan_ir llc_top/channels: 11.66 um (at most 12), widest channel between banks; all: 11.7, 11.7, 11.7, 11.7, 11.7, 11.7
+   pass floorplan_ir llc_top/final_utilization: 11.8 % of the rows for cells and taps, no fill or decap, and banks over 68.1 % of the die (figure)
+   pass floorplan_ir llc_top/spine: 160.1 um between the bank rows (about 160, within 10%)
+   pass floorplan_ir ir/VDD/llc_bank: 0.636 % (at most 0.7)
+   pass floorplan_ir ir/VDD/llc_top: 0.9704 % (at most 1.3)
+   pass floorplan_ir ir/VDD: 1.606 % (at most 2), bank 0.636 plus top 0.97
+   pass floorplan_ir ir/VSS/llc_bank: 0.6524 % (at most 0.7)
+   pass floorplan_ir ir/VSS/llc_top: 0.9474 % (at most 1.3)
+   pass floorplan_ir ir/VSS: 1.6 % (at most 2), bank 0.652 plus top 0.947
+
+The split passes on both rails (bank plus top within 2%), so its pending row is removed. Flat timing, slack
+lines only (the parasitics and derate lines pass as before):
+
+.. code-block:: text
+
+   FAIL flat_timing flat/func/ss/setup: -55.49 ps (at least 0), tns -13949.9 ps, at u_port0.line[13]$_DFF_P_/D
+   FAIL flat_timing flat/func/ss/hold: -50.34 ps (at least 0), tns -4545.8 ps, at axi3_wdata[6]
+   pass flat_timing flat/func/ff/setup: 219.1 ps (at least 0), tns 0.0 ps, at u_port2.ready_q$_DFF_P_/D
+   FAIL flat_timing flat/func/ff/hold: -50.15 ps (at least 0), tns -19033.7 ps, at axi3_wdata[6]
+   pass flat_timing flat/shift/ss/setup: 3832 ps (at least 0), tns 0.0 ps, at u_apb_regs.read_data[2]$_DFFE_PP_/D
+   FAIL flat_timing flat/shift/ss/hold: -50.34 ps (at least 0), tns -4545.8 ps, at axi3_wdata[6]
+   pass flat_timing flat/shift/ff/setup: 4279 ps (at least 0), tns 0.0 ps, at scan_out[15]
+   FAIL flat_timing flat/shift/ff/hold: -50.15 ps (at least 0), tns -19033.7 ps, at axi3_wdata[6]
+
+The figures are those of 24 December; the endpoints now named are the worst ones. The hold misses are the clk
+output ports ``axi*_wdata``: their budget, read flat, counts from a reference register inside ``u_bank0``
+(502 ps at FF) while the AXI4 slices' registers launch at about 372 ps, since the tree clocks the top's
+registers about 130 ps before the banks' (the flat skew of 144.5 ps). The paths were read with a copy of the
+check's session that reports them (report_checks at FF, func mode).
+
 Bank run 25 and top run TP4
 ---------------------------
 

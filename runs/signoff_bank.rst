@@ -1,6 +1,71 @@
 Bank sign-off
 =============
 
+Bank run 25, whole run
+----------------------
+
+``signoff run signoff/llc_bank.toml --record -j 15`` on bank run 25 (run 22's ECO database
+through the committed finish step, 37 cells on critical register paths swapped to SLVT,
+views from the current constraints), at commit ``076dadf`` with the databases moved into
+``build/llc_bank``, on 25 December from 02:14, 40 minutes. Its figures replaced run 22's in
+``runs/signoff.csv`` (hold now +9.7 ps, power 31.217 mW). The verdict lines, the pending
+reasons cut off:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 60 s
+   PASS  structure    7 of 7 items passed, 71 s
+   PASS  design       14 of 14 items passed, 80 s
+   PASS  bench        14 of 14 items passed, 149 s
+   PASS  coverage     3 of 3 items passed, 154 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  crossings    2 of 2 items passed, 210 s
+   PASS  equiv        6 of 6 items passed, 247 s
+   PASS  mutants      3 of 3 items passed, 280 s
+   PASS  placement    4 of 4 items passed, 439 s
+   PASS  rtl          6 of 6 items passed, 465 s
+   PASS  grid         7 of 7 items passed, 638 s
+   PASS  lvs          7 of 7 items passed, 720 s
+   OPEN  electrical   7 of 13 items passed, 755 s
+           fail slew/func/SS: 37 pins over; worst load_slew81532/A 0.1915 ns (at most 0.09), load_slew81570/Y 0.1702 ns (at most 0.09)
+           fail slew/func/TT: 10 pins over; worst load_slew34487/A 0.1434 ns (at most 0.09), load_slew81532/A 0.1388 ns (at most 0.09)
+           fail slew/func/FF: 6 pins over; worst load_slew34487/A 0.1353 ns (at most 0.09), clock_level4_1/A 0.1197 ns (at most 0.09)
+           fail slew/shift/SS: 37 pins over; worst load_slew81532/A 0.1915 ns (at most 0.09), load_slew81570/Y 0.1702 ns (at most 0.09)
+           fail slew/shift/TT: 10 pins over; worst load_slew34487/A 0.1434 ns (at most 0.09), load_slew81532/A 0.1388 ns (at most 0.09)
+           fail slew/shift/FF: 6 pins over; worst load_slew34487/A 0.1353 ns (at most 0.09), clock_level4_1/A 0.1197 ns (at most 0.09)
+   PASS  parasitics   3 of 3 items passed, 758 s
+   OPEN  slack        35 of 36 items passed, 761 s
+           fail setup/func/SS: -0.022399 ns (at least 0), axi_rdata[102] to u_miss_unit.fill_data[358]$_DFFE_PP_/D; 503 of 23913 endpoints miss, by 5.682 ns in all
+   PASS  corners      11 of 11 items passed, 763 s
+   PASS  macros       15 of 15 items passed, 1607 s
+   PASS  gatesim      22 of 22 items passed, 1876 s
+   PASS  power        3 of 3 items passed, 1944 s
+   PASS  drc          3 of 3 items passed, 2003 s
+   PASS  routing      6 of 6 items passed, 2025 s
+   PASS  exceptions   3 of 3 items passed, 2034 s
+   PASS  clocks       10 of 10 items passed, 2035 s
+   PASS  constrained  19 of 19 items passed, 2035 s
+   PASS  sdc          22 of 22 items passed, 2037 s
+   PASS  ir           2 of 2 items passed, 2417 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   N/A   goals        no [[goal]] has a bound
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN llc_bank (not signed off): 25 passed; open: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+IR drop: VDD 0.636% and VSS 0.652% (limit 0.7%), both at ``u_sram_nru.u_ram``. Hold passes
+in both modes at every corner (worst +9.7 ps, shift mode at FF, a scan input in the request
+queue), now that the run reads the 59 ps input hold budget. DRC ran on 126 of the 630
+windows that the command draws. Open: setup at SS (-22.4 ps, 503 endpoints, ``axi_rdata``
+into the fill lanes) and slew (37 pins at SS, 10 at TT, 6 at FF), as in run 22. The top's
+levels check reads this run; it is OPEN, not PASS, so the top's levels stays open.
+
+Bank run 22, whole run
+----------------------
+
 The whole run of ``signoff run signoff/llc_bank.toml --record`` on bank run 22 (run 17's
 routed database with the post-route ECO), at commit ``73112dd``, eight cores, 59
 minutes. Its figures are in ``runs/signoff.csv``. The verdict lines, shortened:

@@ -1,6 +1,98 @@
 Top sign-off
 ============
 
+Top run TP4, whole run
+----------------------
+
+``signoff run signoff/llc_top.toml --record -j 12`` on top run TP4 (on bank run 25's views and GDS, with bank
+run 25's whole run of the same day under build/signoff/llc_bank), at commit ``076dadf`` with the databases
+moved into ``build/``, on 25 December from 03:02, 3 hours 43 minutes, its DRC windows from 04:07 on. Its
+figures are in ``runs/signoff.csv``. The verdict lines, cut at 200 characters, the pending reasons left out:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 74 s
+   PASS  design       14 of 14 items passed, 75 s
+   PASS  structure    7 of 7 items passed, 98 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  bench        15 of 15 items passed, 161 s
+   PASS  coverage     3 of 3 items passed, 304 s
+   PASS  crossings    7 of 7 items passed, 306 s
+   PASS  equiv        6 of 6 items passed, 324 s
+   PASS  placement    4 of 4 items passed, 469 s
+   PASS  rtl          6 of 6 items passed, 519 s
+   PASS  gatesim      22 of 22 items passed, 834 s
+   PASS  mutants      3 of 3 items passed, 1241 s
+   PASS  power        4 of 4 items passed, 1825 s
+   PASS  parasitics   3 of 3 items passed, 1971 s
+   OPEN  electrical   11 of 13 items passed, 1971 s
+           fail slew/func/SS: 3 pins over; worst spine_rep_1789_3/A 0.09143 ns (at most 0.09), spine_rep_579_3/A 0.09098 ns (at most 0.09)
+           fail slew/shift/SS: 3 pins over; worst spine_rep_1789_3/A 0.09143 ns (at most 0.09), spine_rep_579_3/A 0.09098 ns (at most 0.09)
+   PASS  slack        42 of 42 items passed, 1977 s
+   PASS  grid         7 of 7 items passed, 1978 s
+   PASS  corners      11 of 11 items passed, 1983 s
+   PASS  macros       7 of 7 items passed, 3160 s
+   PASS  ir           2 of 2 items passed, 4738 s
+   PASS  exceptions   3 of 3 items passed, 7066 s
+   PASS  clocks       16 of 16 items passed, 7067 s
+   PASS  constrained  19 of 19 items passed, 7068 s
+   PASS  sdc          23 of 23 items passed, 7092 s
+   PASS  lvs          7 of 7 items passed, 8733 s
+   PASS  routing      6 of 6 items passed, 12040 s
+   PASS  drc          3 of 3 items passed, 13383 s
+   OPEN  levels       0 of 1 items passed, 0 s
+           fail llc_bank: build/signoff/llc_bank/report.json says OPEN
+   OPEN  goals        1 of 2 items passed, 0 s
+           fail bench_port_beat_rate_pct: 94.8 (at least 100)
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN llc_top (not signed off): 26 passed; open: electrical, levels, goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+The first whole top run to report every check. DRC passes on the 1,437 windows that the command draws of the
+die's 7,182; IR reads VDD 0.97% and VSS 0.95% with each bank at run 25's 31.22 mW; LVS traces the GDS's metal to
+the cells' pins and the banks' abstracts. Open: slew (the three spine repeater inputs at 90.0 to 91.4 ps that
+top run TP6 mends, below), levels (the bank's whole run is OPEN) and the beat-rate goal (94.8% against 100).
+
+Partial runs on top runs TP5 and TP6
+------------------------------------
+
+TP5 (one repeater more on each spine chain from a bank pin), ``--only slack,electrical -j 1``
+(build/signoff/top-P5-q, 25 December; a first try at ``-j 3`` was killed out of memory beside the whole run):
+
+.. code-block:: text
+
+   signoff 1.6d: llc_top (block, asap7); logs in /var/cache/kayonza/build/signoff/top-P5-q
+   FAIL  electrical   13 of 14 items passed, 2858 s
+           fail pending/slew/*: nothing fails under the pending row llc_top:electrical:slew/*: remove the row
+   FAIL  slack        41 of 42 items passed, 2860 s
+           fail setup/func/SS: -0.026725 ns (at least 0), u_bank4/axi_bready to g_axi[4].u_b.valid_q$_DFF_P_/D; 2 of 27221 endpoints miss, by 0.03024 ns in all
+   figures: period_ns=1.176 setup_slack_ns=-0.026725 hold_slack_ns=0.007202
+   SIGNOFF FAIL llc_top (not signed off): 0 passed; failed: slack, electrical; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros,
+
+Slew passed everywhere (the pending row had nothing left under it), but the 1,050 um chain from ``u_bank4``'s
+``axi_bready`` to the east slices took a 14th SLVT repeater and missed setup by 26.7 ps. TP5b kept the long
+chains' count and was not signed off: its flow timing read -70.0 ps at ``u_port1.ready_q`` after the new
+placement moved the hold repairs (runs/README.rst). The slew fix went to a post-route ECO on TP4 instead.
+
+TP6 (TP4's routed database through the post-route ECO stage, four spine repeaters added), ``--only
+slack,electrical -j 1`` (build/signoff/top-P6-q, 25 December):
+
+.. code-block:: text
+
+   signoff 1.6d: llc_top (block, asap7); logs in /var/cache/kayonza/build/signoff/top-P6-q
+   FAIL  electrical   13 of 14 items passed, 2847 s
+           fail pending/slew/*: nothing fails under the pending row llc_top:electrical:slew/*: remove the row
+   PASS  slack        42 of 42 items passed, 2848 s
+   figures: period_ns=1.176 setup_slack_ns=0.009225 hold_slack_ns=0.008242
+   SIGNOFF FAIL llc_top (not signed off): 1 passed; failed: electrical; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, 
+
+Slew passes at every corner in both modes; the electrical check fails only because the pending row for TP4's
+three pins has nothing under it on this layout. Setup +9.2 ps and hold +8.2 ps. No whole run has been made on
+TP6.
+
 Partial runs on top runs TP2, TP3 and TP4
 -----------------------------------------
 
