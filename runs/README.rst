@@ -304,7 +304,7 @@ first placement, recorded below.
      - +3.1 SS / -14.3 FF
      - -
      - 0
-     - 2,219 hold cells added; slew 707 to 73 pins over (laypnr's timer, scan enable included); setup not moved: the fill registers' own hold cells from global routes cost it
+     - 2,219 hold cells added; slew 707 to 73 pins over (the router's timer, scan enable included); setup not moved: the fill registers' own hold cells from global routes cost it
    * - Be17c
      - run 17 routed
      - ECO takes out hold cells that sit alone on input paths missing setup (round 1), two rounds
