@@ -79,7 +79,7 @@ but not the top part or the sign-off runs, since the top's whole run held the ma
 
 ## Building and testing
 
-The test command, run by `.ci/run`, is `make ci` on 8 threads (654 s on a fresh clone of commit `c62393a` with an empty HOME, exit 0): the sign-off command's lock, design, bench,
+The test command, run by `.ci/run`, is `make ci` on 8 threads (668 s on a fresh clone of commit `9403940` with an empty HOME, exit 0): the sign-off command's lock, design, bench,
 coverage and mutants checks at the top, beside the bank's flow through placement with the
 floorplan and scan check, equivalence of the placed bank with its RTL, and the early sign-off of both levels.
 `make signoff` rebuilds both levels to GDS and runs the sign-off command and the project's own checks.
