@@ -438,13 +438,17 @@ first placement, recorded below.
      - ECO: round 0 kept (-26.1), repair round 1 kept (-21.6 ps flow, hold +4.9 FF), round 2 dropped (-21.7);
        the views stage then stopped: round 1's detailed route had left a short on M6 and two spacing markers
        (RCX-0577). Rebuilt with commit ``28e63f1`` (violations routed again, a round with any left not kept):
-       had not finished at this commit
-     - -21.6 after the ECO (flow)
-     - -3,088 (flow)
-     - +4.9 FF (flow)
+       round 0 kept (-26.1), round 1 kept (-22.1, 4 nets routed again), round 2 kept (-22.0, 81 nets routed
+       again), 0 router violations left; final DEF, GDS and views (/var/cache r27 checkout);
+       sign-off --only slack,electrical (build/signoff/bank-28q): setup -21.2 ps SS (147 endpoints), hold passes
+       (+10.1 ps)
+     - -22.4 after the finish stage (flow)
+     - -3,142 (flow)
+     - +2.0 FF (flow)
      - 0
-     - 3 after ECO round 1 (router)
-     - not signed off
+     - 0 (router)
+     - sign-off slew 53 pins over at SS, 34 TT, 33 FF (worst 244 ps at load_slew32915/A); port_buffers still
+       fails (209 ports meet logic with no buffer). The committed flow's best bank so far; no whole run
 
 Top
 ---

@@ -56,7 +56,8 @@ Open, each listed in `signoff/pending` with its figure:
   buffers (`port_buffers`). With small buffers kept out of the ECO's slew and setup repairs (commit `6168e54`)
   the repair round is kept at -21.6 ps in the flow (bank run 28), but its route left a short on M6, which stopped
   the views; commit `28e63f1` routes such nets again and never keeps a round that leaves any. Run 28 rebuilt with
-  it had not finished at this commit.
+  it (the committed flow from run 26's placement) reads at sign-off `--only slack,electrical`: setup -21.2 ps
+  (147 endpoints), hold met, 53 slew pins at SS, and `port_buffers` still fails (209 ports); no whole run.
 - Slew at both levels (bank 37 pins; top 3 pins at 90.0 to 91.4 ps, spine repeater inputs behind 88 to 92 um
   hops). Top run TP6 puts a repeater in each of the four top hops over 88 ps on sign-off's own extraction by a
   post-route ECO stage; `--only slack,electrical` on TP6 passes slew at every corner in both modes, with setup +9.2 ps and hold +8.2 ps. No whole run has been made on TP6, and the stage needs sign-off's extraction of the routed top (`TOP_ECO_SPEF`), which `make` does not yet provide, so in a plain `make` the stage changes nothing.
