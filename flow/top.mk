@@ -90,14 +90,21 @@ $(eval $(call top_stamp,8_detail_route,$(TOP_SCRIPTS)/detail_route.tcl $(TOP_COM
 $(TOP_BUILD)/8_detail_route.odb: $(TOP_BUILD)/8_detail_route.sum
 	$(call top_stage,detail_route,THREADS=$(TOP_ROUTE_THREADS))
 
+# EXTRACTION FOR THE ECO
+# The routed top goes out as DEF and is extracted in OpenROAD with the kit's via resistances
+# (flow/top/extract.tcl), since the router's own extraction counts no via resistance.
+$(eval $(call top_stamp,8_extract,$(TOP_SCRIPTS)/routed_def.tcl $(TOP_SCRIPTS)/extract.tcl $(TOP_BUILD)/8_detail_route.odb $(BANK_LEF)))
+$(TOP_BUILD)/8_detail_route.spef: $(TOP_BUILD)/8_extract.sum
+	$(call top_stage,routed_def)
+	$(top_env) $(OPENROAD) -no_init -no_splash -threads $(TOP_THREADS) -exit $(TOP_SCRIPTS)/extract.tcl \
+	  > $(TOP_BUILD)/logs/extract.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/extract.log; exit 1; }
+
 # POST-ROUTE ECO
 # Spine hops whose slew is over TOP_ECO_SLEW_LIMIT (ps) get a repeater at their middle. They are judged on
-# TOP_ECO_SPEF, the sign-off command's SS extraction of the routed design (its parasitics folder of a run on this
-# layout): the router's own extraction read 48.6 ps where sign-off read 91.4 (top run TP4), so without that file
-# the stage finds nothing to mend. Top run TP6 was made with TP4's whole-run extraction; a make that runs the
-# sign-off extraction between routing and this stage is not written yet.
+# TOP_ECO_SPEF, by default the extraction above; top run TP6 was made with the sign-off command's own SS
+# extraction of TP4 (its parasitics folder), which read 91.4 ps at the worst hop, where the router's read 48.6.
 TOP_ECO_SLEW_LIMIT ?= 88
-TOP_ECO_SPEF ?=
+TOP_ECO_SPEF ?= $(TOP_BUILD)/8_detail_route.spef
 $(eval $(call top_stamp,8_eco,$(TOP_SCRIPTS)/eco.tcl $(TOP_SCRIPTS)/reports.tcl $(TOP_COMMON) $(TOP_ECO_SPEF) $(TOP_BUILD)/8_detail_route.odb))
 $(TOP_BUILD)/8_eco.sum: private export STAMP_SETTINGS = 8_eco $(TOP_NETLIST) $(TOP_SDC) $(BANK_LEF) TOP_ECO_SLEW_LIMIT=$(TOP_ECO_SLEW_LIMIT) TOP_ECO_SPEF=$(TOP_ECO_SPEF)
 $(TOP_BUILD)/8_eco.odb: $(TOP_BUILD)/8_eco.sum

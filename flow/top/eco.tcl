@@ -17,8 +17,9 @@ set_routing_layers -signal M2-M7 -clock M6-M7
 set_global_routing_layer_adjustment M2 0.55
 set_global_routing_layer_adjustment M3-M7 0.2
 
-# The hops are judged on the sign-off command's own extraction of the routed design, given as TOP_ECO_SPEF: this
-# session's extraction read 48.6 ps at spine_rep_1789_3/A where sign-off read 91.4 (top run TP4).
+# The hops are judged on TOP_ECO_SPEF, an extraction of the routed design with the kit's via resistances (make's
+# default is flow/top/extract.tcl; top run TP6 took the sign-off command's own): this session's extraction read
+# 48.6 ps at spine_rep_1789_3/A where sign-off read 91.4 (top run TP4).
 if {[info exists ::env(TOP_ECO_SPEF)] && $::env(TOP_ECO_SPEF) ne ""} {
   read_spef $::env(TOP_ECO_SPEF)
 } else {
