@@ -793,6 +793,20 @@ figures are estimates.
      - 0 (router)
      - sign-off slew passes at every corner. The stage's own extraction read 48.6 ps at spine_rep_1789_3/A
        where sign-off read 91.4 ps, so it needs sign-off's parasitics (TOP_ECO_SPEF). No whole run yet
+   * - TP7
+     - as TP4
+     - TP4's routed database through the ECO stage with make's own extraction (commit ``80abe6e``): the
+       routed top as DEF, extracted in OpenROAD with the kit's per-via resistances (``flow/top/extract.tcl``).
+       A first try gave the cut layers those resistances in the router's own database and extracted there: 0
+       hops over 88 ps, so it changed nothing (build/tp7)
+     - 8_eco
+     - as TP6
+     - 0
+     - as TP6
+     - -
+     - 0 (router)
+     - the same four hops at the same slews as sign-off's extraction (91.4, 90.0, 88.4, 91.0 ps), and an
+       8_eco.odb byte for byte equal to TP6's: TP6 is what the committed flow makes from TP4's routing
 
 Bank first placement
 --------------------
