@@ -112,8 +112,12 @@ export BANK_ECO_SETUP_MARGIN = 5
 export BANK_ECO_HOLD_MARGIN = 10
 # Buffers that the ECO's slew and setup repairs leave out.
 export BANK_ECO_SMALL_BUFFERS = BUFx2_* BUFx3_* BUFx4_* BUFx4f_* BUFx5_*
-# Repair rounds after round 0, at most.
-export BANK_ECO_ROUNDS = 2
+# Repair rounds after round 0, at most: bank run 28 kept both of its two, and its second still
+# found 136 slew misses on the routes of the first.
+export BANK_ECO_ROUNDS = 4
+# Slack in ps that a repair round may give up for fewer slew misses; the flow's extraction and
+# sign-off's differed by 1.2 ps on bank run 28's worst path.
+export BANK_ECO_SLEW_TRADE = 1
 # Clock drivers keep clear of the rail stubs between a row end and its first strap on this layer.
 export BANK_ECO_RAIL_LAYER = M5
 
@@ -186,8 +190,8 @@ $(BANK_BUILD)/9_detail_route.odb: $(BANK_BUILD)/9_detail_route.sum
 
 # POST-ROUTE ECO
 $(eval $(call bank_stamp,9_eco,flow/bank/eco.tcl $(BANK_COMMON) flow/common/bank_clock.tcl,$(BANK_BUILD)/9_detail_route.odb $(BANK_INPUTS)))
-# Round 0 moves clock drivers and is kept; a repair round is kept only where it gained (see
-# flow/bank/eco.tcl), and the rounds stop at the first that did not.
+# Round 0 moves clock drivers, buffers bare input ports and is kept; a repair round is kept only
+# where it gained (see flow/bank/eco.tcl), and the rounds stop at the first that did not.
 $(BANK_BUILD)/9_eco.odb: $(BANK_BUILD)/9_eco.sum
 	rm -f $(BANK_BUILD)/9_eco_round*.odb
 	best=9_detail_route; \

@@ -3,10 +3,12 @@ source $::env(FLOW_DIR)/common/bank_clock.tcl
 
 # A STAGE OF ROUNDS
 # Each round runs in a session of its own, from the database that the rounds before it left
-# best (BANK_ECO_FROM). Round 0 moves the clock drivers off the rail stubs and is always kept;
+# best (BANK_ECO_FROM). Round 0 moves the clock drivers off the rail stubs, buffers bare input
+# ports and is always kept;
 # a repair round is kept only where it left the worst setup slack at the slow corner plus the
-# worst hold slack at any corner (each counted only below 0) better than it found them, and the
-# rounds stop at the first that is not. A round that repairs on estimated wires can lose more
+# worst hold slack at any corner (each counted only below 0) better than it found them without
+# adding slew misses, or had fewer slew misses at little cost in slack (see the end of this
+# file), and the rounds stop at the first that is not. A round that repairs on estimated wires can lose more
 # on the wires routed after it than it mends: on the committed flow's rebuild at commit
 # 884186d two rounds took the slow corner from -24.3 to -44.1 and -71.4 ps. The session
 # "final" reads the best database and writes the stage's reports and 9_eco.
@@ -137,6 +139,40 @@ proc clock_clear_rail_ends {root_net layer} {
   return $moved
 }
 
+# BARE INPUT PORTS
+# Sign-off asks for a buffer or pad between each switching port and its logic. The routing stage
+# buffers only inputs that reach gates, and hold repair then left registers beside its hold cells
+# on 210 port nets of bank run 28 (axi_rdata into the fill lanes): those loads, and any that a
+# repair round leaves on a port net, get a buffer of their own, so that every load of an input
+# port's net is a buffer. Hold cells already there stay where they are.
+proc eco_buffer_bare_inputs {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set added 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} {
+      continue
+    }
+    set bare {}
+    foreach iterm [$net getITerms] {
+      if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+        lappend bare [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      }
+    }
+    if {![llength $bare]} {
+      continue
+    }
+    set name [regsub -all {[^A-Za-z0-9_]+} [$bterm getName] _]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    insert_buffer -buffer_cell $::env(BANK_PORT_BUFFER) -load_pins [get_pins $bare] \
+      -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMax]) / $dbu + 1.0}]] \
+      -buffer_name ${name}_eco_port_buffer -net_name ${name}_eco_port
+    incr added
+  }
+  puts "ECO: $added input ports get a buffer before their other loads"
+}
+
 # ONE ROUND
 # The repairs work on the extracted wires of the last route. Only new and resized cells move,
 # every other cell is locked where the router left it, and a net is routed again when its
@@ -157,9 +193,10 @@ proc eco_round {round} {
   global_route -start_incremental
 
   if {$round == 0} {
-    # Clock drivers leave the rail stubs; nothing is repaired.
+    # Clock drivers leave the rail stubs and bare input ports get their buffers; nothing is repaired.
     set clock_net [[$block findBTerm clk] getNet]
     clock_clear_rail_ends $clock_net $::env(BANK_ECO_RAIL_LAYER)
+    eco_buffer_bare_inputs
   } else {
     # Hold cells that cost setup come out in the first repair round. Later rounds keep the
     # hold cells that the round before them placed on extracted wires.
@@ -180,6 +217,7 @@ proc eco_round {round} {
     repair_timing -setup -setup_margin $::env(BANK_ECO_SETUP_MARGIN)
     unset_dont_use $::env(BANK_ECO_SMALL_BUFFERS)
     repair_timing -hold -hold_margin $::env(BANK_ECO_HOLD_MARGIN)
+    eco_buffer_bare_inputs
   }
 
   set locked {}
@@ -243,10 +281,68 @@ proc eco_round {round} {
     puts "ECO round $round: [llength $names] nets with violations routed again"
     detailed_route -output_drc $drc -verbose 1
   }
+  # Where markers are still left, the nets whose routing guides pass within 1 um of a marker lose their wires
+  # too, so that the router may move the neighbours out of the way, in up to three more sessions: bank run 29's
+  # first repair round kept a spacing marker on M6 beside a clock net after three sessions on the two nets
+  # alone (26, 36 and 16 nets routed again).
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set names [eco_nets_near_violations $drc 1.0]
+    if {![llength $names]} break
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "ECO round $round: [llength $names] nets beside violations routed again"
+    detailed_route -output_drc $drc -verbose 1
+  }
   set ::eco_violations [llength [eco_violation_nets $drc]]
   puts "ECO round $round: $::eco_violations nets left with violations"
 
   bank_follow_tree extracted
+}
+
+# Nets named by a marker of the router's report, and nets whose guides come within MARGIN um of one.
+proc eco_nets_near_violations {drc margin} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set channel [open $drc]
+  set text [read $channel]
+  close $channel
+  set names [eco_violation_nets $drc]
+  if {![llength $names]} {
+    return {}
+  }
+  set boxes {}
+  foreach {match x0 y0 x1 y1} [regexp -all -inline \
+      {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+    lappend boxes [lmap value [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] \
+      [expr {$y1 + $margin}]] {expr {round($value * $dbu)}}]
+  }
+  if {![llength $boxes]} {
+    error "ECO: markers in $drc without a box"
+  }
+  set found [dict create]
+  foreach name $names {
+    dict set found $name 1
+  }
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      foreach area $boxes {
+        lassign $area x0 y0 x1 y1
+        if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+          dict set found [$net getName] 1
+          break
+        }
+      }
+    }
+  }
+  return [dict keys $found]
 }
 
 proc eco_violation_nets {drc} {
@@ -270,6 +366,17 @@ proc eco_score {stage} {
   return [expr {$score + $hold}]
 }
 
+# SLEW
+# Pins over their slew limit at any loaded corner, as the timer's limit report lists them.
+proc eco_slew_count {stage} {
+  set file $::env(BANK_BUILD)/reports/$stage.slew.rpt
+  report_check_types -max_slew -violators > $file
+  set channel [open $file r]
+  set count [regexp -all {\(VIOLATED\)} [read $channel]]
+  close $channel
+  return $count
+}
+
 if {$eco_round_name eq "final"} {
   bank_report_corners 9_eco
   check_antennas -report_file $::env(BANK_BUILD)/reports/9_eco.antenna.rpt
@@ -279,13 +386,22 @@ if {$eco_round_name eq "final"} {
 } else {
   set round $eco_round_name
   set before [eco_score 9_eco_round${round}_start]
+  set slew_before [eco_slew_count 9_eco_round${round}_start]
   eco_round $round
   set after [eco_score 9_eco_round$round]
-  # A round that leaves the router's violations is never kept.
-  if {$::eco_violations == 0 && ($round == 0 || $after > $before)} {
-    puts [format "ECO round %s kept: score %.1f ps from %.1f" $round $after $before]
+  set slew_after [eco_slew_count 9_eco_round$round]
+  # A round that leaves the router's violations is never kept. A repair round is kept where it
+  # gained slack without adding slew misses, or removed slew misses for at most
+  # BANK_ECO_SLEW_TRADE ps of slack: sign-off fails on either, and bank run 28's second round
+  # still found 136 slew misses that the routes of the round before it had made.
+  set gained [expr {$after > $before && $slew_after <= $slew_before}]
+  set mended [expr {$slew_after < $slew_before && $after >= $before - $::env(BANK_ECO_SLEW_TRADE)}]
+  if {$::eco_violations == 0 && ($round == 0 || $gained || $mended)} {
+    puts [format "ECO round %s kept: score %.1f ps from %.1f, %d slew misses from %d" $round $after $before \
+      $slew_after $slew_before]
     write_db $::env(BANK_BUILD)/9_eco_round$round.odb
   } else {
-    puts [format "ECO round %s dropped: score %.1f ps against %.1f before it" $round $after $before]
+    puts [format "ECO round %s dropped: score %.1f ps against %.1f before it, %d slew misses against %d" \
+      $round $after $before $slew_after $slew_before]
   }
 }
