@@ -114,8 +114,8 @@ export BANK_ECO_HOLD_MARGIN = 10
 export BANK_ECO_SMALL_BUFFERS = BUFx2_* BUFx3_* BUFx4_* BUFx4f_* BUFx5_*
 # Repair rounds after round 0, at most: bank run 28 kept both of its two, and its second still
 # found 136 slew misses on the routes of the first. Each round is a whole detailed route of the
-# bank and up to six more sessions for the router's last markers, 40 to 70 minutes beside the
-# top's sign-off run (bank run 29), so two fit a session.
+# bank and up to three more sessions for the router's last markers: 64 minutes for bank run 29's
+# first repair round beside the top's sign-off run, so two fit a session.
 export BANK_ECO_ROUNDS = 2
 # Slack in ps that a repair round may give up for fewer slew misses; the flow's extraction and
 # sign-off's differed by 1.2 ps on bank run 28's worst path.

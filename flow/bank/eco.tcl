@@ -268,7 +268,9 @@ proc eco_round {round} {
   # LAST VIOLATIONS
   # Nets that the router leaves with violations lose their wires and are routed again, in up to three
   # sessions: bank run 28's first repair round kept a short on M6 and two spacing markers, and the views'
-  # extraction then refused the layout.
+  # extraction then refused the layout. Routing the nets whose guides pass within 1 um of the markers left
+  # after that did not converge in bank run 29 (11 markers after 301 nets, then 1,918 after 499) and was
+  # taken out again; a round with markers left is dropped instead.
   for {set pass 0} {$pass < 3} {incr pass} {
     set names [eco_violation_nets $drc]
     if {![llength $names]} break
@@ -281,68 +283,10 @@ proc eco_round {round} {
     puts "ECO round $round: [llength $names] nets with violations routed again"
     detailed_route -output_drc $drc -verbose 1
   }
-  # Where markers are still left, the nets whose routing guides pass within 1 um of a marker lose their wires
-  # too, so that the router may move the neighbours out of the way, in up to three more sessions: bank run 29's
-  # first repair round kept a spacing marker on M6 beside a clock net after three sessions on the two nets
-  # alone (26, 36 and 16 nets routed again).
-  for {set pass 0} {$pass < 3} {incr pass} {
-    set names [eco_nets_near_violations $drc 1.0]
-    if {![llength $names]} break
-    foreach name $names {
-      set net [$block findNet $name]
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    puts "ECO round $round: [llength $names] nets beside violations routed again"
-    detailed_route -output_drc $drc -verbose 1
-  }
   set ::eco_violations [llength [eco_violation_nets $drc]]
   puts "ECO round $round: $::eco_violations nets left with violations"
 
   bank_follow_tree extracted
-}
-
-# Nets named by a marker of the router's report, and nets whose guides come within MARGIN um of one.
-proc eco_nets_near_violations {drc margin} {
-  set block [ord::get_db_block]
-  set dbu [$block getDefUnits]
-  set channel [open $drc]
-  set text [read $channel]
-  close $channel
-  set names [eco_violation_nets $drc]
-  if {![llength $names]} {
-    return {}
-  }
-  set boxes {}
-  foreach {match x0 y0 x1 y1} [regexp -all -inline \
-      {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
-    lappend boxes [lmap value [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] \
-      [expr {$y1 + $margin}]] {expr {round($value * $dbu)}}]
-  }
-  if {![llength $boxes]} {
-    error "ECO: markers in $drc without a box"
-  }
-  set found [dict create]
-  foreach name $names {
-    dict set found $name 1
-  }
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      foreach area $boxes {
-        lassign $area x0 y0 x1 y1
-        if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
-          dict set found [$net getName] 1
-          break
-        }
-      }
-    }
-  }
-  return [dict keys $found]
 }
 
 proc eco_violation_nets {drc} {
