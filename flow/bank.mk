@@ -192,8 +192,9 @@ $(BANK_BUILD)/9_detail_route.odb: $(BANK_BUILD)/9_detail_route.sum
 
 # POST-ROUTE ECO
 $(eval $(call bank_stamp,9_eco,flow/bank/eco.tcl $(BANK_COMMON) flow/common/bank_clock.tcl,$(BANK_BUILD)/9_detail_route.odb $(BANK_INPUTS)))
-# Round 0 moves clock drivers, buffers bare input ports and is kept; a repair round is kept only
-# where it gained (see flow/bank/eco.tcl), and the rounds stop at the first that did not.
+# Round 0 moves clock drivers and is kept; a repair round is kept only where it gained (see
+# flow/bank/eco.tcl), and the rounds stop at the first that did not; the round "ports" then buffers
+# bare input ports.
 $(BANK_BUILD)/9_eco.odb: $(BANK_BUILD)/9_eco.sum
 	rm -f $(BANK_BUILD)/9_eco_round*.odb
 	best=9_detail_route; \
@@ -203,6 +204,9 @@ $(BANK_BUILD)/9_eco.odb: $(BANK_BUILD)/9_eco.sum
 	  test -f $(BANK_BUILD)/9_eco_round$$round.odb || break; \
 	  best=9_eco_round$$round; \
 	done; \
+	BANK_CORNERS='$(BANK_REPAIR_CORNERS)' BANK_ECO_FROM=$$best BANK_ECO_ROUND=ports \
+	  $(PNR) flow/bank/eco.tcl > $(BANK_BUILD)/logs/9_eco_roundports.log 2>&1 || exit 1; \
+	if test -f $(BANK_BUILD)/9_eco_roundports.odb; then best=9_eco_roundports; fi; \
 	echo "ECO: $$best kept" > $(BANK_BUILD)/reports/9_eco.kept.rpt; \
 	BANK_CORNERS='$(BANK_REPAIR_CORNERS)' BANK_ECO_FROM=$$best BANK_ECO_ROUND=final \
 	  $(PNR) flow/bank/eco.tcl > $(BANK_BUILD)/logs/9_eco.log 2>&1

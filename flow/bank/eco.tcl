@@ -3,12 +3,12 @@ source $::env(FLOW_DIR)/common/bank_clock.tcl
 
 # A STAGE OF ROUNDS
 # Each round runs in a session of its own, from the database that the rounds before it left
-# best (BANK_ECO_FROM). Round 0 moves the clock drivers off the rail stubs, buffers bare input
-# ports and is always kept;
+# best (BANK_ECO_FROM). Round 0 moves the clock drivers off the rail stubs and is always kept;
 # a repair round is kept only where it left the worst setup slack at the slow corner plus the
 # worst hold slack at any corner (each counted only below 0) better than it found them without
 # adding slew misses, or had fewer slew misses at little cost in slack (see the end of this
-# file), and the rounds stop at the first that is not. A round that repairs on estimated wires can lose more
+# file), and the rounds stop at the first that is not. The round "ports" then buffers bare input
+# ports. A round that repairs on estimated wires can lose more
 # on the wires routed after it than it mends: on the committed flow's rebuild at commit
 # 884186d two rounds took the slow corner from -24.3 to -44.1 and -71.4 ps. The session
 # "final" reads the best database and writes the stage's reports and 9_eco.
@@ -142,9 +142,11 @@ proc clock_clear_rail_ends {root_net layer} {
 # BARE INPUT PORTS
 # Sign-off asks for a buffer or pad between each switching port and its logic. The routing stage
 # buffers only inputs that reach gates, and hold repair then left registers beside its hold cells
-# on 210 port nets of bank run 28 (axi_rdata into the fill lanes): those loads, and any that a
-# repair round leaves on a port net, get a buffer of their own, so that every load of an input
-# port's net is a buffer. Hold cells already there stay where they are.
+# on 210 port nets of bank run 28 (axi_rdata into the fill lanes): those loads get a buffer of
+# their own in the round "ports", after the repair rounds, so that every load of an input port's
+# net is a buffer. Hold cells already there stay where they are. Done in round 0 instead (bank run
+# 29), the buffers changed the routes that the first repair round started from, and that round
+# kept router markers that run 28's had not.
 proc eco_buffer_bare_inputs {} {
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
@@ -192,11 +194,13 @@ proc eco_round {round} {
 
   global_route -start_incremental
 
-  if {$round == 0} {
-    # Clock drivers leave the rail stubs and bare input ports get their buffers; nothing is repaired.
+  if {$round eq "ports"} {
+    # Bare input ports get their buffers; nothing is repaired.
+    eco_buffer_bare_inputs
+  } elseif {$round == 0} {
+    # Clock drivers leave the rail stubs; nothing is repaired.
     set clock_net [[$block findBTerm clk] getNet]
     clock_clear_rail_ends $clock_net $::env(BANK_ECO_RAIL_LAYER)
-    eco_buffer_bare_inputs
   } else {
     # Hold cells that cost setup come out in the first repair round. Later rounds keep the
     # hold cells that the round before them placed on extracted wires.
@@ -217,7 +221,6 @@ proc eco_round {round} {
     repair_timing -setup -setup_margin $::env(BANK_ECO_SETUP_MARGIN)
     unset_dont_use $::env(BANK_ECO_SMALL_BUFFERS)
     repair_timing -hold -hold_margin $::env(BANK_ECO_HOLD_MARGIN)
-    eco_buffer_bare_inputs
   }
 
   set locked {}
@@ -340,7 +343,8 @@ if {$eco_round_name eq "final"} {
   # still found 136 slew misses that the routes of the round before it had made.
   set gained [expr {$after > $before && $slew_after <= $slew_before}]
   set mended [expr {$slew_after < $slew_before && $after >= $before - $::env(BANK_ECO_SLEW_TRADE)}]
-  if {$::eco_violations == 0 && ($round == 0 || $gained || $mended)} {
+  # Round 0 and the port buffers are kept whenever they leave no markers.
+  if {$::eco_violations == 0 && ($round eq "ports" || $round == 0 || $gained || $mended)} {
     puts [format "ECO round %s kept: score %.1f ps from %.1f, %d slew misses from %d" $round $after $before \
       $slew_after $slew_before]
     write_db $::env(BANK_BUILD)/9_eco_round$round.odb
