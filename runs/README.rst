@@ -449,6 +449,53 @@ first placement, recorded below.
      - 0 (router)
      - sign-off slew 53 pins over at SS, 34 TT, 33 FF (worst 244 ps at load_slew32915/A); port_buffers still
        fails (209 ports meet logic with no buffer). The committed flow's best bank so far; no whole run
+   * - 29
+     - as 26
+     - run 28's routed database (stages to detailed routing unchanged) through the ECO of commit ``30e98ca``:
+       bare input ports buffered in round 0, slew misses in the keep rule, up to four repair rounds (/var/cache
+       r29 checkout)
+     - ECO round 1, stopped at 11:28
+     - -26.7 routed, -26.3 after round 0 (flow)
+     - -
+     - -
+     - 0
+     - round 0: 0 markers (211 port buffers, 538 nets routed again); round 1: markers left after three
+       sessions on the marked nets (26, 36, 16 nets), then 11 after routing the 301 nets beside them and 1,918
+       at the start of the next session (499 nets)
+     - the flow's timer counted 347 slew misses after round 0 (340 before it). Run 28's first repair round had
+       routed clean from the routes without the port buffers, run 29's did not; the neighbour routing was
+       taken out again (commit ``5b3b091``) and the port buffers moved after the repairs (run 31). Not adopted
+   * - 30
+     - synthesis of 25 December 08:50 at commit ``b637dd4`` (branch ``rtl-wready``, not merged): 29,797 cells
+       against 28,634
+     - RTL: the W channel's load and hold values as kept wires, so that WREADY alone selects between them in
+       the output registers' last gate (synthesis had folded WVALID into WREADY's select, an OR gate ahead of
+       the 146-register fan-out, the -21.2 ps path of run 28); the whole committed bank flow with the ECO
+       changes of run 29 (/var/cache r30 checkout)
+     - ECO round 1; stopped at 09:57 to give run 29 and the top's whole run the cores
+     - -27.0 routed, -24.7 after ECO round 0 (flow; the worst paths are the W registers' outputs on the
+       flow's own reading of the budget's reference pin); axi_wready to the W registers -23.4 ps at round 0,
+       against -24.2 for run 28's round 0 database
+     - -2,316 routed (flow)
+     - +7.1 FF routed (flow)
+     - 0
+     - 0 (router) routed; 203 nets with violations in ECO round 1 when stopped
+     - the OR gate left the path, but repair built a four-stage tree for WREADY's fan-out in its place
+       (inverter, inverter, BUFx5, BUFx6f, then the AO22): 141 ps of logic against 142 in run 28. Not adopted;
+       the RTL change stays on its branch
+   * - 31
+     - as 26
+     - run 28's kept ECO rounds (0, 1, 2: 349, 95 and 63 slew misses in the flow's timer, so the new keep
+       rule keeps them too) through the round "ports" of commit ``3979115`` and the committed finish and
+       views stages (make in the /var/cache r31 checkout at that commit, its stamps current)
+     - final DEF, GDS and views; sign-off --only slack,electrical (build/signoff/bank-31q, 25 December 11:37)
+     - -21.9 after the ports round (flow, unchanged); sign-off -21.1 SS (147 endpoints, all W registers from axi_wready)
+     - sign-off -2,456
+     - sign-off +10.0
+     - 0
+     - 0 (router): 210 port buffers, 420 nets routed again
+     - port_buffers passes (it failed on 209 ports in run 28); sign-off slew 53 pins over at SS, 34 TT, 33
+       FF (worst 248 ps at load_slew32915/A), as in run 28. The committed flow's bank
 
 Top
 ---
@@ -792,7 +839,9 @@ figures are estimates.
      - -
      - 0 (router)
      - sign-off slew passes at every corner. The stage's own extraction read 48.6 ps at spine_rep_1789_3/A
-       where sign-off read 91.4 ps, so it needs sign-off's parasitics (TOP_ECO_SPEF). No whole run yet
+       where sign-off read 91.4 ps, so it needs sign-off's parasitics (TOP_ECO_SPEF). Whole sign-off run with
+       --record on 25 December (build/signoff/llc_top, 08:38 to 12:34): OPEN, 27 checks pass, levels and the
+       beat-rate goal open (``runs/signoff_top.rst``)
    * - TP7
      - as TP4
      - TP4's routed database through the ECO stage with make's own extraction (commit ``80abe6e``): the

@@ -1,6 +1,61 @@
 Top sign-off
 ============
 
+Top run TP6, whole run
+----------------------
+
+``signoff run signoff/llc_top.toml --record -j 12`` on top run TP6 (top run TP4's routed database through the
+post-route ECO stage, four spine repeaters added; on bank run 25's views and GDS, with bank run 25's whole run
+under build/signoff/llc_bank), at commit ``dec8dcc`` with the database moved into ``build/llc_top``, on 25
+December from 08:38, 3 hours 56 minutes, beside bank runs 29 to 31. Its figures replaced TP4's in
+``runs/signoff.csv``. The verdict lines, cut at 200 characters, the pending reasons and notes left out:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 66 s
+   PASS  structure    7 of 7 items passed, 108 s
+   PASS  design       14 of 14 items passed, 113 s
+   PASS  bench        15 of 15 items passed, 158 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  coverage     3 of 3 items passed, 301 s
+   PASS  crossings    7 of 7 items passed, 302 s
+   PASS  equiv        6 of 6 items passed, 318 s
+   PASS  placement    4 of 4 items passed, 424 s
+   PASS  rtl          6 of 6 items passed, 513 s
+   PASS  gatesim      22 of 22 items passed, 760 s
+   PASS  mutants      3 of 3 items passed, 1256 s
+   PASS  parasitics   3 of 3 items passed, 2029 s
+   PASS  electrical   13 of 13 items passed, 2031 s
+   PASS  slack        42 of 42 items passed, 2041 s
+   PASS  grid         7 of 7 items passed, 2051 s
+   PASS  corners      11 of 11 items passed, 2057 s
+   PASS  macros       7 of 7 items passed, 2359 s
+   PASS  power        4 of 4 items passed, 2368 s
+   PASS  ir           2 of 2 items passed, 5638 s
+   PASS  exceptions   3 of 3 items passed, 7324 s
+   PASS  clocks       16 of 16 items passed, 7326 s
+   PASS  constrained  19 of 19 items passed, 7328 s
+   PASS  sdc          23 of 23 items passed, 7339 s
+   PASS  lvs          7 of 7 items passed, 9119 s
+   PASS  routing      6 of 6 items passed, 12445 s
+   PASS  drc          3 of 3 items passed, 14058 s
+   OPEN  levels       0 of 1 items passed, 0 s
+           fail llc_bank: build/signoff/llc_bank/report.json says OPEN
+   OPEN  goals        1 of 2 items passed, 0 s
+           fail bench_port_beat_rate_pct: 94.8 (at least 100)
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   figures: bench_read_hit_latency_cycles=8 bench_port_beat_rate_pct=94.8 bench_steady_start_ns=2132 bench_steady_end_ns=5660 synth_cells=36970 die_area_um2=7.0522e+05 core_area_um2=1.9999e+05 cell_area_
+   SIGNOFF OPEN llc_top (not signed off): 27 passed; open: levels, goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+Slew now passes at every corner in both modes (worst spine_rep_1736_3/A 86.6 ps at SS), so electrical passes
+whole; setup +9.2 ps and hold +8.2 ps, IR VDD 0.970% and VSS 0.947%, DRC on the same 1,437 windows, LVS and
+routing pass as for TP4, and the clock slew at the clock pins is 58.3 ps at TT against 60. Open are levels (bank
+run 25's whole run is OPEN) and the beat-rate goal (94.8% against 100).
+
 Top run TP4, whole run
 ----------------------
 
