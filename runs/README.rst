@@ -488,14 +488,17 @@ first placement, recorded below.
      - run 28's kept ECO rounds (0, 1, 2: 349, 95 and 63 slew misses in the flow's timer, so the new keep
        rule keeps them too) through the round "ports" of commit ``3979115`` and the committed finish and
        views stages (make in the /var/cache r31 checkout at that commit, its stamps current)
-     - final DEF, GDS and views; sign-off --only slack,electrical (build/signoff/bank-31q, 25 December 11:37)
+     - final DEF, GDS and views; sign-off --only slack,electrical (build/signoff/bank-31q, 25 December 11:37);
+       whole sign-off run with --record on 25 December 12:34 (build/signoff/llc_bank, database moved to
+       build/llc_bank): OPEN, 25 checks pass, slack and electrical open (``runs/signoff_bank.rst``)
      - -21.9 after the ports round (flow, unchanged); sign-off -21.1 SS (147 endpoints, all W registers from axi_wready)
      - sign-off -2,456
      - sign-off +10.0
      - 0
      - 0 (router): 210 port buffers, 420 nets routed again
      - port_buffers passes (it failed on 209 ports in run 28); sign-off slew 53 pins over at SS, 34 TT, 33
-       FF (worst 248 ps at load_slew32915/A), as in run 28. The committed flow's bank
+       FF (worst 248 ps at load_slew32915/A), as in run 28; power 31.27 mW, IR 0.636% VDD and 0.652% VSS.
+       The committed flow's bank, with its first whole run
 
 Top
 ---

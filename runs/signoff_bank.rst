@@ -1,6 +1,66 @@
 Bank sign-off
 =============
 
+Bank run 31, whole run
+----------------------
+
+``signoff run signoff/llc_bank.toml --record -j 15`` on bank run 31, the committed bank flow's database (run
+28's kept ECO rounds and the round that buffers bare input ports, through the committed finish and views
+stages at commit ``3979115``), moved into ``build/llc_bank``, at that commit, on 25 December from 12:34,
+49 minutes, beside a CI run. Its figures replaced run 25's in ``runs/signoff.csv``. The verdict lines, cut at
+200 characters, the pending reasons and notes left out:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  size         2 of 2 items passed, 75 s
+   PASS  structure    7 of 7 items passed, 88 s
+   PASS  design       14 of 14 items passed, 98 s
+   PASS  bench        14 of 14 items passed, 175 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  coverage     3 of 3 items passed, 188 s
+   PASS  crossings    2 of 2 items passed, 257 s
+   PASS  equiv        6 of 6 items passed, 298 s
+   PASS  mutants      3 of 3 items passed, 319 s
+   PASS  rtl          6 of 6 items passed, 578 s
+   PASS  grid         7 of 7 items passed, 733 s
+   PASS  placement    4 of 4 items passed, 759 s
+   PASS  macros       15 of 15 items passed, 774 s
+   PASS  lvs          7 of 7 items passed, 946 s
+   PASS  parasitics   3 of 3 items passed, 1256 s
+   OPEN  electrical   7 of 13 items passed, 1256 s
+           fail slew/func/SS: 53 pins over; worst load_slew32915/A 0.2478 ns (at most 0.09), load_slew31947/A 0.2425 ns (at most 0.09)
+           fail slew/func/TT: 34 pins over; worst _45408_/A 0.2256 ns (at most 0.09), load_slew68105/A 0.2241 ns (at most 0.09)
+           fail slew/func/FF: 33 pins over; worst _45408_/A 0.2249 ns (at most 0.09), load_slew68105/A 0.2241 ns (at most 0.09)
+           fail slew/shift/SS: 53 pins over; worst load_slew32915/A 0.2478 ns (at most 0.09), load_slew31947/A 0.2425 ns (at most 0.09)
+           fail slew/shift/TT: 34 pins over; worst _45408_/A 0.2256 ns (at most 0.09), load_slew68105/A 0.2241 ns (at most 0.09)
+           fail slew/shift/FF: 33 pins over; worst _45408_/A 0.2249 ns (at most 0.09), load_slew68105/A 0.2241 ns (at most 0.09)
+   OPEN  slack        35 of 36 items passed, 1262 s
+           fail setup/func/SS: -0.02106 ns (at least 0), axi_wready to u_axi_master.axi_wstrb[4]$_DFFE_PP_/D; 147 of 23914 endpoints miss, by 2.456 ns in all
+   PASS  corners      11 of 11 items passed, 1264 s
+   PASS  gatesim      22 of 22 items passed, 2263 s
+   PASS  routing      6 of 6 items passed, 2418 s
+   PASS  exceptions   3 of 3 items passed, 2534 s
+   PASS  constrained  19 of 19 items passed, 2534 s
+   PASS  clocks       10 of 10 items passed, 2535 s
+   PASS  sdc          22 of 22 items passed, 2536 s
+   PASS  drc          3 of 3 items passed, 2567 s
+   PASS  power        3 of 3 items passed, 2595 s
+   PASS  ir           2 of 2 items passed, 2925 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   N/A   goals        no [[goal]] has a bound
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   figures: bench_read_hit_latency_cycles=8 bench_port_beat_rate_pct=94.8 bench_steady_start_ns=2132 bench_steady_end_ns=5660 synth_cells=28634 die_area_um2=60064 core_area_um2=58988 cell_area_um2=10122 
+   SIGNOFF OPEN llc_bank (not signed off): 25 passed; open: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The committed flow's bank now reports every check: port_buffers passes (bank run 28 failed it on 209 ports),
+power 31.27 mW, IR 0.636% VDD and 0.652% VSS, clock slew at the clock pins 41.2 ps at TT, port skew 53.5 ps
+against 58.8. Open are setup (-21.1 ps on 147 W channel registers from ``axi_wready``) and slew (53 pins at SS,
+34 at TT, 33 at FF). Top run TP6 stands on bank run 25's views and GDS, not on these.
+
 Bank run 25, whole run
 ----------------------
 
