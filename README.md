@@ -48,7 +48,7 @@ and FF), grid, corners, macros, power, IR drop, exceptions, clocks, constraints,
 Closed at the bank by its whole run on run 25: lock, design, bench, coverage, mutants, gate simulation, size,
 equivalence with the synthesized netlist and with the RTL, structure, crossings, placement, macros, grid, routing,
 power (31.2 mW), IR drop, DRC, LVS, corners, parasitics, clocks, SDC, constraints and exceptions, and hold in both
-modes. The project's floorplan and IR split check passes (VDD 0.636% in the bank plus 0.970% at the top, VSS
+modes; bank run 31's whole run passes the same 25 checks (power 31.27 mW, IR 0.636% and 0.652%). The project's floorplan and IR split check passes (VDD 0.636% in the bank plus 0.970% at the top, VSS
 0.652% plus 0.947%, against 2%; on runs 25 and TP4). The project's scan shift (all 28 chains) and four-state
 checks pass on runs 25 and TP4. The top's post-route ECO now runs from `make` alone: the routed top is extracted
 in OpenROAD with the kit's via resistances, and on TP4's routing that gives the same four repairs and a database
