@@ -680,8 +680,10 @@ Resets.
 
 There are two modes. In ``func`` both clocks run at their functional rates. In
 ``shift`` both clocks run at 100 MHz, ``scan_en`` shifts the chains and
-``scan_mode`` bypasses the reset synchronizers and nothing else. The test enable
-of each clock gate is ``scan_en``.
+``scan_mode`` bypasses the reset synchronizers and nothing else; the stage that
+gates the east AXI4 handshakes has no bypass, and in scan mode it clears at once
+on the raw reset and opens on the third edge after it. The test enable of each
+clock gate is ``scan_en``.
 
 Budgets
 -------
