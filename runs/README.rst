@@ -499,6 +499,36 @@ first placement, recorded below.
      - port_buffers passes (it failed on 209 ports in run 28); sign-off slew 53 pins over at SS, 34 TT, 33
        FF (worst 248 ps at load_slew32915/A), as in run 28; power 31.27 mW, IR 0.636% VDD and 0.652% VSS.
        The committed flow's bank, with its first whole run
+   * - 32
+     - synthesis of 25 December 13:58 with the W channel's output registers behind clock gates (branch
+       ``w-gate``, not merged: the synthesis exception list without ``axi_wdata``, ``axi_wstrb`` and
+       ``axi_wlast``); 28,311 cells
+     - the registers that miss in run 31 get their load enable from a clock gate instead of a hold multiplexer,
+       so that ``axi_wready`` reaches a few gate enables instead of 292 multiplexer selects; the committed bank
+       flow (/var/cache r32 checkout)
+     - detailed routing, stopped
+     - -20.2 after timing repair (``axi_wready`` to ``clockgate$_141/ENA``), -35.1 at global routes (flow);
+       run 28 at the same stages: -7.3 and -33.3
+     - -318 at global routes (flow)
+     - +5.8 FF at global routes (flow)
+     - 77 gcell edges one track over
+     - not routed
+     - the enable path is short (81 ps against 141 ps of logic), but ICGx8DC asks 71 ps of setup at SS against
+       the register's 23 ps, and the gate is clocked about 33 ps before its registers. Not adopted
+   * - 33
+     - as 32
+     - run 32 with ICGx4 as the clock gate (``BANK_CLOCK_GATE`` on make's command line), whose enable setup
+       is 41.6 ps
+     - detailed routing, stopped
+     - -4.5 after timing repair, -28.4 at global routes (flow), both on ``axi_wready`` to a W gate's enable
+     - -246 at global routes (flow)
+     - +2.1 SS, -1.3 FF at global routes (flow)
+     - 70 gcell edges one track over
+     - not routed
+     - the weaker gates slowed the whole tree (insertion 357.8 ps at global routes), so the reference
+       register's launch stands at 319.5 ps against the gate's early clock at 223.6 ps: the enable check loses
+       at the clock what it gains in setup. Not adopted; with runs 30 and 32 the third layout of the W channel
+       that leaves about 20 ps missing
 
 Top
 ---
