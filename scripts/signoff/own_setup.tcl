@@ -93,7 +93,8 @@ proc own_read_constraints {level mode} {
 }
 
 # PARASITICS
-# Every driver with a load must have parasitics from the SPEF; drivers of unloaded nets have none.
+# Every driver with a load must have parasitics from the SPEF; drivers of unloaded nets have none, and nor do
+# output pins on no net at all (a full adder's carry that only its own sum uses, top run TP9).
 proc own_check_annotation {name} {
   with_output_to_variable text {
     report_parasitic_annotation -report_unannotated
@@ -107,6 +108,10 @@ proc own_check_annotation {name} {
     }
     set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
     set net [expr {$pin eq "" ? "" : [get_nets -quiet -of_objects $pin]}]
+    if {$pin ne "" && $net eq ""} {
+      incr unloaded
+      continue
+    }
     if {$net ne "" && ![llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
         && ![llength [get_ports -quiet -of_objects $net]]} {
       incr unloaded
