@@ -366,3 +366,17 @@ These came from sign-off reports of the routed design, not from the review.
        point lies inside no M9 strap of its own net.
      - Top sign-off, ir (whole run on top run O3); the grid stage failed on the
        old bump order (825 of 825 VDD points).
+   * - LR-7
+     - The scan-mode bypass of the far-port stage, which gates the east AXI4
+       handshakes, made ``rst_n`` a data input of those gates beside the west
+       port gates' bypass; synthesis shared one inverter of ``rst_n`` between
+       them and the placer put it at the east end of the die-wide ``rst_n``
+       chain: ``rst_n`` to ``port3_rsp_valid`` at -1,049 ps (top run TP8,
+       global routes).
+     - medium
+     - The far-port stage has no bypass: in scan mode it clears at once on
+       the raw reset and opens on the third edge after it. Stated in the plan,
+       section Clocks, resets and modes.
+     - Top run TP9's global routes (every ``rst_n`` path meets); top sign-off,
+       slack (whole run on top run TP9); ``test=resets``,
+       ``test=reset_phases``.

@@ -972,4 +972,6 @@ checks coverage from then on.
 Changes since the freeze, each with its report in the commit: the copies of the
 core reset beside the banks and the AXI4 slices (``965bd8e``, from the top's
 sign-off on run N; ``2eacd5a`` and ``a597d09``, from the layout's timing on
-global routes of runs O and O2), review finding LR-4.
+global routes of runs O and O2), review finding LR-4; the far-port stage without
+its scan-mode bypass (``8b38e51``, from the layout's timing on global routes of
+top run TP8), review finding LR-7.

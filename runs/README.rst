@@ -889,6 +889,61 @@ figures are estimates.
      - 0 (router)
      - the same four hops at the same slews as sign-off's extraction (91.4, 90.0, 88.4, 91.0 ps), and an
        8_eco.odb byte for byte equal to TP6's: TP6 is what the committed flow makes from TP4's routing
+   * - TP8
+     - 25 December 13:56 synthesis at commit ``b6de4a0`` on bank run 31's views (36,294 cells)
+     - the committed top flow by make on bank run 31's views, the committed bank flow's (build/top-TP8)
+     - global route; detailed routing refused to start
+     - -1,049 at global routes (``rst_n`` to ``port3_rsp_valid``, path-delay group), -943.6 after timing repair
+     - -19,642 at global routes
+     - +10.2 FF at global routes
+     - 30 places up to 2 tracks over
+     - not routed
+     - synthesis shared one inverter of the raw reset between the west port gates' scan-mode bypass and the
+       east AXI4 gates' one; the placer put it at the east end of the die-wide ``rst_n`` chain (40 buffers,
+       1,000 ps), and the west ports' reset term ran there and back. Fixed in the RTL (commit ``8b38e51``,
+       review finding LR-7)
+   * - TP9
+     - 25 December 14:08 synthesis at commit ``8b38e51`` on bank run 31's views (36,238 cells)
+     - TP8 with the far-port stage without its scan-mode bypass; the committed top flow by make (build/llc_top)
+     - final DEF, GDS, pictures; whole sign-off run with --record from 25 December 14:27
+       (build/signoff/llc_top, ``runs/signoff_top.rst``)
+     - -94.5 at global routes (``u_bank3`` to ``u_port3.rsp_data[79]``), -27.1 flow extracted
+       (``port1_req_valid`` to ``u_port1.ready_q``); sign-off setup -1.1 ps at SS on that path and
+       output setup -19.4 ps at SS from ``u_bank3/scan_out[7]`` to ``scan_out[7]``
+     - -2,941 at global routes, -184 flow extracted
+     - +3.9 FF flow extracted
+     - 4 gcells one track over
+     - 0 (router)
+     - every ``rst_n`` path meets (worst +249.8 ps at global routes). The scan output's net runs from the
+       east end to the west edge on repair_design's 25 BUFx12f hops (about 0.75 ps/um): a net that drives a
+       port was left out of the spine repeater plan
+   * - TP9e
+     - as TP9
+     - TP9's routed database through an ECO stage that also ran setup repair (10 ps margin) and hold repair
+       (10 ps) on the stage's extraction (/var/cache r34 checkout)
+     - final DEF
+     - -71.2 at the ECO on its extraction (``scan_out[7]``), -34.0 flow extracted
+     - -3,919 flow extracted
+     - +13.4 FF flow extracted
+     - -
+     - 0 (router)
+     - setup repair resized two cells; hold repair added 4,780 buffers and resized 2,319 cells, whose routes
+       cost setup elsewhere. The stage's extraction read ``scan_out[7]`` at -74.8 ps where sign-off read -19.4.
+       Not adopted
+   * - TP10
+     - as TP9
+     - the bank's views give the banks' mean register latency (246.5 ps at SS), and the H-tree's skew padding
+       aims at the banks' clock pins plus it (669.6 ps) instead of the top's latest tenth of leaves (615.8 ps)
+       (branch ``top-eco-setup``, commit ``3c55882``, not merged)
+     - final DEF, GDS; own insertion, flat timing and clock slew checks
+     - -32.2 at the ECO on its extraction, -67.5 flow extracted (``port1_req_valid`` to ``u_port1.ready_q``)
+     - -217 flow extracted
+     - +10.0 FF flow extracted
+     - -
+     - 0 (router)
+     - 1,970 BUFx2 SLVT pads in eight rounds, and the earliest leaves still 58 ps short. Flat skew 126.8 ps at
+       SS (TP9 144.4), top registers to the banks' mean 74.3 ps (91.6), flat hold -31.6 ps at SS (-59.0) but
+       -62.1 at FF (-59.9), flat setup -83.4 (-82.1). Not adopted
 
 Bank first placement
 --------------------

@@ -1,6 +1,62 @@
 The project's own checks
 ========================
 
+Bank run 31 and top run TP9, 25 December
+----------------------------------------
+
+``make own-clock-slew own-insertion-skew own-flat-timing own-clock-layers own-slvt-share own-cell-kinds
+own-scan-shift own-xcheck`` (CHECKS_DIR=build/own-checks-p9) on bank run 31 and top run TP9 in build/llc_bank
+and build/llc_top, 14:27 to 14:35, at commit ``8b38e51``; the flat sessions' parasitics item then failed on five
+full adders' carry pins that the netlist leaves on no net, which the check counted as loaded drivers (commit
+``d0b7b0c`` counts them as unloaded; run again at that commit, 14:55, the insertion and flat timing lines are
+as below and every parasitics item passes). The floorplan and IR split check waits for the top's whole run.
+Lines as the scripts print them, cut at 200 characters, the shift mode's and the passing parasitics and
+derate lines left out:
+
+.. code-block:: text
+
+   FAIL clock_slew llc_bank/func/ss: 114.6 ps (at most 60), worst at clock_level2_13/A, 22 pins over, such as clock_level2_14/A, clock_level2_13/A, u_sram_data_group_0_u_clock_gate_u_icg_feed/A
+   FAIL clock_slew llc_bank/func/ff: 117.2 ps (at most 60), worst at clock_level2_13/A, 16 pins over
+   FAIL clock_slew llc_top/func/ss: 97.75 ps (at most 60), worst at clockgate$_108/CLK, 41 pins over, such as clockgate$_79/CLK, htree_local_west_2_1/A, htree_local_west_2_2/A
+   FAIL clock_slew llc_top/func/ff: 85.49 ps (at most 60), worst at clockgate$_108/CLK, 11 pins over
+   FAIL insertion_skew llc_bank/ss/insertion: 354.2 ps (at most 160), at u_sram_data.group[3].lane[0].u_ram/clk, over 10149 flop and SRAM clock pins
+   FAIL insertion_skew llc_bank/ss/skew: 111.8 ps (at most 50), earliest 242.4 ps at u_req_queue.way_mask[3][12]$_DFFE_PP_/CLK
+   FAIL insertion_skew llc_bank/ff/insertion: 258.3 ps (at most 160), at u_line_buffer.rsp_data[34]$_DFF_P_/CLK, over 10149 flop and SRAM clock pins
+   FAIL insertion_skew llc_bank/ff/skew: 92.59 ps (at most 50), earliest 165.8 ps at u_req_queue.way_mask[3][12]$_DFFE_PP_/CLK
+   FAIL insertion_skew llc_top/ss/insertion: 481.5 ps (at most 420), at u_bank0/clk, over 8 bank clock pins
+   pass insertion_skew llc_top/ss/skew: 11.36 ps (at most 25), earliest 470.2 ps at u_bank2/clk
+   pass insertion_skew llc_top/ff/insertion: 317.2 ps (at most 420), at u_bank0/clk, over 8 bank clock pins
+   pass insertion_skew llc_top/ff/skew: 6.371 ps (at most 25), earliest 310.9 ps at u_bank2/clk
+   FAIL insertion_skew flat/ss/insertion: 817.4 ps (at most 590), at u_bank0/u_sram_data.group[3].lane[0].u_ram/clk, over 92349 flop and SRAM clock pins
+   FAIL insertion_skew flat/ss/skew: 144.4 ps (at most 100), earliest 673.1 ps at u_core_reset_sync_bank6.stage$_DFF_P_/CLK
+   FAIL insertion_skew flat/ss/top_to_banks: 91.59 ps (at most 25), top registers 673.1 to 736.5 ps against the banks' mean 764.7 ps
+   pass insertion_skew flat/ff/insertion: 567.9 ps (at most 590), at u_bank0/u_line_buffer.rsp_data[34]$_DFF_P_/CLK, over 92349 flop and SRAM clock pins
+   FAIL insertion_skew flat/ff/skew: 130.6 ps (at most 100), earliest 437.3 ps at u_core_reset_sync_bank2.stage$_DFF_P_/CLK
+   FAIL insertion_skew flat/ff/top_to_banks: 85.04 ps (at most 25), top registers 437.3 to 496.1 ps against the banks' mean 522.4 ps
+   FAIL flat_timing flat/func/ss/setup: -82.13 ps (at least 0), tns -21460.1 ps, at u_port1.ready_q$_DFF_P_/D
+   FAIL flat_timing flat/func/ss/hold: -58.95 ps (at least 0), tns -15926.8 ps, at axi7_wdata[5]
+   pass flat_timing flat/func/ff/setup: 175.7 ps (at least 0), tns 0.0 ps, at u_port1.ready_q$_DFF_P_/D
+   FAIL flat_timing flat/func/ff/hold: -59.92 ps (at least 0), tns -37706.7 ps, at axi6_wdata[110]
+   pass flat_timing flat/shift/ss/setup: 3839 ps (at least 0), tns 0.0 ps, at u_apb_regs.read_data[12]$_DFFE_PP_/D
+   pass flat_timing flat/shift/ff/setup: 4269 ps (at least 0), tns 0.0 ps, at scan_out[7]
+   pass clock_layers llc_bank/trunk_layers: 0.0 um of 5394.4 um of trunk wire off M5-M6 (at most 0) on 0 nets, and 54.3 um of pin access under 2 um
+   FAIL clock_layers llc_top/trunk_layers: 408.0 um of 13207.2 um of trunk wire off M6-M7 (at most 0) on 47 nets, such as _15593_, and 645.6 um of pin access under 2 um
+   pass slvt_share llc_bank: 18.42 % (at most 35), 12430 SLVT of 67486 cells
+   pass slvt_share llc_top: 32.48 % (at most 35), 42671 SLVT of 131361 cells
+   pass cell_kinds design/srams: 152 placed SRAM macros over the design, 8 x 19 + 0 at the top (exactly 152)
+   scan_shift: 9 passed, 0 failed
+   scan_shift: 22 passed, 0 failed
+   xcheck: 74 passed, 0 failed
+
+Against runs 25 and TP4: the bank's clock slew fell from 136 to 114.6 ps (the root legs' repeaters of runs 27
+on); the top's rose from 83.1 to 97.75 ps, now at a clock gate whose leaf buffer drives eight gates spread
+over 98 um (the gates stand at the middle of their registers, and the leaf groups are cut by count, not by
+span). Flat insertion is unchanged (817.4 against 818 ps). The flat misses are the same two kinds: the hold
+misses at the AXI4 write data outputs, whose budget read flat counts from the banks' registers, 85 to 92 ps
+after the top's; and the requester inputs into the port registers. Top run TP10 padded the top's registers
+toward the banks' (``runs/README.rst``): skew 126.8 ps and flat hold -31.6 ps at SS, but -62.1 ps at FF, and
+was not adopted.
+
 Floorplan and IR split, and flat timing again, 25 December
 ----------------------------------------------------------
 
