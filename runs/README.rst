@@ -944,6 +944,65 @@ figures are estimates.
      - 1,970 BUFx2 SLVT pads in eight rounds, and the earliest leaves still 58 ps short. Flat skew 126.8 ps at
        SS (TP9 144.4), top registers to the banks' mean 74.3 ps (91.6), flat hold -31.6 ps at SS (-59.0) but
        -62.1 at FF (-59.9), flat setup -83.4 (-82.1). Not adopted
+   * - TP11
+     - as TP9
+     - a bank pin that drives a port gets a spine repeater chain like any other long net (branch
+       ``top-scan-out``, commit ``f8ca283``): the 16 nets from the banks' ``scan_out`` pins to the west edge,
+       168 repeaters more (/var/cache r35 checkout)
+     - final DEF, GDS; sign-off --only slack (build/signoff/top-TP11-q)
+     - -52.6 at global routes, +5.7 at the ECO on its extraction, -20.4 flow extracted (requester inputs);
+       sign-off setup +2.0 ps at SS (``port3_req_data[93]`` to ``u_port3.data[93]``), the scan outputs +73.5 ps
+       (``scan_out[15]``; ``scan_out[7]`` was -19.4 in TP9)
+     - -1,462 at global routes, -722 flow extracted
+     - +3.8 FF flow extracted; sign-off hold +2.3 ps at FF (``g_axi[7].u_r.entry1[111]`` to
+       ``u_bank7/axi_rdata[110]``)
+     - -
+     - 0 (router)
+     - slack passes in both modes at every corner. Clocks and electrical not run on it
+   * - TP12
+     - as TP9
+     - TP11 with the clock gates' leaf buffers cut so that each one's gates span at most 40 um (commit
+       ``e959be4``, branch ``top-gate-leaves``, not merged); a first try that cut the registers' leaves by span
+       too doubled their count and the pads (2,017 against 860) and was stopped at the H-tree
+     - final DEF, GDS; sign-off --only slack,electrical (build/signoff/top-TP12-q, clocks stopped)
+     - -126.4 at global routes, -39.0 flow extracted; sign-off setup -29.8 ps at SS (``u_bank0/axi_rready`` to
+       ``g_axi[0].u_r.valid_q``, 2 endpoints)
+     - -5,570 at global routes
+     - +6.6 FF flow extracted
+     - -
+     - 0 (router)
+     - the project's clock slew check's worst pin moved from the gates' clock pins to the new leaf buffers'
+       inputs (79.8 ps at TT, 86.4 at SS), which sign-off's electrical check also read over 90 ps at every
+       corner (116 ps, 4 pins), and the changed tree moved the placement enough to miss setup elsewhere. Not
+       adopted
+   * - TP14
+     - 25 December 16:19 synthesis at commit ``a303486`` (branch ``top-scan-out``), the same netlist
+     - TP11 with the top SDC's bound from ``rst_n`` to the AXI4 outputs taken out, which matched no path since
+       commit ``8b38e51`` (TP9's exceptions check); make from synthesis (/var/cache r35 checkout)
+     - final DEF, GDS; sign-off --only slack,electrical (build/signoff/top-TP14-q; its clocks check stopped)
+     - as TP11: the final DEF is byte for byte TP11's; sign-off slack passes
+     - as TP11
+     - as TP11
+     - -
+     - 0 (router)
+     - sign-off electrical: one pin over, ``clockgate$_108/CLK`` at 93.1 ps at SS, a clock gate 97 um from
+       the leaf buffer that drives it (the stage's extraction read 93.3 ps and left it, since it mended
+       spine hops alone)
+   * - TP15
+     - as TP14
+     - TP14's routed database through the post-route ECO that also gives a clock leaf's far load over the limit
+       a repeater (commit ``6f97bfe``): ``eco_clock_rep_1`` before ``clockgate$_108``, and one spine
+       repeater as in TP14 (/var/cache r38 checkout)
+     - final DEF, GDS; sign-off --only slack,electrical,clocks,exceptions,constrained,sdc
+       (build/signoff/top-TP15-q)
+     - +6.8 at the ECO on its extraction, -20.4 flow extracted; sign-off setup +1.5 ps at SS in both modes, the banks' minimum period met
+     - -787 flow extracted
+     - +3.8 FF flow extracted
+     - -
+     - 0 (router)
+     - sign-off electrical (13 of 13), slack (hold +2.3 ps at FF), exceptions, constrained and SDC pass; clocks
+       fail on three register clock pins at TT (71.8 ps at ``u_port3.last``, against 60), as in TP9 (72.3 ps).
+       The committed top flow's top; its whole run was not made
 
 Bank first placement
 --------------------

@@ -1,6 +1,40 @@
 The project's own checks
 ========================
 
+Bank run 31 and top run TP15, 25 December
+-----------------------------------------
+
+``make own-clock-slew own-insertion-skew own-flat-timing own-clock-layers own-slvt-share own-cell-kinds
+own-scan-shift`` (CHECKS_DIR=build/own-checks-p15 in the /var/cache r38 checkout, commit ``6f97bfe``)
+on bank run 31 and top run TP15, 17:35 to 17:44. Every parasitics item passes. Lines cut at 200 characters,
+the shift mode's and the derate lines left out; the bank's lines are those of run 31 above:
+
+.. code-block:: text
+
+   FAIL clock_slew llc_top/func/ss: 84.42 ps (at most 60), worst at u_port3.last$_DFFE_PP_/CLK, 42 pins over, such as clockgate$_79/CLK, htree_local_west_2_1/A, htree_local_west_2_2/A
+   FAIL clock_slew llc_top/func/ff: 76.39 ps (at most 60), worst at u_port3.last$_DFFE_PP_/CLK, 8 pins over
+   FAIL insertion_skew llc_top/ss/insertion: 479.3 ps (at most 420), at u_bank0/clk, over 8 bank clock pins
+   pass insertion_skew llc_top/ss/skew: 9.452 ps (at most 25), earliest 469.9 ps at u_bank2/clk
+   pass insertion_skew llc_top/ff/insertion: 315.5 ps (at most 420), at u_bank0/clk, over 8 bank clock pins
+   FAIL insertion_skew flat/ss/insertion: 815.3 ps (at most 590), at u_bank0/u_sram_data.group[3].lane[0].u_ram/clk, over 92349 flop and SRAM clock pins
+   FAIL insertion_skew flat/ss/skew: 143.4 ps (at most 100), earliest 671.8 ps at u_core_reset_sync_bank6.stage$_DFF_P_/CLK
+   FAIL insertion_skew flat/ss/top_to_banks: 91.71 ps (at most 25), top registers 671.8 to 748.0 ps against the banks' mean 763.6 ps
+   pass insertion_skew flat/ff/insertion: 566.1 ps (at most 590), at u_bank0/u_line_buffer.rsp_data[34]$_DFF_P_/CLK, over 92349 flop and SRAM clock pins
+   FAIL insertion_skew flat/ff/skew: 130 ps (at most 100), earliest 436.2 ps at u_core_reset_sync_bank6.stage$_DFF_P_/CLK
+   FAIL flat_timing flat/func/ss/setup: -78.73 ps (at least 0), tns -28149.9 ps, at u_port2.data[114]$_DFFE_PP_/D
+   FAIL flat_timing flat/func/ss/hold: -65.48 ps (at least 0), tns -14447.2 ps, at axi3_wdata[47]
+   pass flat_timing flat/func/ff/setup: 200 ps (at least 0), tns 0.0 ps, at u_port2.line[33]$_DFF_P_/D
+   FAIL flat_timing flat/func/ff/hold: -60.1 ps (at least 0), tns -36798.6 ps, at axi3_wdata[47]
+   FAIL clock_layers llc_top/trunk_layers: 457.8 um of 13199.2 um of trunk wire off M6-M7 (at most 0) on 47 nets, such as _15592_, and 642.3 um of pin access under 2 um
+   pass slvt_share llc_top: 32.17 % (at most 35), 42265 SLVT of 131397 cells
+   pass cell_kinds design/srams: 152 placed SRAM macros over the design, 8 x 19 + 0 at the top (exactly 152)
+   scan_shift: 9 passed, 0 failed
+   scan_shift: 22 passed, 0 failed
+
+The top's worst clock pin is now a register, ``u_port3.last``, 84.4 ps at SS; sign-off read it at 72.3 ps at TT
+on TP9, where it failed the clocks check on three pins. The four-state check was not run on TP15; it passed
+on TP9.
+
 Bank run 31 and top run TP9, 25 December
 ----------------------------------------
 

@@ -1,6 +1,72 @@
 Top sign-off
 ============
 
+Top run TP9, whole run
+----------------------
+
+``signoff run signoff/llc_top.toml --record -j 12`` on top run TP9 (make's top flow at commit ``8b38e51`` on bank
+run 31's views and GDS, bank run 31's whole run under build/signoff/llc_bank), started at commit ``83566ff`` on
+25 December at 14:27, 3 hours 58 minutes, beside top runs TP10 to TP15; later commits changed only records,
+the project's own check scripts and the pending list while it ran. Its figures
+replaced TP6's in ``runs/signoff.csv``. The verdict lines, cut at 200 characters, the pending reasons and notes
+left out:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  size         2 of 2 items passed, 64 s
+   PASS  structure    7 of 7 items passed, 110 s
+   PASS  design       14 of 14 items passed, 112 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  bench        15 of 15 items passed, 154 s
+   PASS  coverage     3 of 3 items passed, 295 s
+   PASS  crossings    7 of 7 items passed, 310 s
+   PASS  equiv        6 of 6 items passed, 313 s
+   PASS  placement    4 of 4 items passed, 443 s
+   PASS  rtl          6 of 6 items passed, 574 s
+   PASS  gatesim      22 of 22 items passed, 851 s
+   PASS  mutants      3 of 3 items passed, 1178 s
+   PASS  parasitics   3 of 3 items passed, 1728 s
+   FAIL  electrical   11 of 13 items passed, 1728 s
+   FAIL  slack        40 of 42 items passed, 1733 s
+   PASS  corners      11 of 11 items passed, 1737 s
+   PASS  power        4 of 4 items passed, 1956 s
+   PASS  grid         7 of 7 items passed, 2030 s
+   PASS  macros       7 of 7 items passed, 3022 s
+   PASS  ir           2 of 2 items passed, 4403 s
+   FAIL  exceptions   2 of 3 items passed, 5622 s
+   FAIL  clocks       14 of 16 items passed, 5624 s
+   PASS  constrained  19 of 19 items passed, 5625 s
+   PASS  sdc          23 of 23 items passed, 5631 s
+   PASS  lvs          7 of 7 items passed, 6727 s
+   PASS  routing      6 of 6 items passed, 10363 s
+   PASS  drc          3 of 3 items passed, 11695 s
+   OPEN  levels       0 of 1 items passed, 0 s
+   OPEN  goals        1 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   figures: bench_read_hit_latency_cycles=8 bench_port_beat_rate_pct=94.8 bench_steady_start_ns=2132 bench_steady_end_ns=5660 synth_cells=36230 die_area_um2=7.0522e+05 core_area_um2=1.9999e+05 cell_area_
+   SIGNOFF FAIL llc_top (not signed off): 23 passed; failed: slack, clocks, electrical, exceptions; open: levels, goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+The failed items:
+
+.. code-block:: text
+
+   fail output_setup/func/SS: -0.01939 ns (at least 0), u_bank3/scan_out[7] to scan_out[7]; 2 of 2354 endpoints miss, by 0.01984 ns in all
+   fail setup/func/SS: -0.001065 ns (at least 0), port1_req_valid to u_port1.ready_q$_DFF_P_/D; 1 of 27220 endpoints miss, by 0.001065 ns in all
+   fail slew/func/SS: 4 pins over; worst _47479_/A1 0.09406 ns (at most 0.09), _48219_/A1 0.09397 ns (at most 0.09)
+   fail slew/func/TT: 72.32 ps (at most 60), u_port3.last$_DFFE_PP_/CLK; 3 of 12095 pins over
+   fail paths: 1 of 21 exceptions match no path in any mode: set_max_delay at constraints/llc_top_func.sdc:73
+   fail llc_bank: build/signoff/llc_bank/report.json says OPEN, but changed since: rtl/llc_reset_sync.v
+
+DRC on 1,437 windows, LVS, routing, IR (VDD 1.030%, VSS 0.949%), power (288.2 mW with the banks), hold (+0.4 ps
+at FF) and 23 checks in all pass. The slack misses, the unmatched exception and the electrical pin at a clock
+gate's input are what the flow's later commits mend (top runs TP11 to TP15 in ``runs/README.rst``); the clock
+pins over 60 ps at TT remain. Levels reads bank run 31's record as changed since, because the top-only file
+``rtl/llc_reset_sync.v`` changed after it; the bank's RTL and layout did not.
+
 Top run TP6, whole run
 ----------------------
 
