@@ -3,7 +3,10 @@
 # end that lies among the cells, then up or down at the bank pin or port. The sizer tunes them later.
 # Nets shorter than two pitches, such as those within a slice at the east end, are left to repair_design:
 # chained there, they put kept repeaters between the slice's gates. Loads near the driver stay on its net.
-# A net whose far loads lie apart, or that drives a port, is left to repair_design.
+# A net whose far loads lie apart, or where a cell drives a port, is left to repair_design. A bank's pin that
+# drives a port gets a chain: the far banks' scan outputs run the die's length to the west edge, and
+# repair_design's chain of short BUFx12f hops missed there by 19.4 ps at SS (u_bank3/scan_out[7] to
+# scan_out[7], top run TP9's sign-off).
 proc terminal_xy {term} {
   if {[string match *dbBTerm* $term]} {
     return [lrange [$term getFirstPinLocation] 1 2]
@@ -48,7 +51,8 @@ proc plan_repeaters {master long_master long_steps pitch cluster} {
       }
     }
     if {$clock_net} continue
-    if {$driver eq "" || ![llength $loads] || [llength [$net getBTerms]] && ![string match *dbBTerm* $driver]} continue
+    if {$driver eq "" || ![llength $loads]} continue
+    if {[llength [$net getBTerms]] && ![string match *dbBTerm* $driver] && ![terminal_fixed $driver]} continue
     lassign [terminal_xy $driver] x0 y0
 
     # Loads within one pitch of the driver stay on its net; the far ones must lie together.
