@@ -67,10 +67,9 @@ set_false_path -hold -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency -from [get_ports apb_rst_n] 10000
 set_false_path -hold -from [get_ports apb_rst_n]
 
-# The assertion crosses the die to the AXI4 ports on the east edge, about 1.1 ns of repeated wire at the slow
-# corner, against the 706 ps that one period leaves after the output budget. Those ports get two periods. Their
-# slaves share rst_n, so no AXI4 transfer can complete meanwhile.
-set_max_delay -ignore_clock_latency -from [get_ports rst_n] -to [get_ports -filter "direction == output" axi*] 2352
+# The east AXI4 ports' gates take no raw reset since commit 8b38e51, so rst_n reaches no output port beyond
+# the west ports' gates, and the two-period bound that those ports had is gone (it matched no path in top run
+# TP9's sign-off).
 
 # CLOCK CROSSINGS
 # The core and APB clocks are asynchronous. The configuration table and the status flags cross through
