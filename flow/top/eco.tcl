@@ -9,7 +9,8 @@ source [file join [file dirname [info script]] reports.tcl]
 # TP4, behind 88 um hops). Planning one repeater more on every such chain (top runs TP5 and TP5b) met the limit
 # but moved the whole placement and missed setup by 26.7 and 70 ps elsewhere. This stage mends only the hops that
 # the extracted routes show over TOP_ECO_SLEW_LIMIT (ps, below the limit by the difference seen between this
-# extraction and sign-off's): each gets a repeater of its driver's kind at its middle. Every other cell stays where
+# extraction and sign-off's): each gets a repeater of its driver's kind at its middle. So does the far load of a
+# clock leaf over that limit. Every other cell stays where
 # it is, and only the nets whose pins changed are routed again.
 set block [ord::get_db_block]
 set limit $::env(TOP_ECO_SLEW_LIMIT)
@@ -34,14 +35,17 @@ foreach pin [get_pins -hierarchical * -filter "direction == input"] {
   set slew [get_property $pin slew_max]
   if {$slew eq "" || $slew <= $limit} continue
   set net [get_nets -of_objects $pin]
-  if {![string match spine_rep_net_* [get_full_name $net]]} {
+  # A clock leaf's far load gets a repeater too: the leaf buffers of the clock gates drive gates that stand at
+  # the middle of their registers, and one such gate's clock pin read 93.1 ps in sign-off (top run TP14).
+  set clock_leaf [expr {[[[ord::get_db_block] findNet [get_full_name $net]] getSigType] eq "CLOCK"}]
+  if {![string match spine_rep_net_* [get_full_name $net]] && !$clock_leaf} {
     incr others
     puts [format "ECO: %s at %.1f ps is not behind a spine repeater and is left to sign-off" [get_full_name $pin] $slew]
     continue
   }
   lappend hops [list [get_full_name $net] [get_full_name $pin] $slew]
 }
-puts "ECO: [llength $hops] spine repeater inputs over $limit ps, $others other inputs"
+puts "ECO: [llength $hops] spine repeater and clock leaf inputs over $limit ps, $others other inputs"
 
 # A REPEATER AT THE MIDDLE OF EACH
 # The router's incremental session records the edits from here on.
@@ -59,8 +63,10 @@ foreach hop $hops {
   set master [[$driver getInst] getMaster]
   lassign [lrange [$driver getAvgXY] 1 2] x0 y0
   lassign [lrange [$load getAvgXY] 1 2] x1 y1
-  set inst [odb::dbInst_create $block $master eco_spine_rep_[incr index]]
-  set output [odb::dbNet_create $block eco_spine_rep_net_$index]
+  set kind [expr {[$net getSigType] eq "CLOCK" ? "clock" : "spine"}]
+  set inst [odb::dbInst_create $block $master eco_${kind}_rep_[incr index]]
+  set output [odb::dbNet_create $block eco_${kind}_rep_net_$index]
+  $output setSigType [$net getSigType]
   $inst setLocation [expr {($x0 + $x1) / 2 - [$master getWidth] / 2}] [expr {($y0 + $y1) / 2}]
   $inst setPlacementStatus PLACED
   # The spine repeaters and their nets are kept from the repairs; the mark is lifted for the edit and set on the
@@ -88,7 +94,7 @@ if {[dict size $edited]} {
   remove_fillers
   set locked {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_spine_rep_* [$inst getName]]} {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![regexp {^eco_(spine|clock)_rep_} [$inst getName]]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
