@@ -81,7 +81,7 @@ hours, top flow under one, the bank's whole run 50 minutes and the top's 4 hours
 
 ## Building and testing
 
-The test command, run by `.ci/run`, is `make ci` on 8 threads (972 s on a fresh clone of commit `aac7dfb` with an empty HOME, exit 0, beside the bank's whole sign-off run; 668 s alone at commit `9403940`): the sign-off command's lock, design, bench,
+The test command, run by `.ci/run`, is `make ci` on 8 threads (688 s on a fresh clone of commit `73c8e6b` with an empty HOME, exit 0, on 25 December; later commits change records and this README alone): the sign-off command's lock, design, bench,
 coverage and mutants checks at the top, beside the bank's flow through placement with the
 floorplan and scan check, equivalence of the placed bank with its RTL, and the early sign-off of both levels.
 `make signoff` rebuilds both levels to GDS and runs the sign-off command and the project's own checks.
