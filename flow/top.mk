@@ -105,10 +105,17 @@ $(TOP_BUILD)/8_detail_route.spef: $(TOP_BUILD)/8_extract.sum
 # extraction of TP4 (its parasitics folder), which read 91.4 ps at the worst hop, where the router's read 48.6.
 TOP_ECO_SLEW_LIMIT ?= 88
 TOP_ECO_SPEF ?= $(TOP_BUILD)/8_detail_route.spef
+# A clock leaf whose registers' clock pins read over TOP_ECO_CLOCK_SLEW_LIMIT (ps, this extraction at SS) gives
+# the loads beyond its largest step in distance, if at least TOP_ECO_CLOCK_GAP (um), a buffer of their own. The
+# sign-off limit is 60 ps at TT, which read 0.91 times this extraction's SS on the pins of top run TP15.
+TOP_ECO_CLOCK_SLEW_LIMIT ?= 60
+TOP_ECO_CLOCK_GAP ?= 20
 $(eval $(call top_stamp,8_eco,$(TOP_SCRIPTS)/eco.tcl $(TOP_SCRIPTS)/reports.tcl $(TOP_COMMON) $(TOP_ECO_SPEF) $(TOP_BUILD)/8_detail_route.odb))
-$(TOP_BUILD)/8_eco.sum: private export STAMP_SETTINGS = 8_eco $(TOP_NETLIST) $(TOP_SDC) $(BANK_LEF) TOP_ECO_SLEW_LIMIT=$(TOP_ECO_SLEW_LIMIT) TOP_ECO_SPEF=$(TOP_ECO_SPEF)
+$(TOP_BUILD)/8_eco.sum: private export STAMP_SETTINGS = 8_eco $(TOP_NETLIST) $(TOP_SDC) $(BANK_LEF) TOP_ECO_SLEW_LIMIT=$(TOP_ECO_SLEW_LIMIT) TOP_ECO_SPEF=$(TOP_ECO_SPEF) \
+  TOP_ECO_CLOCK_SLEW_LIMIT=$(TOP_ECO_CLOCK_SLEW_LIMIT) TOP_ECO_CLOCK_GAP=$(TOP_ECO_CLOCK_GAP)
 $(TOP_BUILD)/8_eco.odb: $(TOP_BUILD)/8_eco.sum
-	$(call top_stage,eco,THREADS=$(TOP_ROUTE_THREADS) TOP_ECO_SLEW_LIMIT=$(TOP_ECO_SLEW_LIMIT) TOP_ECO_SPEF=$(TOP_ECO_SPEF))
+	$(call top_stage,eco,THREADS=$(TOP_ROUTE_THREADS) TOP_ECO_SLEW_LIMIT=$(TOP_ECO_SLEW_LIMIT) TOP_ECO_SPEF=$(TOP_ECO_SPEF) \
+	  TOP_ECO_CLOCK_SLEW_LIMIT=$(TOP_ECO_CLOCK_SLEW_LIMIT) TOP_ECO_CLOCK_GAP=$(TOP_ECO_CLOCK_GAP))
 
 $(eval $(call top_stamp,9_finish,$(TOP_SCRIPTS)/finish.tcl $(TOP_SCRIPTS)/reports.tcl $(TOP_COMMON) $(TOP_BUILD)/8_eco.odb))
 $(TOP_BUILD)/9_finish.odb $(TOP_FINAL)/llc_top.def $(TOP_FINAL)/llc_top.v &: $(TOP_BUILD)/9_finish.sum

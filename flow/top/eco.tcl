@@ -10,7 +10,7 @@ source [file join [file dirname [info script]] reports.tcl]
 # but moved the whole placement and missed setup by 26.7 and 70 ps elsewhere. This stage mends only the hops that
 # the extracted routes show over TOP_ECO_SLEW_LIMIT (ps, below the limit by the difference seen between this
 # extraction and sign-off's): each gets a repeater of its driver's kind at its middle. So does the far load of a
-# clock leaf over that limit. Every other cell stays where
+# clock leaf over that limit, and far groups of a clock leaf's registers get a buffer of their own (below). Every other cell stays where
 # it is, and only the nets whose pins changed are routed again.
 set block [ord::get_db_block]
 set limit $::env(TOP_ECO_SLEW_LIMIT)
@@ -46,6 +46,62 @@ foreach pin [get_pins -hierarchical * -filter "direction == input"] {
   lappend hops [list [get_full_name $net] [get_full_name $pin] $slew]
 }
 puts "ECO: [llength $hops] spine repeater and clock leaf inputs over $limit ps, $others other inputs"
+
+# FAR GROUPS OF A CLOCK LEAF
+# A leaf buffer of a clock gate can drive registers that the placer put far from the rest: in top run TP15 the
+# gate clockgate$_108's second leaf drove 21 registers within 40 um and three more 76 to 121 um away, whose
+# clock pins read up to 71.8 ps at TT in sign-off against 60 (this extraction: 78.2 ps at SS). Where a register's
+# clock pin is over TOP_ECO_CLOCK_SLEW_LIMIT (ps, this extraction at SS), the leaf's loads are sorted by their
+# distance from the leaf buffer, and if the largest step between neighbours is at least TOP_ECO_CLOCK_GAP (um)
+# and at most half of the loads lie beyond it, those get a buffer of their own: a copy of the leaf
+# buffer on the same input net, so that they keep the leaf's stage count and come no later. A
+# repeater on the far branch would add a stage and make them later, and u_port3.last is already the register
+# that stands furthest from the mean arrival of the registers on port paths (48.4 ps at SS against 58.8).
+set clock_limit $::env(TOP_ECO_CLOCK_SLEW_LIMIT)
+set clock_gap $::env(TOP_ECO_CLOCK_GAP)
+set dbu [$block getDbUnitsPerMicron]
+set far_nets [dict create]
+foreach pin [get_pins -hierarchical */CLK] {
+  set slew [get_property $pin slew_max]
+  if {$slew eq "" || $slew <= $clock_limit} continue
+  if {![regexp {^(SDF|DFF|DHL|DLL)} [get_property [get_cells -of_objects $pin] ref_name]]} continue
+  dict lappend far_nets [get_full_name [get_nets -of_objects $pin]] [list [get_full_name $pin] $slew]
+}
+set splits {}
+dict for {net_name pins} $far_nets {
+  set net [$block findNet $net_name]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    puts "ECO: clock net $net_name has [llength $pins] register pins over $clock_limit ps and no buffer driving it; left to sign-off"
+    continue
+  }
+  lassign [lrange [$driver getAvgXY] 1 2] x0 y0
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    lassign [lrange [$iterm getAvgXY] 1 2] x y
+    lappend loads [list [expr {(abs($x - $x0) + abs($y - $y0)) / double($dbu)}] $iterm]
+  }
+  set loads [lsort -real -index 0 $loads]
+  set step 0
+  set cut 0
+  for {set i 1} {$i < [llength $loads]} {incr i} {
+    set gap [expr {[lindex $loads $i 0] - [lindex $loads [expr {$i - 1}] 0]}]
+    if {$gap > $step} {
+      set step $gap
+      set cut $i
+    }
+  }
+  set far [lmap load [lrange $loads $cut end] { lindex $load 1 }]
+  if {$step < $clock_gap || 2 * [llength $far] > [llength $loads]} {
+    puts [format "ECO: clock net %s has %d register pins over %.0f ps, its largest step is %.1f um; left to sign-off" \
+      $net_name [llength $pins] $clock_limit $step]
+    continue
+  }
+  lappend splits [list $net_name $far]
+  puts [format "ECO: clock net %s, %d of %d loads beyond a step of %.1f um at %.1f um (worst %s at %.1f ps)" $net_name \
+    [llength $far] [llength $loads] $step [lindex $loads $cut 0] {*}[lindex [lsort -real -decreasing -index 1 $pins] 0]]
+}
 
 # A REPEATER AT THE MIDDLE OF EACH
 # The router's incremental session records the edits from here on.
@@ -89,12 +145,51 @@ foreach hop $hops {
     [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double([$block getDbUnitsPerMicron])}] [$inst getName]]
 }
 
+# A copy of the leaf buffer for each far group.
+set index 0
+foreach split $splits {
+  lassign $split net_name far
+  if {[dict exists $edited $net_name]} {
+    puts "ECO: clock net $net_name already has a repeater; its far group is left to sign-off"
+    continue
+  }
+  set net [$block findNet $net_name]
+  set driver [$net getFirstOutput]
+  set leaf [$driver getInst]
+  set input [[$leaf findITerm A] getNet]
+  set inst [odb::dbInst_create $block [$leaf getMaster] eco_clock_split_[incr index]]
+  set output [odb::dbNet_create $block eco_clock_split_net_$index]
+  $output setSigType CLOCK
+  # Halfway between the leaf buffer and the far group's centre, so that its input and output wires are each
+  # about half the far branch: beside the leaf buffer, the copy drove the whole 137 um branch alone and its
+  # far pin still read 65.2 ps (this extraction at SS) in the first try.
+  lassign [lrange [$driver getAvgXY] 1 2] x0 y0
+  set cx 0.0
+  set cy 0.0
+  foreach iterm $far {
+    lassign [lrange [$iterm getAvgXY] 1 2] x y
+    set cx [expr {$cx + $x / double([llength $far])}]
+    set cy [expr {$cy + $y / double([llength $far])}]
+  }
+  $inst setLocation [expr {round(($x0 + $cx) / 2 - [[$leaf getMaster] getWidth] / 2)}] [expr {round(($y0 + $cy) / 2)}]
+  $inst setOrient [$leaf getOrient]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  foreach name [list $net_name [$input getName] [$output getName]] { dict set edited $name 1 }
+  puts "ECO: [llength $far] loads of $net_name moved to [$inst getName], a copy of [$leaf getName]"
+}
+
 if {[dict size $edited]} {
   # The rows were filled before routing; the fill comes out around the new cells and goes back after them.
   remove_fillers
   set locked {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![regexp {^eco_(spine|clock)_rep_} [$inst getName]]} {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![regexp {^eco_(spine_rep|clock_rep|clock_split)_} [$inst getName]]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
