@@ -1,6 +1,58 @@
 The project's own checks
 ========================
 
+Bank run 31 and top run TP16, 25 December
+-----------------------------------------
+
+``make own-checks`` (CHECKS_DIR=build/own-checks-p16, commit ``3a70af7``) on bank run 31 and top run TP16 in
+build/llc_bank and build/llc_top, 20:03 to 20:17, beside the top's whole sign-off run. Every parasitics item
+passes. The floorplan and IR split check's outline, utilization, bank row, channel and spine items pass; its
+IR item could not run, since the top's whole run had emptied ``build/signoff/llc_top`` (the check fails, as it
+must). Lines cut at 200 characters, the shift mode's and the derate lines and the bank's clock slew and
+insertion lines left out (those are as for run 31 below):
+
+.. code-block:: text
+
+   pass clock_slew llc_top/func/ss/parasitics: 0 loaded drivers without parasitics, 510 unloaded
+   pass clock_slew llc_top/func/ss/timed: 15469 of 15469 clock tree pins have a slew, 12103 sinks
+   FAIL clock_slew llc_top/func/ss: 76.93 ps (at most 60), worst at u_port2.g_bank[3].u_clock_gate.u_icg/CLK, 33 pins over, such as clockgate$_79/CLK, htree_local_west_2_1/A, htree_local_west_2_2/A
+   pass clock_slew llc_top/func/ff/parasitics: 0 loaded drivers without parasitics, 510 unloaded
+   pass clock_slew llc_top/func/ff/timed: 15469 of 15469 clock tree pins have a slew, 12103 sinks
+   FAIL clock_slew llc_top/func/ff: 66.04 ps (at most 60), worst at u_port2.g_bank[3].u_clock_gate.u_icg/CLK, 5 pins over, such as u_port0.g_bank[7].u_clock_gate.u_icg/CLK, u_port0.g_bank[4].u_clock_gate
+   pass insertion_skew llc_top/ss/parasitics: 0 loaded drivers without parasitics, 510 unloaded
+   FAIL insertion_skew llc_top/ss/insertion: 479.3 ps (at most 420), at u_bank0/clk, over 8 bank clock pins
+   pass insertion_skew llc_top/ss/skew: 9.452 ps (at most 25), earliest 469.9 ps at u_bank2/clk
+   pass insertion_skew llc_top/ff/parasitics: 0 loaded drivers without parasitics, 510 unloaded
+   pass insertion_skew llc_top/ff/insertion: 315.5 ps (at most 420), at u_bank0/clk, over 8 bank clock pins
+   pass insertion_skew llc_top/ff/skew: 5.144 ps (at most 25), earliest 310.4 ps at u_bank2/clk
+   pass insertion_skew flat/ss/parasitics: 0 loaded drivers without parasitics, 126 unloaded
+   FAIL insertion_skew flat/ss/insertion: 815.3 ps (at most 590), at u_bank0/u_sram_data.group[3].lane[0].u_ram/clk, over 92349 flop and SRAM clock pins
+   FAIL insertion_skew flat/ss/skew: 143.4 ps (at most 100), earliest 671.8 ps at u_core_reset_sync_bank6.stage$_DFF_P_/CLK
+   FAIL insertion_skew flat/ss/top_to_banks: 91.71 ps (at most 25), top registers 671.8 to 744.6 ps against the banks' mean 763.6 ps
+   pass insertion_skew flat/ff/parasitics: 0 loaded drivers without parasitics, 126 unloaded
+   pass insertion_skew flat/ff/insertion: 566.1 ps (at most 590), at u_bank0/u_line_buffer.rsp_data[34]$_DFF_P_/CLK, over 92349 flop and SRAM clock pins
+   FAIL insertion_skew flat/ff/skew: 130 ps (at most 100), earliest 436.2 ps at u_core_reset_sync_bank6.stage$_DFF_P_/CLK
+   FAIL insertion_skew flat/ff/top_to_banks: 85.09 ps (at most 25), top registers 436.2 to 493.4 ps against the banks' mean 521.3 ps
+   FAIL flat_timing flat/func/ss/setup: -78.73 ps (at least 0), tns -27930.5 ps, at u_port2.data[114]$_DFFE_PP_/D
+   FAIL flat_timing flat/func/ss/hold: -65.48 ps (at least 0), tns -14447.2 ps, at axi3_wdata[47]
+   pass flat_timing flat/func/ff/setup: 200 ps (at least 0), tns 0.0 ps, at u_port2.line[33]$_DFF_P_/D
+   FAIL flat_timing flat/func/ff/hold: -60.1 ps (at least 0), tns -36798.6 ps, at axi3_wdata[47]
+   pass clock_layers llc_bank/routed: 175 of 175 trunk nets routed
+   pass clock_layers llc_bank/trunk_layers: 0.0 um of 5394.4 um of trunk wire off M5-M6 (at most 0) on 0 nets, and 54.3 um of pin access under 2 um; by layer (um): M2 6.7, M3 16.4, M4 31.3, M5 2565.0, M6
+   pass clock_layers llc_top/routed: 1147 of 1147 trunk nets routed
+   FAIL clock_layers llc_top/trunk_layers: 457.8 um of 13254.1 um of trunk wire off M6-M7 (at most 0) on 47 nets, such as _15592_, and 645.1 um of pin access under 2 um; by layer (um): M2 239.7, M3 130.0
+   pass slvt_share llc_top: 32.17 % (at most 35), 42266 SLVT of 131398 cells
+   pass cell_kinds design/srams: 152 placed SRAM macros over the design, 8 x 19 + 0 at the top (exactly 152)
+   scan_shift: 9 passed, 0 failed
+   scan_shift: 22 passed, 0 failed
+   xcheck: 74 passed, 0 failed
+
+TP16 gave the three far registers of ``clockgate$_108``'s second leaf a leaf buffer of their own, and the
+top's worst clock pin is no longer a register: 76.9 ps at SS at a clock gate's input on the west strip (TP15:
+84.4 ps at ``u_port3.last``), 33 pins over (42). The flat figures are TP15's but for the top registers' latest
+arrival, 744.6 ps at SS (748.0).
+
+
 Bank run 31 and top run TP15, 25 December
 -----------------------------------------
 

@@ -1,6 +1,63 @@
 Bank sign-off
 =============
 
+Bank run 31, whole run again
+----------------------------
+
+``signoff run signoff/llc_bank.toml --record -j 8`` on the same database, bank run 31 in ``build/llc_bank``,
+at commit ``c1d1a7a`` on 25 December from 19:10, 44 minutes, beside the top's post-route ECO of top run TP16.
+It was made so that the bank's record is no older than the files that the top's ``levels`` check compares
+with it: the run of 12:34 predates commit ``8b38e51``, which changed ``rtl/llc_reset_sync.v``. The verdict is
+the same, check by check, and the 16 figures that it wrote to ``runs/signoff.csv`` equal those of 12:34, so the
+file did not change. The verdict lines, cut at 200 characters, the pending reasons and notes left out:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  size         2 of 2 items passed, 53 s
+   PASS  structure    7 of 7 items passed, 60 s
+   PASS  design       14 of 14 items passed, 61 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  crossings    2 of 2 items passed, 163 s
+   PASS  coverage     3 of 3 items passed, 169 s
+   PASS  bench        14 of 14 items passed, 171 s
+   PASS  equiv        6 of 6 items passed, 200 s
+   PASS  rtl          6 of 6 items passed, 443 s
+   PASS  placement    4 of 4 items passed, 528 s
+   PASS  lvs          7 of 7 items passed, 588 s
+   PASS  parasitics   3 of 3 items passed, 742 s
+   OPEN  electrical   7 of 13 items passed, 742 s
+           fail slew/func/SS: 53 pins over; worst load_slew32915/A 0.2478 ns (at most 0.09), load_slew31947/A 0.2425 ns (at most 0.09)
+           fail slew/func/TT: 34 pins over; worst _45408_/A 0.2256 ns (at most 0.09), load_slew68105/A 0.2241 ns (at most 0.09)
+           fail slew/func/FF: 33 pins over; worst _45408_/A 0.2249 ns (at most 0.09), load_slew68105/A 0.2241 ns (at most 0.09)
+           fail slew/shift/SS: 53 pins over; worst load_slew32915/A 0.2478 ns (at most 0.09), load_slew31947/A 0.2425 ns (at most 0.09)
+           fail slew/shift/TT: 34 pins over; worst _45408_/A 0.2256 ns (at most 0.09), load_slew68105/A 0.2241 ns (at most 0.09)
+           fail slew/shift/FF: 33 pins over; worst _45408_/A 0.2249 ns (at most 0.09), load_slew68105/A 0.2241 ns (at most 0.09)
+   OPEN  slack        35 of 36 items passed, 746 s
+           fail setup/func/SS: -0.02106 ns (at least 0), axi_wready to u_axi_master.axi_wstrb[4]$_DFFE_PP_/D; 147 of 23914 endpoints miss, by 2.456 ns in all
+   PASS  corners      11 of 11 items passed, 746 s
+   PASS  grid         7 of 7 items passed, 981 s
+   PASS  exceptions   3 of 3 items passed, 1717 s
+   PASS  constrained  19 of 19 items passed, 1718 s
+   PASS  clocks       10 of 10 items passed, 1718 s
+   PASS  sdc          22 of 22 items passed, 1719 s
+   PASS  power        3 of 3 items passed, 1938 s
+   PASS  routing      6 of 6 items passed, 2124 s
+   PASS  gatesim      22 of 22 items passed, 2184 s
+   PASS  macros       15 of 15 items passed, 2235 s
+   PASS  ir           2 of 2 items passed, 2334 s
+   PASS  mutants      3 of 3 items passed, 2513 s
+   PASS  drc          3 of 3 items passed, 2670 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   N/A   goals        no [[goal]] has a bound
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   figures: bench_read_hit_latency_cycles=8 bench_port_beat_rate_pct=94.8 bench_steady_start_ns=2132 bench_steady_end_ns=5660 synth_cells=28634 die_area_um2=60064 core_area_um2=58988 cell_area_um2=10122 
+   SIGNOFF OPEN llc_bank (not signed off): 25 passed; open: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+
 Bank run 31, whole run
 ----------------------
 
