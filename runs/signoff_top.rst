@@ -1,6 +1,51 @@
 Top sign-off
 ============
 
+Top run TP16, first whole run (killed)
+--------------------------------------
+
+``signoff run signoff/llc_top.toml --record -j 14`` on top run TP16 (make's top flow at commit ``3a70af7`` on
+bank run 31's views), at that commit on 25 December from 20:02. The machine's out-of-memory killer ended it at
+about 22:05: the run's own process had grown to 34 GB while a partial clocks run of the same layout (started
+at 22:00 from another checkout, to show the clocks check with the stale pending row removed) and a clean
+checkout's top flow ran beside it. Its log up to then, cut at 200 characters, the notes left out; no report
+was written, and the second whole run emptied its folder:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   PASS  size         2 of 2 items passed, 86 s
+   PASS  design       14 of 14 items passed, 94 s
+   PASS  structure    7 of 7 items passed, 118 s
+   PASS  bench        15 of 15 items passed, 196 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  coverage     3 of 3 items passed, 342 s
+   PASS  crossings    7 of 7 items passed, 366 s
+   PASS  equiv        6 of 6 items passed, 404 s
+   PASS  placement    4 of 4 items passed, 588 s
+   PASS  rtl          6 of 6 items passed, 687 s
+   PASS  gatesim      22 of 22 items passed, 961 s
+   PASS  mutants      3 of 3 items passed, 1010 s
+   PASS  grid         7 of 7 items passed, 2099 s
+   PASS  macros       7 of 7 items passed, 2116 s
+   PASS  parasitics   3 of 3 items passed, 2133 s
+   PASS  electrical   13 of 13 items passed, 2135 s
+   PASS  slack        42 of 42 items passed, 2144 s
+   PASS  corners      11 of 11 items passed, 2168 s
+   PASS  power        4 of 4 items passed, 2333 s
+   PASS  ir           2 of 2 items passed, 5072 s
+   PASS  exceptions   3 of 3 items passed, 6661 s
+   FAIL  clocks       16 of 17 items passed, 6662 s
+           fail pending/slew/*: nothing fails under the pending row llc_top:clocks:slew/*: remove the row
+   PASS  constrained  19 of 19 items passed, 6663 s
+   PASS  sdc          23 of 23 items passed, 6683 s
+
+Clocks failed only on the pending row for the register clock pins' slew at TT, which matched nothing once
+TP16 had mended those pins; the row was removed (commit ``6fd608e``) and a second whole run started at 22:28.
+
+
 Top run TP9, whole run
 ----------------------
 
