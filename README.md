@@ -21,7 +21,7 @@ in TP9 and TP15 (71.8 ps at TT against 60) under the limit. `make bank-views top
 netlists, final DEFs, SPEFs and the bank's timing views and LEF are byte for byte those of bank run 31 and
 TP16, and its GDS files differ only in the dates in their record headers.
 TP16's first whole run (from 20:02) was killed by the machine's out-of-memory killer at about 22:05, when its
-process had reached 34 GB beside a partial clocks run that was started too early; by then 23 checks had
+process had reached 34 GB beside a partial clocks run that was started too early and a clean checkout's top flow; by then 23 checks had
 passed, slack (42 of 42 items, both modes, SS, TT and FF), electrical (13 of 13), IR, exceptions, constrained
 and SDC among them, and clocks had passed every item but one: the pending row for the clock pins' slew, which
 then matched nothing and was removed (commit `6fd608e`). Its second whole run started at 22:28 at that commit.
