@@ -47,6 +47,10 @@ insertion lines left out (those are as for run 31 below):
    scan_shift: 22 passed, 0 failed
    xcheck: 74 passed, 0 failed
 
+After the top's whole run of 22:28, ``make own-floorplan-ir`` (same folder, 26 December 01:11) passed all 14
+items: the IR split is 1.746% on VDD (bank 0.636 plus top 1.110) and 1.602% on VSS (0.652 plus 0.949), against
+2%.
+
 TP16 gave the three far registers of ``clockgate$_108``'s second leaf a leaf buffer of their own, and the
 top's worst clock pin is no longer a register: 76.9 ps at SS at a clock gate's input on the west strip (TP15:
 84.4 ps at ``u_port3.last``), 33 pins over (42). The flat figures are TP15's but for the top registers' latest

@@ -1,6 +1,65 @@
 Top sign-off
 ============
 
+Top run TP16, whole run
+-----------------------
+
+``signoff run signoff/llc_top.toml --record -j 14`` on top run TP16 (make's top flow at commit ``3a70af7`` on
+bank run 31's views and GDS; bank run 31's whole run of 19:10 under build/signoff/llc_bank), started at commit
+``6fd608e`` on 25 December at 22:28, 2 hours 36 minutes, alone but for a CI run in its first quarter of an
+hour; later commits changed only records, the README, a picture and the pending list's texts while it ran. Its
+figures replaced TP9's in ``runs/signoff.csv``. The verdict lines, cut at 200 characters, the pending reasons and
+notes left out:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 71 s
+   PASS  structure    7 of 7 items passed, 98 s
+   PASS  design       14 of 14 items passed, 110 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  bench        15 of 15 items passed, 143 s
+   PASS  coverage     3 of 3 items passed, 290 s
+   PASS  crossings    7 of 7 items passed, 316 s
+   PASS  equiv        6 of 6 items passed, 346 s
+   PASS  placement    4 of 4 items passed, 483 s
+   PASS  rtl          6 of 6 items passed, 576 s
+   PASS  gatesim      22 of 22 items passed, 847 s
+   PASS  mutants      3 of 3 items passed, 1284 s
+   PASS  parasitics   3 of 3 items passed, 1898 s
+   PASS  electrical   13 of 13 items passed, 1900 s
+   PASS  slack        42 of 42 items passed, 1924 s
+   PASS  power        4 of 4 items passed, 1954 s
+   PASS  corners      11 of 11 items passed, 1957 s
+   PASS  grid         7 of 7 items passed, 2299 s
+   PASS  macros       7 of 7 items passed, 3421 s
+   PASS  ir           2 of 2 items passed, 4492 s
+   PASS  exceptions   3 of 3 items passed, 5712 s
+   PASS  clocks       16 of 16 items passed, 5713 s
+   PASS  constrained  19 of 19 items passed, 5714 s
+   PASS  sdc          23 of 23 items passed, 5735 s
+   PASS  lvs          7 of 7 items passed, 6436 s
+   PASS  routing      6 of 6 items passed, 9301 s
+   PASS  drc          3 of 3 items passed, 9332 s
+   OPEN  levels       0 of 1 items passed, 0 s
+           fail llc_bank: build/signoff/llc_bank/report.json says OPEN
+   OPEN  goals        1 of 2 items passed, 0 s
+           fail bench_port_beat_rate_pct: 94.8 (at least 100)
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   figures: bench_read_hit_latency_cycles=8 bench_port_beat_rate_pct=94.8 bench_steady_start_ns=2132 bench_steady_end_ns=5660 synth_cells=36230 die_area_um2=7.0522e+05 core_area_um2=1.9999e+05 cell_area_
+   SIGNOFF OPEN llc_top (not signed off): 27 passed; open: levels, goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every check that is not open passes: slack (setup +1.3 ps at SS, ``port2_req_strobe[1]`` into
+``u_port2.strobe[1]``; hold +2.3 ps at FF, ``g_axi[7].u_r.entry1[111]`` into ``u_bank7/axi_rdata[110]``; output
+setup +75.1 ps, output hold +48.9 ps), clocks (every register clock pin within 60 ps at TT), electrical, IR
+(VDD 1.110% at ``hold772015`` by the east edge, VSS 0.949% at ``u_bank6``), power 288.2 mW at TT on the workload
+run, DRC (258 rules), LVS and routing. Open are ``levels`` (the bank's whole run is OPEN) and the beat-rate goal,
+both in ``signoff/pending``.
+
+
 Top run TP16, first whole run (killed)
 --------------------------------------
 

@@ -20,30 +20,29 @@ in TP9 and TP15 (71.8 ps at TT against 60) under the limit. `make bank-views top
 `3a70af7` rebuilt both levels from synthesis in 2 hours 10 minutes (20:08 to 22:18, 4 and 8 threads): its
 netlists, final DEFs, SPEFs and the bank's timing views and LEF are byte for byte those of bank run 31 and
 TP16, and its GDS files differ only in the dates in their record headers.
-TP16's first whole run (from 20:02) was killed by the machine's out-of-memory killer at about 22:05, when its
-process had reached 34 GB beside a partial clocks run that was started too early and a clean checkout's top flow; by then 23 checks had
-passed, slack (42 of 42 items, both modes, SS, TT and FF), electrical (13 of 13), IR, exceptions, constrained
-and SDC among them, and clocks had passed every item but one: the pending row for the clock pins' slew, which
-then matched nothing and was removed (commit `6fd608e`). Its second whole run started at 22:28 at that commit.
-The last whole run that ended is TP9's (flow at commit `8b38e51`, 25 December 14:27, FAIL, 23 checks pass, DRC,
-LVS, routing and IR among them); TP16 differs from it by the three fixes that TP9 called for (scan outputs'
-repeater chains, an unmatched SDC bound taken out, and the ECO's clock repeater and far-group buffer).
-Excerpts are in `runs/` (`runs/signoff_top.rst`, `runs/signoff_bank.rst`, `runs/own_checks.rst`). The pictures
+TP16's whole run on 25 December from 22:28 (commit `6fd608e`) is **OPEN**: 27 checks pass, slack, clocks,
+electrical, IR, DRC, LVS and routing among them; open, and listed in `signoff/pending`, are only `levels` (the
+bank's run is OPEN) and the beat-rate goal. A first whole run from 20:02 had been killed by the machine's
+out-of-memory killer at about 22:05 (its process at 34 GB beside a partial clocks run and a clean checkout's
+top flow that were started beside it), after 23 checks had passed and clocks had failed only on the pending
+row of the now mended pins, which was removed (commit `6fd608e`).
+The figures in this README come from bank run 31 and top run TP16 (layouts of commit `3a70af7`, whole runs at
+commits `c1d1a7a` and `6fd608e`) unless a row names another run. Excerpts are in `runs/` (`runs/signoff_top.rst`, `runs/signoff_bank.rst`, `runs/own_checks.rst`). The pictures
 show bank run 31 and top run TP16.
 
 ## Targets
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C, derated, 35 ps uncertainty | 1,176 ps | bank: setup -21.1 ps (147 endpoints, all W registers from `axi_wready`); top: met in both modes at SS, TT and FF in TP16 (+1.3 ps at SS, `port2_req_strobe[1]` into `u_port2.strobe[1]`), and the banks' minimum period | whole run on bank run 31; slack check of TP16's second whole run |
-| hold at SS, TT and FF, 8 ps uncertainty | no violation | bank: passes in both modes (+10.0 ps); top: passes (+2.3 ps at FF, `u_bank7/axi_rdata[110]`) | whole run on bank run 31; slack check of TP16's second whole run |
+| core clock at SS 0.63 V 100 C, derated, 35 ps uncertainty | 1,176 ps | bank: setup -21.1 ps (147 endpoints, all W registers from `axi_wready`); top: met in both modes at SS, TT and FF in TP16 (+1.3 ps at SS, `port2_req_strobe[1]` into `u_port2.strobe[1]`), and the banks' minimum period | whole runs on bank run 31 and top run TP16 |
+| hold at SS, TT and FF, 8 ps uncertainty | no violation | bank: passes in both modes (+10.0 ps); top: passes (+2.3 ps at FF, `u_bank7/axi_rdata[110]`) | whole runs on bank run 31 and top run TP16 |
 | flat timing, aging derate on every path | no violation | setup -78.7 ps at SS, hold -65.5 ps at SS and -60.1 ps at FF (the clk output ports `axi*_wdata`, whose budget, read flat, counts from the banks' registers, clocked 85 to 92 ps after the top's) | own check on runs 31 and TP16 |
 | insertion delay, clk pin to any flop or SRAM | at most 590 ps | 815.3 ps flat at SS, 566.1 ps at FF; bank 354.2 ps inside at SS; top 479.3 ps to the bank pins at SS | own check on runs 31 and TP16 |
 | skew | within 100 ps | 143.4 ps flat at SS; top bank pins 9.5 ps; top registers to the banks' mean 91.7 ps | own check on runs 31 and TP16 |
-| clock slew | 60 ps | bank 114.6 ps at a trunk buffer (22 pins over at SS); top 76.9 ps at a clock gate's input (33 pins over at SS); sign-off's clocks check on TP16: every register clock pin within 60 ps at TT (TP15: 3 pins, 71.8 ps) | own check on runs 31 and TP16; TP16's first whole run |
-| data transition | 90 ps | bank 53 pins over at SS; top: none at any corner in TP16 | whole run on bank run 31; electrical check of TP16's second whole run |
+| clock slew | 60 ps | bank 114.6 ps at a trunk buffer (22 pins over at SS); top 76.9 ps at a clock gate's input (33 pins over at SS); sign-off's clocks check on TP16: every register clock pin within 60 ps at TT (TP15: 3 pins, 71.8 ps) | own check on runs 31 and TP16; whole run on TP16 |
+| data transition | 90 ps | bank 53 pins over at SS; top: none at any corner in TP16 | whole runs on bank run 31 and top run TP16 |
 | SLVT share | at most 35% | bank 18.4%, top 32.2% | own check on runs 31 and TP16 |
-| static IR drop | 2% per rail, bank 0.7%, top 1.3% | bank 0.636% VDD, 0.652% VSS; top 1.030% VDD, 0.949% VSS (with the banks at run 31's 31.27 mW) | whole runs on bank run 31 and top run TP9 |
+| static IR drop | 2% per rail, bank 0.7%, top 1.3% | bank 0.636% VDD, 0.652% VSS; top 1.110% VDD, 0.949% VSS (with the banks at run 31's 31.27 mW); split 1.746% and 1.602% against 2% | whole runs on bank run 31 and top run TP16; own check |
 | read-hit latency | at most 9 cycles | 8 | bench workload run |
 | port beat rate | 100% | 94.8% (lowest port, Verilator) | bench workload run |
 | mutants caught | 26 of 30, control 14 of 20 | bank 27 and 19, top 28 and 20 | `runs/mutants.rst` |
@@ -52,16 +51,15 @@ show bank run 31 and top run TP16.
 
 ## What is closed and what is open
 
-Closed at the top on TP16 by its first whole run, which was killed before its end (see above): lock, size,
-design, structure, bench, coverage, crossings, equivalence, placement, rtl, gate simulation, mutants, grid,
-macros, parasitics, electrical (slew, capacitance, fanout and port buffers), slack (setup, hold and the banks'
-minimum period in both modes at SS, TT and FF), corners, power, IR drop, exceptions, constrained and SDC, and
-every item of clocks (the tree, port skew at every corner, clock pin slew at TT). Closed at the top by TP9's
-whole run and not yet run on TP16: LVS, routing and DRC. Closed at the bank by its whole run on run 31: lock,
-design, bench, coverage, mutants, gate simulation, size, equivalence, structure, crossings, placement, macros,
-grid, routing, power (31.27 mW), IR drop, DRC, LVS, corners, parasitics, clocks, SDC, constraints, exceptions,
-port buffers and hold. The project's SLVT share, cell kinds, scan shift (all 28 chains) and four-state checks
-pass on runs 31 and TP16, and so do the outline, utilization and floorplan items of its floorplan check.
+Closed at the top by TP16's whole run: lock, size, structure, design, bench, coverage, crossings, equivalence,
+placement, rtl, gate simulation, mutants, parasitics, electrical (slew, capacitance, fanout and port buffers),
+slack (setup, hold and the banks' minimum period in both modes at SS, TT and FF), power (288.2 mW), corners,
+grid, macros, IR drop, exceptions, clocks (the tree, port skew at every corner, clock pin slew at TT),
+constrained, SDC, LVS, routing and DRC. Closed at the bank by its whole run on run 31: lock, design, bench,
+coverage, mutants, gate simulation, size, equivalence, structure, crossings, placement, macros, grid, routing,
+power (31.27 mW), IR drop, DRC, LVS, corners, parasitics, clocks, SDC, constraints, exceptions, port buffers and
+hold. The project's SLVT share, cell kinds, scan shift (all 28 chains), four-state and floorplan and IR split
+checks pass on runs 31 and TP16.
 
 Open, each listed in `signoff/pending` with its figure:
 
@@ -74,7 +72,7 @@ Open, each listed in `signoff/pending` with its figure:
   is bounded by the port skew limit to about 13 ps.
 - Bank slew (53 pins at SS): buffers of the ECO's slew repair whose routes detour up to 180 um around the
   corner of the SRAM column at (249, 31) um, the most crowded part of the bank: the bottom strip under the SRAM
-  rows, where the bank's global route already ran one or two tracks over in horizontal gcells at x 244 to 250 um.
+  rows, where the bank's global route already ran one or two tracks over in horizontal gcells at x 225 to 250 um, y 0 to 50 um.
   Its cure is in the bank's floorplan, which needs the bank and then the top rebuilt and run again.
 - Clock slew in the project's check at every tree pin (bank 114.6 ps, top 76.9 ps at a clock gate's input),
   insertion delay (815.3 ps flat against 590), flat skew (143.4 ps against 100) and flat timing (setup -78.7 ps,
@@ -83,15 +81,13 @@ Open, each listed in `signoff/pending` with its figure:
   run off M6-M7.
 - `levels` at the top stays open while the bank's run is not PASS.
 - The beat-rate goal (94.8% against 100%), limited by the bank's two line slots.
-- The IR item of the project's floorplan check, which reads the top's whole run, could not run on TP16 (see
-  `runs/own_checks.rst`).
 - The mutants check simulates the request queue as written, with no mutant inside, because Verilator 5.046
   miscomputes Yosys's rewrite of its lane write. Survivors remain with reasons in `runs/mutants.rst`.
 
 `make signoff` from a clean checkout has still not run to the end in one go. Its layout part has: `make
 bank-views top-gds` from a fresh clone of commit `3a70af7` (above) gave both levels byte for byte. Its sign-off
-part reads those same files, and its runs are the whole runs above (the bank's of 19:10, the top's from 22:28);
-the two together need about five hours here, the top's DRC three of them.
+part reads those same files, and its runs are the whole runs above (the bank's of 19:10, 44 minutes, and the
+top's from 22:28, 2 hours 36 minutes).
 
 ## Building and testing
 
