@@ -219,9 +219,9 @@ after edge 8 and is sampled by the requester at edge 9. The read-hit latency is
 8 cycles, the number of the edge after which the port drives the first beat, and
 the bound is 9. It holds without contention, which means no other request in the
 bank's queue or tag pipeline, both of the bank's line slots free, and no other
-response for the same port. Under the same conditions a write hit is
-acknowledged after edge 9, counting edge 0 as the edge at which the port takes
-the write's fourth beat.
+response for the same port. Under the same conditions the port drives a write
+hit's acknowledgment after edge 8, counting edge 0 as the edge at which the port
+takes the write's fourth beat.
 
 Each port takes at most one request beat a cycle and drives at most one response
 beat a cycle. A bank starts at most one request every four cycles, which is one

@@ -7,13 +7,11 @@ times, 19 SRAM macros each) and a top (`llc_top`) with the crossbars, the regist
 
 ![The top after routing, eight banks about the spine](doc/images/top_routed.png)
 
-**Status: not signed off.** Both levels are routed to GDS, with their hand-off views. The RTL was frozen at
-commit `7795a71`; the changes since, each with its report in the commit, put copies of the core reset beside
-the banks and the AXI4 slices (commits `965bd8e`, `2eacd5a`, `a597d09`), took the scan-mode bypass off the east
-AXI4 gates' reset stage (`8b38e51`, review finding LR-7), and mended two reported faults (`bc72325`): a
-write-back error is now reported from its recorded B, so STATUS shows it within 4 APB periods (the bench's
-`wb_error_timing` test failed before and passes after), and the table copy and the core's capture load under
-enables made of registers alone, so that an APB or core reset falling at a copy can no longer tear the table.
+**Status: not signed off.** Both levels are routed to GDS, with their hand-off views. A write-back error is
+reported from its recorded B, so STATUS shows it at most 4 `apb_clk` periods after the B handshake, and the
+table copy and the core's capture load under enables made of registers alone, so that each copy takes the whole
+table at one instant whichever reset falls (Kayonza-LLC interface, sections Registers and Configuration as seen
+from software; the bench's `wb_error_timing` and `config_copy` tests).
 
 Both levels were laid out again from synthesis on 26 December on this RTL. The bank is bank run 34, what the
 committed bank flow makes; its whole run at commit `55ba0cf` is **OPEN**: 25 checks pass, setup (-36.4 ps) and
