@@ -21,8 +21,13 @@ BANK_CONSTRAINTS := constraints/$(BANK)_func.sdc constraints/$(BANK)_shift.sdc
 TOP_CONSTRAINTS := constraints/$(TOP)_func.sdc constraints/$(TOP)_shift.sdc
 
 # NETLISTS
+# The layouts start from the base netlists (BASE NETLISTS below).
 BANK_NETLIST := $(BUILD)/$(BANK)/synth/$(BANK).v
 TOP_NETLIST := $(BUILD)/$(TOP)/synth/$(TOP).v
+BASE_RTL_DIR := $(BUILD)/base_rtl
+BASE_PATCH := flow/mend/base_rtl.patch
+BANK_BASE_NETLIST := $(BUILD)/$(BANK)/base/synth/$(BANK).v
+TOP_BASE_NETLIST := $(BUILD)/$(TOP)/base/synth/$(TOP).v
 
 include tools/tools.mk
 -include scripts/signoff/checks.mk
@@ -71,6 +76,9 @@ $(TOP_NETLIST): LEVEL_RTL = $(TOP_RTL)
 $(TOP_NETLIST): LEVEL_SDC = constraints/$(TOP)_func.sdc
 $(TOP_NETLIST): LEVEL_MACRO_LIBS = $(BANK_LIB)
 $(TOP_NETLIST): LEVEL_BLACKBOXES = $(BANK)
+# The table copy and the core's table load through multiplexers, as in the base netlist that the layout is
+# made from, so that the mend changes only their enables.
+$(TOP_NETLIST): LEVEL_GATE_EXCEPT = u_config_sync.table_copy* u_config_sync.table_q*
 $(TOP_NETLIST): $(BUILD)/$(TOP)/synth.sum
 	$(synthesize_level)
 
@@ -78,6 +86,49 @@ synth-bank: $(BANK_NETLIST)
 synth-top: $(TOP_NETLIST)
 synth: synth-bank synth-top
 .PHONY: synth synth-bank synth-top
+
+# BASE NETLISTS
+# Both layouts are made from the RTL before its last two changes (flow/mend/base_rtl.patch, applied to a copy
+# in the build folder) and take those changes as a mend of the routed database, with the netlists above as
+# the reference (flow/mend/mend.py). The top's base netlist reads the bank's base Liberty.
+BASE_RTL_FILES := $(addprefix $(BASE_RTL_DIR)/,$(sort $(BANK_RTL) $(TOP_RTL)))
+BANK_BASE_LIB = $(BANK_BASE_LIB_SLOW)
+
+$(BUILD)/base_rtl.sum: private STAMP_FILES = $(sort $(BANK_RTL) $(TOP_RTL)) $(BASE_PATCH)
+$(BASE_RTL_FILES) &: $(BUILD)/base_rtl.sum
+	rm -rf $(BASE_RTL_DIR) && mkdir -p $(BASE_RTL_DIR)
+	cp --parents $(sort $(BANK_RTL) $(TOP_RTL)) $(BASE_RTL_DIR)/
+	patch -s -p1 -d $(BASE_RTL_DIR) < $(BASE_PATCH)
+
+$(BUILD)/$(BANK)/base/synth.sum: $(addprefix $(BASE_RTL_DIR)/,$(BANK_RTL))
+$(BUILD)/$(BANK)/base/synth.sum: private STAMP_FILES = $(addprefix $(BASE_RTL_DIR)/,$(BANK_RTL)) $(BANK_CONSTRAINTS) \
+  $(GRADE) tools/synth.tcl $(SYNTH_LIBS) $(SYNTH_MACRO_LIBS) $(SYNTH_LEFS)
+$(BUILD)/$(BANK)/base/synth.sum: private export STAMP_SETTINGS = $(SYNTH_SETTINGS)
+
+$(BANK_BASE_NETLIST): LEVEL_TOP = $(BANK)
+$(BANK_BASE_NETLIST): LEVEL_RTL = $(addprefix $(BASE_RTL_DIR)/,$(BANK_RTL))
+$(BANK_BASE_NETLIST): LEVEL_SDC = constraints/$(BANK)_func.sdc
+$(BANK_BASE_NETLIST): LEVEL_MACRO_LIBS = $(SYNTH_MACRO_LIBS)
+$(BANK_BASE_NETLIST): LEVEL_BLACKBOXES =
+$(BANK_BASE_NETLIST): LEVEL_GATE_EXCEPT = u_axi_master.axi_*
+$(BANK_BASE_NETLIST): $(BUILD)/$(BANK)/base/synth.sum
+	$(synthesize_level)
+
+$(BUILD)/$(TOP)/base/synth.sum: $(addprefix $(BASE_RTL_DIR)/,$(TOP_RTL)) $(BANK_BASE_LIB)
+$(BUILD)/$(TOP)/base/synth.sum: private STAMP_FILES = $(addprefix $(BASE_RTL_DIR)/,$(TOP_RTL)) $(TOP_CONSTRAINTS) $(GRADE) \
+  tools/synth.tcl $(SYNTH_LIBS) $(SYNTH_LEFS) $(BANK_BASE_LIB)
+$(BUILD)/$(TOP)/base/synth.sum: private export STAMP_SETTINGS = $(SYNTH_SETTINGS)
+
+$(TOP_BASE_NETLIST): LEVEL_TOP = $(TOP)
+$(TOP_BASE_NETLIST): LEVEL_RTL = $(addprefix $(BASE_RTL_DIR)/,$(TOP_RTL))
+$(TOP_BASE_NETLIST): LEVEL_SDC = constraints/$(TOP)_func.sdc
+$(TOP_BASE_NETLIST): LEVEL_MACRO_LIBS = $(BANK_BASE_LIB)
+$(TOP_BASE_NETLIST): LEVEL_BLACKBOXES = $(BANK)
+$(TOP_BASE_NETLIST): $(BUILD)/$(TOP)/base/synth.sum
+	$(synthesize_level)
+
+synth-base: $(BANK_BASE_NETLIST) $(TOP_BASE_NETLIST)
+.PHONY: synth-base
 
 # EQUIVALENCE
 # The layout's flow can point BANK_EQUIV_NETLIST at its last netlist; the hints stay those of synthesis.
@@ -124,9 +175,32 @@ $(TOP_EQUIV): $(BUILD)/$(TOP)/equiv.sum
 	$(check_equivalence)
 	@touch $@
 
+# The bank's layout before its mend holds the base netlist, checked against the base RTL.
+BANK_BASE_EQUIV_NETLIST ?= $(BANK_BASE_NETLIST)
+BANK_BASE_EQUIV := $(BUILD)/$(BANK)/base/equiv/pass
+
+$(BUILD)/$(BANK)/base/equiv.sum: $(BANK_BASE_EQUIV_NETLIST) $(BANK_BASE_NETLIST)
+$(BUILD)/$(BANK)/base/equiv.sum: private STAMP_FILES = $(BANK_BASE_EQUIV_NETLIST) $(addprefix $(BASE_RTL_DIR)/,$(BANK_RTL)) \
+  $(EQUIV_JOBS)/$(BANK).yaml $(EQUIV_JOBS)/drop_ports.tcl $(SYNTH_LIBS) $(SYNTH_MACRO_LIBS)
+$(BUILD)/$(BANK)/base/equiv.sum: private STAMP_TREES = $(BUILD)/$(BANK)/base/synth/hints
+$(BUILD)/$(BANK)/base/equiv.sum: private export STAMP_SETTINGS = $(EQUIV_SETTINGS)
+
+$(BANK_BASE_EQUIV): LEVEL_TOP = $(BANK)
+$(BANK_BASE_EQUIV): LEVEL_RTL = $(addprefix $(BASE_RTL_DIR)/,$(BANK_RTL))
+$(BANK_BASE_EQUIV): LEVEL_NETLIST = $(BANK_BASE_EQUIV_NETLIST)
+$(BANK_BASE_EQUIV): LEVEL_STAGES = $(BUILD)/$(BANK)/base/synth/hints
+$(BANK_BASE_EQUIV): LEVEL_MACRO_LIBS = $(SYNTH_MACRO_LIBS)
+$(BANK_BASE_EQUIV): LEVEL_BLACKBOXES =
+$(BANK_BASE_EQUIV): LEVEL_CLOCKS = 'clk'
+$(BANK_BASE_EQUIV): LEVEL_JOB = $(BANK).yaml
+$(BANK_BASE_EQUIV): $(BUILD)/$(BANK)/base/equiv.sum
+	$(check_equivalence)
+	@touch $@
+
 equiv-bank: $(BANK_EQUIV)
+equiv-bank-base: $(BANK_BASE_EQUIV)
 equiv-top: $(TOP_EQUIV)
-.PHONY: equiv-bank equiv-top
+.PHONY: equiv-bank equiv-bank-base equiv-top
 
 # EARLY SIGN-OFF
 # Each level's constraints against its limits, on the placed design where the layout's flow names one.
@@ -155,7 +229,7 @@ ci-function:
 
 ci-layout:
 	@test -n "$(CI_LAYOUT)" || { echo "ci: the layout flow names no CI_LAYOUT targets" >&2; exit 1; }
-	$(MAKE) --no-print-directory THREADS=$(CI_THREADS) $(CI_LAYOUT) equiv-bank early
+	$(MAKE) --no-print-directory THREADS=$(CI_THREADS) $(CI_LAYOUT) equiv-bank-base equiv-bank early
 
 ci:
 	$(MAKE) --no-print-directory -j 2 ci-function ci-layout

@@ -129,6 +129,11 @@ export BANK_FILL_CELLS    = $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5
 BANK_COMMON = flow/common/bank_setup.tcl flow/common/bank_pins.tcl tools/layout_hooks.tcl
 BANK_FINAL  = $(BANK_BUILD)/final
 BANK_VIEWS  = $(BANK_BUILD)/views
+BANK_BASE_FINAL = $(BANK_BUILD)/base/final
+BANK_BASE_VIEWS = $(BANK_BUILD)/base/views
+BANK_BASE_LEF = $(BANK_BASE_VIEWS)/llc_bank.lef
+BANK_BASE_LIB_SLOW = $(BANK_BASE_VIEWS)/llc_bank_ss.lib
+BANK_BASE_LIB_FAST = $(BANK_BASE_VIEWS)/llc_bank_ff.lib
 
 # CONTENT STAMPS
 # Each stage depends on a stamp (the Makefile's %.sum rule) of its scripts, its input database
@@ -148,10 +153,11 @@ endef
 BANK_INPUTS = $(BANK_SDC) $(GRADE)
 
 # PLACEMENT STAGES
-$(eval $(call bank_stamp,1_floorplan,flow/bank/floorplan.tcl $(BANK_COMMON),$(BANK_NETLIST) $(BANK_INPUTS)))
+# The layout is made from the base netlist (the Makefile's BASE NETLISTS) and mended after its last stage.
+$(eval $(call bank_stamp,1_floorplan,flow/bank/floorplan.tcl $(BANK_COMMON),$(BANK_BASE_NETLIST) $(BANK_INPUTS)))
 $(BANK_BUILD)/1_floorplan.odb: $(BANK_BUILD)/1_floorplan.sum
 	mkdir -p $(BANK_BUILD)/logs $(BANK_BUILD)/reports
-	$(PNR) flow/bank/floorplan.tcl > $(BANK_BUILD)/logs/1_floorplan.log 2>&1
+	BANK_NETLIST=$(BANK_BASE_NETLIST) $(PNR) flow/bank/floorplan.tcl > $(BANK_BUILD)/logs/1_floorplan.log 2>&1
 
 $(eval $(call bank_stamp,2_power_grid,flow/bank/power_grid.tcl $(BANK_COMMON),$(BANK_BUILD)/1_floorplan.odb $(BANK_INPUTS)))
 $(BANK_BUILD)/2_power_grid.odb: $(BANK_BUILD)/2_power_grid.sum
@@ -212,9 +218,20 @@ $(BANK_BUILD)/9_eco.odb: $(BANK_BUILD)/9_eco.sum
 	  $(PNR) flow/bank/eco.tcl > $(BANK_BUILD)/logs/9_eco.log 2>&1
 
 $(eval $(call bank_stamp,10_finish,flow/bank/finish.tcl $(BANK_COMMON),$(BANK_BUILD)/9_eco.odb $(BANK_INPUTS)))
-$(BANK_BUILD)/10_finish.odb $(BANK_FINAL)/llc_bank.def $(BANK_FINAL)/llc_bank.v $(BANK_FINAL)/llc_bank.lef &: \
+$(BANK_BUILD)/10_finish.odb $(BANK_BASE_FINAL)/llc_bank.def $(BANK_BASE_FINAL)/llc_bank.v $(BANK_BASE_FINAL)/llc_bank.lef &: \
   $(BANK_BUILD)/10_finish.sum
 	$(PNR) flow/bank/finish.tcl > $(BANK_BUILD)/logs/10_finish.log 2>&1
+
+# MEND
+# The RTL's changes since the base netlist, copied from the synthesized netlist into the routed database
+# (flow/mend/mend.py): the registers in BANK_MEND_CONES have a new D function.
+export BANK_MEND_CONES = u_writeback.wb_error$$_DFF_P_
+BANK_MEND_SCRIPTS = flow/bank/mend.tcl flow/mend/mend.py flow/mend/dump.tcl flow/mend/apply.tcl flow/mend/route.tcl
+$(eval $(call bank_stamp,11_mend,$(BANK_MEND_SCRIPTS) $(BANK_COMMON),$(BANK_BUILD)/10_finish.odb $(BANK_NETLIST) $(BANK_INPUTS)))
+$(BANK_BUILD)/11_mend.odb $(BANK_FINAL)/llc_bank.def $(BANK_FINAL)/llc_bank.v $(BANK_FINAL)/llc_bank.lef &: \
+  $(BANK_BUILD)/11_mend.sum
+	BANK_CORNERS='$(BANK_REPAIR_CORNERS)' BANK_MEND_NETLIST=$(BANK_NETLIST) PYTHON_EXE=$(PYTHON_EXE) $(PNR) flow/bank/mend.tcl > $(BANK_BUILD)/logs/11_mend.log 2>&1 \
+	  || { tail -20 $(BANK_BUILD)/logs/11_mend.log; exit 1; }
 
 # GDS
 # The kit ships no layout of the fakeram macros, which stay black boxes.
@@ -222,6 +239,18 @@ BANK_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach flavor,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
   $(foreach macro,$(BANK_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 BANK_CELL_GDS = $(foreach flavor,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+
+# The base netlist with the same mend: the netlist that the layout implements, which sign-off takes as the
+# synthesized one.
+BANK_MENDED_NETLIST = $(BANK_BUILD)/synth_mended/llc_bank.v
+$(eval $(call bank_stamp,synth_mended,flow/mend/netlist.tcl flow/mend/mend.py flow/mend/dump.tcl flow/mend/apply.tcl,\
+  $(BANK_BASE_NETLIST) $(BANK_NETLIST) $(BANK_LEFS)))
+$(BANK_BUILD)/synth_mended.sum: private export STAMP_SETTINGS = synth_mended BANK_MEND_CONES=$(BANK_MEND_CONES)
+$(BANK_MENDED_NETLIST): $(BANK_BUILD)/synth_mended.sum
+	mkdir -p $(@D)
+	MEND_TOP=llc_bank MEND_TAG=bank MEND_BASE=$(BANK_BASE_NETLIST) MEND_REFERENCE=$(BANK_NETLIST) MEND_OUT=$@ \
+	  MEND_CONES='$(BANK_MEND_CONES)' MEND_LEFS='$(BANK_LEFS)' PYTHON_EXE=$(PYTHON_EXE) \
+	  $(PNR) flow/mend/netlist.tcl > $(@D)/mend.log 2>&1 || { tail -20 $(@D)/mend.log; exit 1; }
 
 $(eval $(call bank_stamp,stream,flow/bank/stream.py,$(BANK_FINAL)/llc_bank.def $(BANK_LEFS) $(BANK_CELL_GDS)))
 $(BANK_FINAL)/llc_bank.gds: $(BANK_BUILD)/stream.sum
@@ -245,16 +274,30 @@ $(BANK_VIEWS)/llc_bank.lef $(BANK_VIEWS)/llc_bank.v: $(BANK_VIEWS)/%: $(BANK_FIN
 	cp $< $@
 
 $(foreach corner,$(BANK_VIEW_CORNERS),$(eval $(call bank_stamp,views_$(corner),flow/bank/views.tcl $(BANK_COMMON),\
-  $(BANK_BUILD)/10_finish.odb $(BANK_VIEW_SDC) $(GRADE))))
+  $(BANK_BUILD)/11_mend.odb $(BANK_VIEW_SDC) $(GRADE))))
 $(BANK_VIEWS)/llc_bank_%.lib $(BANK_VIEWS)/llc_bank_%.spef: $(BANK_BUILD)/views_%.sum
 	mkdir -p $(BANK_VIEWS)
 	BANK_CORNER=$* BANK_SDC=$(BANK_VIEW_SDC) $(PNR) flow/bank/views.tcl > $(BANK_BUILD)/logs/views_$*.log 2>&1
+
+# The base layout's views, for the top's base netlist and layout.
+$(BANK_BASE_VIEWS)/llc_bank.lef: $(BANK_BASE_FINAL)/llc_bank.lef
+	mkdir -p $(@D)
+	cp $< $@
+
+$(foreach corner,ss ff,$(eval $(call bank_stamp,base_views_$(corner),flow/bank/views.tcl $(BANK_COMMON),\
+  $(BANK_BUILD)/10_finish.odb $(BANK_VIEW_SDC) $(GRADE))))
+$(BANK_BASE_VIEWS)/llc_bank_%.lib $(BANK_BASE_VIEWS)/llc_bank_%.spef: $(BANK_BUILD)/base_views_%.sum
+	mkdir -p $(BANK_BASE_VIEWS)
+	BANK_CORNER=$* BANK_SDC=$(BANK_VIEW_SDC) BANK_VIEW_STAGE=10_finish BANK_VIEW_DIR=$(BANK_BASE_VIEWS) \
+	  $(PNR) flow/bank/views.tcl > $(BANK_BUILD)/logs/base_views_$*.log 2>&1
+
+BANK_BASE_VIEW_FILES = $(BANK_BASE_LEF) $(BANK_BASE_LIB_SLOW) $(BANK_BASE_LIB_FAST)
 
 # DELIVERED CONSTRAINTS
 # The functional constraints with their boundary delays as numbers from each corner's final layout
 # (flow/common/deliver_sdc.tcl), and the grade set-up beside them. llc_bank.sdc is the slow corner's.
 $(foreach corner,$(BANK_VIEW_CORNERS),$(eval $(call bank_stamp,views_sdc_$(corner),flow/bank/views_sdc.tcl \
-  flow/common/deliver_sdc.tcl $(BANK_COMMON),$(BANK_BUILD)/10_finish.odb $(BANK_VIEWS)/llc_bank_$(corner).spef $(BANK_INPUTS))))
+  flow/common/deliver_sdc.tcl $(BANK_COMMON),$(BANK_BUILD)/11_mend.odb $(BANK_VIEWS)/llc_bank_$(corner).spef $(BANK_INPUTS))))
 $(BANK_VIEWS)/llc_bank_%.sdc: $(BANK_BUILD)/views_sdc_%.sum
 	BANK_CORNER=$* $(PNR) flow/bank/views_sdc.tcl > $(BANK_BUILD)/logs/views_sdc_$*.log 2>&1
 
@@ -266,7 +309,7 @@ BANK_VIEW_FILES = $(BANK_VIEWS)/llc_bank.lef $(BANK_VIEWS)/llc_bank.v $(BANK_VIE
 
 # REPORTS AND CHECKS
 # Timing, insertion and skew of a stage at one corner, in a session of its own.
-BANK_REPORTED = 6_clock_tree 7_timing_repair 9_detail_route 9_eco 10_finish
+BANK_REPORTED = 6_clock_tree 7_timing_repair 9_detail_route 9_eco 10_finish 11_mend
 bank_report = $(foreach stage,$(1),$(foreach corner,$(BANK_REPAIR_CORNERS),$(BANK_BUILD)/reports/$(stage).$(corner).rpt))
 
 $(BANK_BUILD)/reports/%.ss.rpt: flow/bank/report.tcl flow/common/bank_clock.tcl $(BANK_BUILD)/%.odb
@@ -299,15 +342,23 @@ bank-clock: $(BANK_BUILD)/6_clock_tree.odb $(call bank_report,6_clock_tree)
 bank-repair: $(BANK_BUILD)/7_timing_repair.odb $(call bank_report,7_timing_repair)
 bank-route: $(BANK_BUILD)/9_detail_route.odb $(call bank_report,9_detail_route)
 bank-eco: $(BANK_BUILD)/9_eco.odb $(call bank_report,9_eco)
-bank-final: $(BANK_FINAL)/llc_bank.def $(BANK_FINAL)/llc_bank.gds $(call bank_report,10_finish)
-bank-views: bank-final $(BANK_VIEW_FILES)
+bank-base: $(BANK_BUILD)/10_finish.odb $(call bank_report,10_finish) $(BANK_BASE_VIEW_FILES)
+bank-final: $(BANK_FINAL)/llc_bank.def $(BANK_FINAL)/llc_bank.gds $(call bank_report,11_mend)
+bank-views: bank-base bank-final $(BANK_VIEW_FILES) $(BANK_MENDED_NETLIST)
 bank-images: $(BANK_IMAGE) $(BANK_ROUTED_IMAGE)
 
-.PHONY: bank-check bank-place bank-clock bank-repair bank-route bank-eco bank-final bank-views bank-images
+.PHONY: bank-check bank-place bank-clock bank-repair bank-route bank-eco bank-base bank-final bank-views bank-images
 
 # LEVEL INTERFACE
 # CI takes the bank through placement and its floorplan check; sign-off takes it to its views.
 CI_LAYOUT := bank-place bank-check
 SIGNOFF_LAYOUT := bank-views
 BANK_EARLY := $(BANK_BUILD)/5_detail_place.def
-BANK_EQUIV_NETLIST := $(BANK_BUILD)/5_detail_place.v
+# Equivalence with the RTL: the mended netlist (equiv-bank), and the placed base netlist with the base RTL
+# (equiv-bank-base). The final netlist's is sign-off's (equiv and rtl), and make equiv-bank-final's.
+BANK_BASE_EQUIV_NETLIST := $(BANK_BUILD)/5_detail_place.v
+BANK_EQUIV_NETLIST := $(BANK_MENDED_NETLIST)
+
+equiv-bank-final:
+	$(MAKE) --no-print-directory equiv-bank BANK_EQUIV_NETLIST=$(BANK_FINAL)/llc_bank.v
+.PHONY: equiv-bank-final

@@ -12,13 +12,20 @@ TOP_ROUTE_THREADS ?= 8
 OPENROAD      ?= openroad
 PYTHON_EXE    ?= python3
 
+# The layout is made from the top's base netlist on the bank's base views (the Makefile's BASE NETLISTS) up to
+# 9_finish, and mended after it; the mend and everything after it read the bank's own views.
 TOP_SCRIPTS := flow/top
-TOP_COMMON  := $(TOP_SCRIPTS)/setup.tcl tools/layout_hooks.tcl $(TOP_SDC) constraints/grade.tcl $(BANK_LIB_SLOW) $(BANK_LIB_FAST)
+TOP_COMMON  := $(TOP_SCRIPTS)/setup.tcl tools/layout_hooks.tcl $(TOP_SDC) constraints/grade.tcl $(BANK_BASE_LIB_SLOW) \
+  $(BANK_BASE_LIB_FAST)
+TOP_FINAL_COMMON := $(TOP_SCRIPTS)/setup.tcl tools/layout_hooks.tcl $(TOP_SDC) constraints/grade.tcl $(BANK_LIB_SLOW) \
+  $(BANK_LIB_FAST)
+TOP_BASE_FINAL := $(TOP_BUILD)/base/final
 
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 top_env = TOP_RESULTS=$(TOP_BUILD) TOP_REPORTS=$(TOP_BUILD)/reports THREADS=$(TOP_THREADS) \
-  TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) \
-  BANK_LEF=$(BANK_LEF) BANK_LIB_SLOW=$(BANK_LIB_SLOW) BANK_LIB_FAST=$(BANK_LIB_FAST)
+  TOP_NETLIST=$(TOP_BASE_NETLIST) TOP_SDC=$(TOP_SDC) \
+  BANK_LEF=$(BANK_BASE_LEF) BANK_LIB_SLOW=$(BANK_BASE_LIB_SLOW) BANK_LIB_FAST=$(BANK_BASE_LIB_FAST)
+top_final_env = BANK_LEF=$(BANK_LEF) BANK_LIB_SLOW=$(BANK_LIB_SLOW) BANK_LIB_FAST=$(BANK_LIB_FAST)
 
 # CONTENT STAMPS
 # A stage depends on the stamp of its scripts and inputs (the Makefile's %.sum rule), so a stage is redone when
@@ -26,7 +33,7 @@ top_env = TOP_RESULTS=$(TOP_BUILD) TOP_REPORTS=$(TOP_BUILD)/reports THREADS=$(TO
 define top_stamp
 $$(TOP_BUILD)/$(1).sum: $(2)
 $$(TOP_BUILD)/$(1).sum: private STAMP_FILES = $(2)
-$$(TOP_BUILD)/$(1).sum: private export STAMP_SETTINGS = $(1) $$(TOP_NETLIST) $$(TOP_SDC) $$(BANK_LEF)
+$$(TOP_BUILD)/$(1).sum: private export STAMP_SETTINGS = $(1) $$(TOP_BASE_NETLIST) $$(TOP_SDC) $$(BANK_BASE_LEF)
 endef
 
 # Each stage reads the checkpoint of the one before and writes its own, with a log beside it.
@@ -53,7 +60,7 @@ top-gds: $(TOP_FINAL)/llc_top.gds
 top-clock-reports: $(foreach corner,ss ff,$(foreach stage,planned tree route final,$(TOP_BUILD)/reports/clock_$(corner)_$(stage).rpt))
 top-pictures: doc/images/top_placed.png doc/images/top_routed.png
 
-$(eval $(call top_stamp,1_floorplan,$(TOP_SCRIPTS)/floorplan.tcl $(TOP_SCRIPTS)/pin_order.tcl flow/scan/swap_flops.tcl $(TOP_COMMON) $(TOP_NETLIST) $(BANK_LEF)))
+$(eval $(call top_stamp,1_floorplan,$(TOP_SCRIPTS)/floorplan.tcl $(TOP_SCRIPTS)/pin_order.tcl flow/scan/swap_flops.tcl $(TOP_COMMON) $(TOP_BASE_NETLIST) $(BANK_BASE_LEF)))
 $(TOP_BUILD)/1_floorplan.odb: $(TOP_BUILD)/1_floorplan.sum
 	$(call top_stage,floorplan)
 
@@ -93,7 +100,7 @@ $(TOP_BUILD)/8_detail_route.odb: $(TOP_BUILD)/8_detail_route.sum
 # EXTRACTION FOR THE ECO
 # The routed top goes out as DEF and is extracted in OpenROAD with the kit's via resistances
 # (flow/top/extract.tcl), since the router's own extraction counts no via resistance.
-$(eval $(call top_stamp,8_extract,$(TOP_SCRIPTS)/routed_def.tcl $(TOP_SCRIPTS)/extract.tcl $(TOP_BUILD)/8_detail_route.odb $(BANK_LEF)))
+$(eval $(call top_stamp,8_extract,$(TOP_SCRIPTS)/routed_def.tcl $(TOP_SCRIPTS)/extract.tcl $(TOP_BUILD)/8_detail_route.odb $(BANK_BASE_LEF)))
 $(TOP_BUILD)/8_detail_route.spef: $(TOP_BUILD)/8_extract.sum
 	$(call top_stage,routed_def)
 	$(top_env) $(OPENROAD) -no_init -no_splash -threads $(TOP_THREADS) -exit $(TOP_SCRIPTS)/extract.tcl \
@@ -111,19 +118,46 @@ TOP_ECO_SPEF ?= $(TOP_BUILD)/8_detail_route.spef
 TOP_ECO_CLOCK_SLEW_LIMIT ?= 60
 TOP_ECO_CLOCK_GAP ?= 20
 # Flavour swaps of single cells (instance:master:new master) for the last paths that sign-off reads as
-# failing on top run TP20 (flow/top/eco.tcl, LAST PATHS).
-TOP_ECO_SWAPS ?= hold701011:BUFx4_ASAP7_75t_R:BUFx4_ASAP7_75t_SL hold701019:BUFx4_ASAP7_75t_R:BUFx4_ASAP7_75t_SL \
-  load_slew646126:BUFx6f_ASAP7_75t_L:BUFx6f_ASAP7_75t_R
+# failing (flow/top/eco.tcl, LAST PATHS). The list belongs to one layout; this one needs none.
+TOP_ECO_SWAPS ?=
 $(eval $(call top_stamp,8_eco,$(TOP_SCRIPTS)/eco.tcl $(TOP_SCRIPTS)/reports.tcl $(TOP_COMMON) $(TOP_ECO_SPEF) $(TOP_BUILD)/8_detail_route.odb))
-$(TOP_BUILD)/8_eco.sum: private export STAMP_SETTINGS = 8_eco $(TOP_NETLIST) $(TOP_SDC) $(BANK_LEF) TOP_ECO_SLEW_LIMIT=$(TOP_ECO_SLEW_LIMIT) TOP_ECO_SPEF=$(TOP_ECO_SPEF) \
+$(TOP_BUILD)/8_eco.sum: private export STAMP_SETTINGS = 8_eco $(TOP_BASE_NETLIST) $(TOP_SDC) $(BANK_BASE_LEF) TOP_ECO_SLEW_LIMIT=$(TOP_ECO_SLEW_LIMIT) TOP_ECO_SPEF=$(TOP_ECO_SPEF) \
   TOP_ECO_CLOCK_SLEW_LIMIT=$(TOP_ECO_CLOCK_SLEW_LIMIT) TOP_ECO_CLOCK_GAP=$(TOP_ECO_CLOCK_GAP) TOP_ECO_SWAPS='$(TOP_ECO_SWAPS)'
 $(TOP_BUILD)/8_eco.odb: $(TOP_BUILD)/8_eco.sum
 	$(call top_stage,eco,THREADS=$(TOP_ROUTE_THREADS) TOP_ECO_SLEW_LIMIT=$(TOP_ECO_SLEW_LIMIT) TOP_ECO_SPEF=$(TOP_ECO_SPEF) \
 	  TOP_ECO_CLOCK_SLEW_LIMIT=$(TOP_ECO_CLOCK_SLEW_LIMIT) TOP_ECO_CLOCK_GAP=$(TOP_ECO_CLOCK_GAP) TOP_ECO_SWAPS='$(TOP_ECO_SWAPS)')
 
 $(eval $(call top_stamp,9_finish,$(TOP_SCRIPTS)/finish.tcl $(TOP_SCRIPTS)/reports.tcl $(TOP_COMMON) $(TOP_BUILD)/8_eco.odb))
-$(TOP_BUILD)/9_finish.odb $(TOP_FINAL)/llc_top.def $(TOP_FINAL)/llc_top.v &: $(TOP_BUILD)/9_finish.sum
+$(TOP_BUILD)/9_finish.odb $(TOP_BASE_FINAL)/llc_top.def $(TOP_BASE_FINAL)/llc_top.v &: $(TOP_BUILD)/9_finish.sum
 	$(call top_stage,finish)
+
+# MEND
+# The RTL's changes since the base netlist, copied from the synthesized netlist into the routed database
+# (flow/mend/mend.py): the registers that match TOP_MEND_ENABLES load through multiplexers whose select lost
+# its reset term.
+TOP_MEND_ENABLES = u_config_sync.table_copy[* u_config_sync.table_q[*
+TOP_MEND_SCRIPTS = $(TOP_SCRIPTS)/mend.tcl flow/mend/mend.py flow/mend/dump.tcl flow/mend/apply.tcl flow/mend/route.tcl
+$(eval $(call top_stamp,10_mend,$(TOP_MEND_SCRIPTS) $(TOP_SCRIPTS)/reports.tcl $(TOP_FINAL_COMMON) $(TOP_BUILD)/9_finish.odb \
+  $(TOP_NETLIST)))
+$(TOP_BUILD)/10_mend.sum: private export STAMP_SETTINGS = 10_mend $(TOP_BASE_NETLIST) $(TOP_SDC) $(BANK_LEF) \
+  TOP_MEND_ENABLES='$(TOP_MEND_ENABLES)'
+$(TOP_BUILD)/10_mend.odb $(TOP_FINAL)/llc_top.def $(TOP_FINAL)/llc_top.v &: $(TOP_BUILD)/10_mend.sum
+	$(call top_stage,mend,THREADS=$(TOP_ROUTE_THREADS) $(top_final_env) TOP_MEND_NETLIST=$(TOP_NETLIST) \
+	  TOP_MEND_ENABLES='$(TOP_MEND_ENABLES)' PYTHON_EXE=$(PYTHON_EXE))
+
+# The base netlist with the same mend: the netlist that the layout implements, which sign-off takes as the
+# synthesized one.
+TOP_MENDED_NETLIST = $(TOP_BUILD)/synth_mended/llc_top.v
+TOP_MEND_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavor,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) $(BANK_BASE_LEF)
+$(eval $(call top_stamp,synth_mended,flow/mend/netlist.tcl flow/mend/mend.py flow/mend/dump.tcl flow/mend/apply.tcl \
+  $(TOP_BASE_NETLIST) $(TOP_NETLIST) $(TOP_MEND_LEFS)))
+$(TOP_BUILD)/synth_mended.sum: private export STAMP_SETTINGS = synth_mended TOP_MEND_ENABLES='$(TOP_MEND_ENABLES)'
+$(TOP_MENDED_NETLIST): $(TOP_BUILD)/synth_mended.sum
+	mkdir -p $(@D)
+	MEND_TOP=llc_top MEND_TAG=top MEND_BASE=$(TOP_BASE_NETLIST) MEND_REFERENCE=$(TOP_NETLIST) MEND_OUT=$@ \
+	  MEND_ENABLES='$(TOP_MEND_ENABLES)' MEND_LEFS='$(TOP_MEND_LEFS)' PYTHON_EXE=$(PYTHON_EXE) \
+	  $(PNR) flow/mend/netlist.tcl > $(@D)/mend.log 2>&1 || { tail -20 $(@D)/mend.log; exit 1; }
 
 # GDS
 # The banks' own layout comes in with the kit's cells; the fakeram macros inside them have none. The reader
@@ -156,46 +190,47 @@ $(TOP_VIEWS)/llc_top.v: $(TOP_FINAL)/llc_top.v
 	mkdir -p $(@D)
 	cp $< $@
 
-$(eval $(call top_stamp,views_abstract,$(TOP_SCRIPTS)/abstract.tcl $(TOP_BUILD)/9_finish.odb))
+$(eval $(call top_stamp,views_abstract,$(TOP_SCRIPTS)/abstract.tcl $(TOP_BUILD)/10_mend.odb))
 $(TOP_VIEWS)/llc_top.lef: $(TOP_BUILD)/views_abstract.sum
 	@mkdir -p $(TOP_VIEWS)
-	$(call top_stage,abstract,TOP_VIEWS=$(TOP_VIEWS))
+	$(call top_stage,abstract,$(top_final_env) TOP_VIEWS=$(TOP_VIEWS))
 
 $(foreach corner,$(TOP_VIEW_CORNERS),$(eval $(call top_stamp,views_$(corner),$(TOP_SCRIPTS)/views.tcl \
-  $(TOP_BUILD)/9_finish.odb $(TOP_VIEW_SDC) constraints/grade.tcl /opt/signoff/sdc.tcl $(call top_bank_lib,$(corner)))))
+  $(TOP_BUILD)/10_mend.odb $(TOP_VIEW_SDC) constraints/grade.tcl /opt/signoff/sdc.tcl $(call top_bank_lib,$(corner)))))
 $(TOP_VIEWS)/llc_top_%.lib $(TOP_VIEWS)/llc_top_%.spef: $(TOP_BUILD)/views_%.sum
 	@mkdir -p $(TOP_VIEWS)
-	$(call top_stage,views,TOP_CORNER=$* TOP_VIEWS=$(TOP_VIEWS) TOP_VIEW_SDC=$(TOP_VIEW_SDC) BANK_LIB=$(call top_bank_lib,$*),_$*)
+	$(call top_stage,views,$(top_final_env) TOP_CORNER=$* TOP_VIEWS=$(TOP_VIEWS) TOP_VIEW_SDC=$(TOP_VIEW_SDC) BANK_LIB=$(call top_bank_lib,$*),_$*)
 
 # DELIVERED CONSTRAINTS
 # The functional constraints with their boundary delays as numbers from each corner's final layout
 # (flow/common/deliver_sdc.tcl), and the grade set-up beside them. llc_top.sdc is the slow corner's.
 $(foreach corner,$(TOP_VIEW_CORNERS),$(eval $(call top_stamp,views_sdc_$(corner),$(TOP_SCRIPTS)/views_sdc.tcl \
-  flow/common/deliver_sdc.tcl $(TOP_BUILD)/9_finish.odb $(TOP_VIEWS)/llc_top_$(corner).spef $(TOP_SDC) constraints/grade.tcl \
+  flow/common/deliver_sdc.tcl $(TOP_BUILD)/10_mend.odb $(TOP_VIEWS)/llc_top_$(corner).spef $(TOP_SDC) constraints/grade.tcl \
   /opt/signoff/sdc.tcl $(call top_bank_lib,$(corner)))))
 $(TOP_VIEWS)/llc_top_%.sdc: $(TOP_BUILD)/views_sdc_%.sum
-	$(call top_stage,views_sdc,TOP_CORNER=$* TOP_VIEWS=$(TOP_VIEWS) BANK_LIB=$(call top_bank_lib,$*),_$*)
+	$(call top_stage,views_sdc,$(top_final_env) TOP_CORNER=$* TOP_VIEWS=$(TOP_VIEWS) BANK_LIB=$(call top_bank_lib,$*),_$*)
 
 $(TOP_VIEWS)/llc_top.sdc: $(TOP_VIEWS)/llc_top_ss.sdc
 	cp $< $@
 
 TOP_VIEW_FILES = $(TOP_VIEWS)/llc_top.lef $(TOP_VIEWS)/llc_top.v $(TOP_VIEWS)/llc_top.sdc \
   $(foreach corner,$(TOP_VIEW_CORNERS),$(foreach kind,lib spef sdc,$(TOP_VIEWS)/llc_top_$(corner).$(kind)))
-top-views: top-gds $(TOP_VIEW_FILES)
+top-views: top-gds $(TOP_VIEW_FILES) $(TOP_MENDED_NETLIST)
 
 # CLOCK REPORTS
 # Insertion and skew are read with one corner loaded at a time: after the tree on the wire that the trunk was
 # planned for and on placement estimates, on global routes, and extracted from the routed design.
+# The final reports read the mended database with the bank's own views.
 define top_clock_report
-$$(eval $$(call top_stamp,clock_$(1)_$(2),$(TOP_SCRIPTS)/clock_report.tcl $(TOP_COMMON) $(TOP_BUILD)/$(3)))
+$$(eval $$(call top_stamp,clock_$(1)_$(2),$(TOP_SCRIPTS)/clock_report.tcl $(6) $(TOP_BUILD)/$(3)))
 $(TOP_BUILD)/reports/clock_$(1)_$(2).rpt: $(TOP_BUILD)/clock_$(1)_$(2).sum
 	$$(call top_stage,clock_report,TOP_CORNER=$(1) TOP_REPORT_STAGE=$(4) $(5),_$(1)_$(2))
 endef
 $(foreach corner,ss ff,\
-  $(eval $(call top_clock_report,$(corner),planned,5_tree.odb,tree,TRUNK_AS_PLANNED=1)) \
-  $(eval $(call top_clock_report,$(corner),tree,5_tree.odb,tree)) \
-  $(eval $(call top_clock_report,$(corner),route,7_global_route.odb,route)) \
-  $(eval $(call top_clock_report,$(corner),final,9_finish.odb,final)))
+  $(eval $(call top_clock_report,$(corner),planned,5_tree.odb,tree,TRUNK_AS_PLANNED=1,$(TOP_COMMON))) \
+  $(eval $(call top_clock_report,$(corner),tree,5_tree.odb,tree,,$(TOP_COMMON))) \
+  $(eval $(call top_clock_report,$(corner),route,7_global_route.odb,route,,$(TOP_COMMON))) \
+  $(eval $(call top_clock_report,$(corner),final,10_mend.odb,final,$(top_final_env),$(TOP_FINAL_COMMON))))
 
 # PICTURES
 doc/images/top_placed.png: $(TOP_SCRIPTS)/picture.tcl $(TOP_BUILD)/3_place.odb

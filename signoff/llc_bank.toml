@@ -3,7 +3,7 @@ design = "designs/llc_bank.json"
 patience = 3
 
 [files]
-synth = "build/llc_bank/synth/llc_bank.v"
+synth = "build/llc_bank/synth_mended/llc_bank.v"
 def = "build/llc_bank/final/llc_bank.def"
 gds = "build/llc_bank/final/llc_bank.gds"
 

@@ -3,7 +3,7 @@ design = "designs/llc_top.json"
 patience = 8
 
 [files]
-synth = "build/llc_top/synth/llc_top.v"
+synth = "build/llc_top/synth_mended/llc_top.v"
 def = "build/llc_top/final/llc_top.def"
 gds = "build/llc_top/final/llc_top.gds"
 

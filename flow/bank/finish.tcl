@@ -46,7 +46,9 @@ check_placement
 bank_count_cells 10_finish
 bank_report_cells 10_finish
 bank_save 10_finish
-set final $::env(BANK_BUILD)/final
+# The base layout's final files, from which its views for the top's base netlist and layout are written;
+# the mend (flow/bank/mend.tcl) writes the bank's own.
+set final $::env(BANK_BUILD)/base/final
 file mkdir $final
 write_def $final/llc_bank.def
 write_verilog -remove_cells $::env(BANK_FILL_CELLS) $final/llc_bank.v

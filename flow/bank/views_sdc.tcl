@@ -6,7 +6,7 @@ source $::env(FLOW_DIR)/common/deliver_sdc.tcl
 set corner $::env(BANK_CORNER)
 set views $::env(BANK_BUILD)/views
 bank_read_libraries
-read_db $::env(BANK_BUILD)/10_finish.odb
+read_db $::env(BANK_BUILD)/11_mend.odb
 read_spef $views/llc_bank_$corner.spef
 set ::clock_tree_built 1
 bank_read_constraints

@@ -1,7 +1,7 @@
 # A stage's tree on its own wires: placement estimates after the tree, global routes, or extraction of the
 # routed design.
 set stage $::env(TOP_REPORT_STAGE)
-set checkpoint [dict get {tree 5_tree.odb route 7_global_route.odb final 9_finish.odb} $stage]
+set checkpoint [dict get {tree 5_tree.odb route 7_global_route.odb final 10_mend.odb} $stage]
 set parasitics [dict get {tree placement route global_routing final placement} $stage]
 source [file join [file dirname [info script]] setup.tcl]
 

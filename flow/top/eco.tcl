@@ -243,10 +243,8 @@ if {[dict size $edited]} {
 # LAST PATHS
 # Cells named in TOP_ECO_SWAPS (instance:master:new master) take another flavour of the same footprint, which
 # needs no new routing. They mend the last paths that sign-off reads a picosecond or two short and that this
-# stage's extraction does not show: in top run TP20, setup -0.6 and -0.2 ps at SS into u_port1.data[39] and
-# [46] behind chains of hold buffers with 58 ps of hold slack at FF, and hold -1.0 ps at FF into
-# u_bank3/axi_rdata[83] with 416 ps of setup slack (sign-off's parasitics, each swap tried at SS, TT and FF).
-# The list belongs to one layout, so an instance that is missing or has another master stops the stage.
+# stage's extraction does not show. The list belongs to one layout, so an instance that is missing or has
+# another master stops the stage; an empty list changes nothing.
 set swaps [expr {[info exists ::env(TOP_ECO_SWAPS)] ? $::env(TOP_ECO_SWAPS) : {}}]
 foreach swap $swaps {
   lassign [split $swap :] name old new

@@ -10,7 +10,8 @@ global_connect
 check_placement
 
 # FINAL DATABASE
-set final $results/final
+# The base layout's final files; the mend (flow/top/mend.tcl) writes the top's own.
+set final $results/base/final
 file mkdir $final
 write_db $results/9_finish.odb
 write_def $final/llc_top.def

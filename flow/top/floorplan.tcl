@@ -97,18 +97,6 @@ foreach {bottom top} [list 0 $bank_height $spine_top $die_height] {
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x 0 -halo_width_y 0
 
-# EAST PIN EDGE
-# The last 6 um of the spine's rows hold no cells but their end caps, so the gcells at the east pins carry
-# the port wires alone. With the port and hold buffers placed against the edge, global routing ended 10
-# places up to two tracks over there, on their wires into the strip.
-set cap_left $die_width
-foreach inst [$block getInsts] {
-  if {[string match PHY_EDGE_ROW_*_Right_* [$inst getName]]} {
-    set cap_left [expr {min($cap_left, [um [lindex [$inst getLocation] 0]])}]
-  }
-}
-create_blockage -region [list [expr {$die_width - 6.0}] $spine_bottom $cap_left $spine_top]
-
 # SCAN FLOPS
 # Every top flop but the reset synchronizers' becomes a scan flop before placement, so that the groups
 # below and the placer see the cells that will be stitched.

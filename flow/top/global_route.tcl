@@ -28,45 +28,6 @@ proc touch_net {net} {
   $net setDoNotTouch [lindex $kept 1]
 }
 
-# A net is routed anew when one of its pins is taken off in one incremental session and put back in the
-# next: a pin taken off and put back within one session leaves the net as it was, and is not routed again.
-proc reroute_nets {names} {
-  set block [ord::get_db_block]
-  set detached {}
-  set kept [dict create]
-  foreach name $names {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
-    set term [lindex [$net getITerms] 0]
-    if {$term eq ""} continue
-    lappend detached [list $term $net]
-    set inst [$term getInst]
-    if {![dict exists $kept inst:[$inst getName]]} {
-      dict set kept inst:[$inst getName] [list $inst [$inst isDoNotTouch]]
-    }
-    if {![dict exists $kept net:$name]} {
-      dict set kept net:$name [list $net [$net isDoNotTouch]]
-    }
-  }
-  dict for {key entry} $kept {
-    [lindex $entry 0] setDoNotTouch 0
-  }
-  global_route -start_incremental
-  foreach entry $detached {
-    [lindex $entry 0] disconnect
-  }
-  global_route -end_incremental
-  global_route -start_incremental
-  foreach entry $detached {
-    lassign $entry term net
-    $term connect $net
-  }
-  global_route -end_incremental
-  dict for {key entry} $kept {
-    [lindex $entry 0] setDoNotTouch [lindex $entry 1]
-  }
-}
-
 # CLOCK ROUTES FIRST
 # With the spine's buses in the same route, the router moved the H-tree off M6 and M7 and dropped its wide
 # rule on crowded edges. The clock nets are therefore routed alone first, with every signal net held back as
@@ -139,42 +100,19 @@ report_overflow
 
 # LAST OVERFLOW
 # The nets through the gcells still over capacity are routed again, in up to eight rounds; the repair's
-# buffers often leave a place or two one track over. From the third round on, so are the nets with a pin
-# within 5 um of such a place, so that their neighbours can make room.
-set window [expr {round(5.0 * [$block getDbUnitsPerMicron])}]
+# buffers often leave a place or two one track over.
 for {set round 0} {$round < 8 && [overflow_count] > 0} {incr round} {
   set channel [open $reports/route_congestion.rpt]
-  set text [read $channel]
+  set nets [lsort -unique [regexp -all -inline {net:\S+} [read $channel]]]
   close $channel
-  set names [lmap entry [lsort -unique [regexp -all -inline {net:\S+} $text]] {string range $entry 4 end}]
-  if {$round >= 2} {
-    set boxes [regexp -all -inline {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $text]
-    set windows {}
-    foreach {match x1 y1 x2 y2} $boxes {
-      lappend windows [list [expr {round($x1 * [$block getDbUnitsPerMicron]) - $window}] \
-        [expr {round($y1 * [$block getDbUnitsPerMicron]) - $window}] \
-        [expr {round($x2 * [$block getDbUnitsPerMicron]) + $window}] \
-        [expr {round($y2 * [$block getDbUnitsPerMicron]) + $window}]]
-    }
-    foreach inst [$block getInsts] {
-      if {[[$inst getMaster] isBlock]} continue
-      lassign [$inst getLocation] x y
-      foreach box $windows {
-        lassign $box x1 y1 x2 y2
-        if {$x < $x1 || $x > $x2 || $y < $y1 || $y > $y2} continue
-        foreach term [$inst getITerms] {
-          set net [$term getNet]
-          if {$net ne "NULL"} {
-            lappend names [$net getName]
-          }
-        }
-        break
-      }
-    }
-    set names [lsort -unique $names]
-  }
   clear_overflow
-  reroute_nets $names
+  global_route -start_incremental
+  foreach entry $nets {
+    set net [$block findNet [string range $entry 4 end]]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    touch_net $net
+  }
+  global_route -end_incremental
   report_overflow
 }
 

@@ -18,7 +18,7 @@ foreach vt {RVT LVT SLVT} {
 read_liberty $::env(BANK_LIB)
 
 # FINAL DATABASE
-read_db $::env(TOP_RESULTS)/9_finish.odb
+read_db $::env(TOP_RESULTS)/10_mend.odb
 source $platform/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3

@@ -6,13 +6,13 @@ CHECKS_KIT     ?= $(KIT)
 # LAYOUTS AND VIEWS
 CHECKS_BANK_DEF     ?= build/llc_bank/final/llc_bank.def
 CHECKS_BANK_NETLIST ?= build/llc_bank/final/llc_bank.v
-CHECKS_BANK_SYNTH   ?= build/llc_bank/synth/llc_bank.v
+CHECKS_BANK_SYNTH   ?= build/llc_bank/synth_mended/llc_bank.v
 CHECKS_BANK_LEF     ?= build/llc_bank/views/llc_bank.lef
 CHECKS_BANK_LIB_ss  ?= build/llc_bank/views/llc_bank_ss.lib
 CHECKS_BANK_LIB_ff  ?= build/llc_bank/views/llc_bank_ff.lib
 CHECKS_TOP_DEF      ?= build/llc_top/final/llc_top.def
 CHECKS_TOP_NETLIST  ?= build/llc_top/final/llc_top.v
-CHECKS_TOP_SYNTH    ?= build/llc_top/synth/llc_top.v
+CHECKS_TOP_SYNTH    ?= build/llc_top/synth_mended/llc_top.v
 CHECKS_BANK_REPORT  ?= build/signoff/llc_bank/report.json
 CHECKS_TOP_REPORT   ?= build/signoff/llc_top/report.json
 CHECKS_SRAM_MODELS  ?= model/sram/fakeram_256x128.v model/sram/fakeram7_64x256.v model/sram/fakeram7_64x28.v

@@ -1,0 +1,52 @@
+source $::env(FLOW_DIR)/common/bank_setup.tcl
+source $::env(FLOW_DIR)/mend/dump.tcl
+source $::env(FLOW_DIR)/mend/apply.tcl
+source $::env(FLOW_DIR)/mend/route.tcl
+
+# MEND
+# The routed bank of the base netlist takes the functions that the RTL changed since (flow/mend/mend.py):
+# BANK_MEND_CONES names registers whose D input has a new function. The fill comes out and goes back after.
+bank_open 10_finish
+set_thread_count $::env(BANK_ROUTE_THREADS)
+set reports $::env(BANK_BUILD)/reports
+set block [ord::get_db_block]
+
+bank_follow_tree extracted
+puts "before the mend:"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+remove_fillers
+mend_dump $::env(BANK_BUILD)/11_mend.dump
+set targets {}
+foreach register $::env(BANK_MEND_CONES) {
+  lappend targets --cone $register
+}
+puts [exec $::env(PYTHON_EXE) $::env(FLOW_DIR)/mend/mend.py --dump $::env(BANK_BUILD)/11_mend.dump \
+  --netlist $::env(BANK_MEND_NETLIST) --tag bank {*}$targets --edits $::env(BANK_BUILD)/11_mend.edits.tcl \
+  --report $reports/11_mend.rpt]
+file delete $::env(BANK_BUILD)/11_mend.dump
+
+global_route -start_incremental
+set nets [mend_apply $::env(BANK_BUILD)/11_mend.edits.tcl]
+mend_route $nets $reports/11_mend.drc.rpt
+
+# FILL
+filler_placement $::env(BANK_FILL_CELLS)
+global_connect
+check_placement
+
+bank_follow_tree extracted
+puts "after the mend:"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# FINAL DATABASE
+bank_count_cells 11_mend
+bank_report_cells 11_mend
+bank_save 11_mend
+set final $::env(BANK_BUILD)/final
+file mkdir $final
+write_def $final/llc_bank.def
+write_verilog -remove_cells $::env(BANK_FILL_CELLS) $final/llc_bank.v
+write_abstract_lef -bloat_occupied_layers $final/llc_bank.lef
