@@ -248,3 +248,6 @@ doc/images/top_routed.png: $(TOP_SCRIPTS)/picture.tcl $(TOP_FINAL)/llc_top.def
 # LEVEL INTERFACE
 # Sign-off takes the top to its GDS and views with the clock reports of the routed design.
 SIGNOFF_LAYOUT += top-views $(foreach corner,ss ff,$(TOP_BUILD)/reports/clock_$(corner)_final.rpt)
+
+# Equivalence with the RTL: the mended netlist (equiv-top). The final netlist's is sign-off's (equiv and rtl).
+TOP_EQUIV_NETLIST := $(TOP_MENDED_NETLIST)

@@ -280,17 +280,45 @@ class Mend:
         self.report = []
         self.count = 0
         self.removed = set()
+        self.mapped = {}     # a net of the new netlist -> the database net that now carries it
 
     def fresh(self, what):
         self.count += 1
         return f"mend_{self.tag}_{what}{self.count}"
 
+    # EDITS, KEPT IN THE DATABASE'S MODEL AS THEY ARE WRITTEN
+    def add_cell(self, master, inputs, out_pin, x, y, what="cell", names=None):
+        """A new cell at (x, y) on the given input nets; returns its name and output net."""
+        name, out = names or (self.fresh(what), self.fresh("net"))
+        self.edits += [tcl("mend_cell", name, master, x, y), tcl("mend_net", out)]
+        for pin, net in sorted(inputs.items()):
+            self.edits.append(tcl("mend_connect", name, pin, net))
+            self.db.add_pin(name, master, pin, net, False, x, y)
+        self.edits.append(tcl("mend_connect", name, out_pin, out))
+        self.db.add_pin(name, master, out_pin, out, True, x, y)
+        return name, out
+
+    def inverter(self, net, x, y, master="INVx1_ASAP7_75t_R"):
+        name, out = self.add_cell(master, {"A": net}, "Y", x, y, "inv")
+        self.report.append(f"  {name}: {master} of {net}")
+        return out
+
+    def move(self, cell, pin, old_net, new_net):
+        self.edits += [tcl("mend_disconnect", cell, pin), tcl("mend_connect", cell, pin, new_net)]
+        self.db.loads[old_net].remove((cell, pin))
+        self.db.loads.setdefault(new_net, []).append((cell, pin))
+        self.db.cells[cell][3][pin] = new_net
+
     def equivalents(self, source):
-        """Database nets that carry a source, with parity and driver location, through buffers and inverters."""
+        """Database nets that carry a source, with parity and driver, through buffers and inverters."""
         db = self.db
         if source[0] == "port":
             start = db.ports.get(source[1])
             origin = None
+        elif source[0] == "net":
+            start = source[1]
+            drv = db.driver.get(start)
+            origin = drv[0] if drv and drv[0] != "port" else None
         else:
             cell = db.by_plain.get(source[1])
             if cell is None:
@@ -330,12 +358,15 @@ class Mend:
         return min(options, key=cost)[0], True
 
     def copy_cone(self, new_net, x, y):
-        """Copies the new netlist's gates behind new_net; returns the database net that carries it."""
+        """Copies the new netlist's gates behind new_net; returns the database net that carries it. Nets that an
+        earlier target already mended count as sources."""
         new = self.new
         memo = {}
 
         def resolve(net):
             # ("leaf", source, parity) or ("net", database net)
+            if net in self.mapped:
+                return ("leaf", ("net", self.mapped[net]), 0)
             src = leaf_source(new, net)
             if src is not None:
                 return ("leaf", src, 0)
@@ -351,35 +382,22 @@ class Mend:
             if r[0] == "net":
                 return r[1]
             net, invert = self.nearest(r[1], r[2], x, y)
-            if invert:
-                inv = self.fresh("inv")
-                out = self.fresh("net")
-                self.edits += [tcl('mend_cell', inv, 'INVx1_ASAP7_75t_R', x, y), tcl('mend_net', out),
-                               tcl('mend_connect', inv, 'A', net), tcl('mend_connect', inv, 'Y', out)]
-                self.report.append(f"  {inv}: INVx1_ASAP7_75t_R of {net}")
-                return out
-            return net
+            return self.inverter(net, x, y) if invert else net
 
         def copy(cell):
             if cell in memo:
                 return memo[cell]
             master = new.master(cell)
-            name = self.fresh("cell")
-            out = self.fresh("net")
+            name, out = self.fresh("cell"), self.fresh("net")
             memo[cell] = out
             pins = {p: to_net(resolve(n)) for p, n in new.inputs(cell).items()}
             out_pin = [p for p in new.cells[cell][3] if p in OUTPUT_PINS][0]
-            self.edits += [tcl('mend_cell', name, master, x, y), tcl('mend_net', out)]
-            self.edits += [tcl('mend_connect', name, p, n) for p, n in sorted(pins.items())]
-            self.edits.append(tcl('mend_connect', name, out_pin, out))
+            self.add_cell(master, pins, out_pin, x, y, names=(name, out))
             self.report.append(f"  {name}: {master} for {cell} of the new netlist, inputs " +
                                ", ".join(f"{p}={n}" for p, n in sorted(pins.items())))
             return out
 
-        r = resolve(new_net)
-        if r[0] == "leaf":
-            return to_net(r)
-        return r[1]
+        return to_net(resolve(new_net))
 
     def terminals(self, cell, pin, parity=0):
         """The non-buffer pins that a load reaches through buffers and inverters, with the path's parity."""
@@ -412,8 +430,7 @@ class Mend:
         moves too, and those other pins go back to old_net, or to an inverter of it."""
         moved, kept, others = plan
         for cell, pin in moved:
-            self.edits += [tcl('mend_disconnect', cell, pin), tcl('mend_connect', cell, pin, new_net)]
-            self.db.loads[old_net].remove((cell, pin))
+            self.move(cell, pin, old_net, new_net)
         self.report.append(f"  {len(moved)} loads of {old_net} moved to {new_net}: " +
                            ", ".join(f"{c}/{p}" for c, p in moved[:8]) + (" ..." if len(moved) > 8 else ""))
         self.report.append(f"  {len(kept)} loads of {old_net} kept")
@@ -423,16 +440,9 @@ class Mend:
             if parity:
                 if inverted is None:
                     x, y = self.centre([(c, p) for c, p, q in others if q])
-                    inv = self.fresh("inv")
-                    inverted = self.fresh("net")
-                    self.edits += [tcl('mend_cell', inv, 'INVx2_ASAP7_75t_R', x, y), tcl('mend_net', inverted),
-                                   tcl('mend_connect', inv, 'A', old_net), tcl('mend_connect', inv, 'Y', inverted)]
-                    self.db.loads[old_net].append((inv, "A"))
-                    self.report.append(f"  {inv}: INVx2_ASAP7_75t_R of {old_net}")
+                    inverted = self.inverter(old_net, x, y, "INVx2_ASAP7_75t_R")
                 target = inverted
-            self.edits += [tcl('mend_disconnect', cell, pin), tcl('mend_connect', cell, pin, target)]
-            if target == old_net:
-                self.db.loads[old_net].append((cell, pin))
+            self.move(cell, pin, self.db.cells[cell][3][pin], target)
             self.report.append(f"  {cell}/{pin} ({self.db.master(cell)}) reached through a moved buffer, back on "
                                f"{target}")
         self.sweep(old_net)
@@ -448,8 +458,9 @@ class Mend:
         if cell in self.removed:
             return
         self.removed.add(cell)
-        self.edits.append(tcl('mend_remove', cell))
+        self.edits.append(tcl("mend_remove", cell))
         self.report.append(f"  removed {cell} ({self.db.master(cell)}), which drove only moved loads")
+        del self.db.driver[net]
         for pin, n in self.db.inputs(cell).items():
             self.db.loads[n].remove((cell, pin))
             self.sweep(n)
@@ -459,6 +470,7 @@ class Mend:
         ys = [self.db.cells[c][2] for c, _ in pins]
         return sum(xs) // len(xs), sum(ys) // len(ys)
 
+    # TARGETS
     def cone(self, register):
         db, new = self.db, self.new
         db_reg = db.by_plain.get(register)
@@ -471,6 +483,29 @@ class Mend:
         x, y = self.centre(plan[0])
         net = self.copy_cone(new_root, x, y)
         self.move_loads(old_root, plan, net)
+
+    def exclusive_cone(self, registers):
+        """The cells in the fan-in of the registers' D pins whose outputs reach those D pins alone."""
+        db = self.db
+        ends = {(r, "D") for r in registers}
+        cone = set()
+        stack = [db.cells[r][3]["D"] for r in registers]
+        while stack:
+            drv = db.driver.get(stack.pop())
+            if drv is None or drv[0] == "port" or drv[0] in cone or is_register(db.master(drv[0])):
+                continue
+            cone.add(drv[0])
+            stack += list(db.inputs(drv[0]).values())
+        memo = {}
+
+        def exclusive(cell):
+            if cell not in memo:
+                memo[cell] = False
+                loads = db.loads.get(db.output(cell), [])
+                memo[cell] = bool(loads) and all(
+                    load in ends or (load[0] in cone and exclusive(load[0])) for load in loads)
+            return memo[cell]
+        return {c for c in cone if exclusive(c)}
 
     def enable(self, pattern):
         db, new = self.db, self.new
@@ -488,21 +523,37 @@ class Mend:
         self.report.append(f"enable {pattern}: {len(registers)} registers, database root {old_root}, new root "
                            f"{new_root}, {'inverse' if parity else 'equal'} with "
                            + (", ".join(f"{'/'.join(k[1:])}={int(v)}" for k, v in fixed.items()) or "no term") + " fixed")
-        targets = set()
-        for r in db_regs:
-            mux, _ = mux_of(db, r)
-            targets |= {(mux, p) for p in db.inputs(mux)}
+        targets = {(c, p) for c in self.exclusive_cone(db_regs) for p in db.inputs(c)}
         plan = self.plan_moves(old_root, targets, f"the multiplexers of {pattern}")
         x, y = self.centre(plan[0])
         net = self.copy_cone(new_root, x, y)
+        self.mapped[new_root] = net
         if parity:
-            inv = self.fresh("inv")
-            out = self.fresh("net")
-            self.edits += [tcl('mend_cell', inv, 'INVx2_ASAP7_75t_R', x, y), tcl('mend_net', out),
-                           tcl('mend_connect', inv, 'A', net), tcl('mend_connect', inv, 'Y', out)]
-            self.report.append(f"  {inv}: INVx2_ASAP7_75t_R of {net}, since the new root is the old one's inverse")
-            net = out
+            net = self.inverter(net, x, y, "INVx2_ASAP7_75t_R")
+            self.report[-1] += ", since the new root is the old one's inverse"
         self.move_loads(old_root, plan, net)
+
+        # A multiplexer that also reads a term of the old root besides the root itself still reads the removed
+        # term: such a register gets its whole D cone from the new netlist, on the new root.
+        for r, db_r in zip(registers, db_regs):
+            old_sources, _ = function_of(db, db.cells[db_r][3]["D"])
+            new_sources, _ = function_of(new, new.cells[r][3]["D"])
+            stale = [s for s in old_sources if s not in new_sources]
+            if stale:
+                self.report.append(f"  {r} still reads {', '.join('/'.join(s[1:]) for s in stale)}:")
+                self.cone(r)
+
+    def check(self, cones, patterns):
+        """Each target register's D function now reads the same sources as in the new netlist."""
+        registers = list(cones)
+        for pattern in patterns:
+            registers += [c for c in self.new.cells if fnmatch.fnmatchcase(c, pattern) and is_register(self.new.master(c))]
+        for r in registers:
+            old_sources, _ = function_of(self.db, self.db.cells[self.db.by_plain[r]][3]["D"])
+            new_sources, _ = function_of(self.new, self.new.cells[r][3]["D"])
+            if set(old_sources) != set(new_sources):
+                raise SystemExit(f"mend: {r} reads {sorted(set(old_sources) ^ set(new_sources))} on one side only")
+        self.report.append(f"check: the D functions of {len(registers)} registers read the new netlist's sources")
 
 
 def main():
@@ -524,6 +575,7 @@ def main():
         mend.cone(register)
     for pattern in args.enable:
         mend.enable(pattern)
+    mend.check(args.cone, args.enable)
     with open(args.edits, "w") as f:
         f.write("# Generated by flow/mend/mend.py from the database and the synthesized netlist\n")
         f.write("\n".join(mend.edits) + "\n")
