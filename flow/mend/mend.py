@@ -199,16 +199,53 @@ def mux_of(nl, register):
     return drv[0], net
 
 
-def enable_root(nl, registers):
-    """The one net that every multiplexer's inputs share through buffers and inverters."""
-    shared = None
+def select_roots(nl, registers):
+    """For each register, the nets that its multiplexer's inputs come from through buffers and inverters,
+    other than register outputs and ports: the roots of its select."""
+    result = {}
     for register in registers:
         mux, _ = mux_of(nl, register)
         roots = {walk_back(nl, n, True)[0] for n in nl.inputs(mux).values()}
-        shared = roots if shared is None else shared & roots
-    if not shared or len(shared) != 1:
-        raise SystemExit(f"mend: the multiplexers of {len(registers)} registers share {len(shared or [])} roots")
+        result[register] = {r for r in roots if leaf_source(nl, r) is None}
+    return result
+
+
+def enable_root(nl, registers):
+    """The one net that every multiplexer's select comes from through buffers and inverters."""
+    roots = select_roots(nl, registers)
+    shared = set.intersection(*roots.values()) if roots else set()
+    if len(shared) != 1:
+        raise SystemExit(f"mend: the multiplexers of {len(registers)} registers share {len(shared)} roots")
     return shared.pop()
+
+
+def common_root(nl, registers):
+    """The select root that most of the registers' multiplexers use, and the other roots that compute the same
+    function or its inverse, where synthesis has built the select more than once, with their parity against
+    it. Roots of other functions (a term of the select that a multiplexer combines itself) are left out."""
+    roots = select_roots(nl, registers)
+    counts = {}
+    for register, found in roots.items():
+        if not found:
+            raise SystemExit(f"mend: the multiplexer of {register} has no select root")
+        for r in found:
+            counts[r] = counts.get(r, 0) + 1
+    root = max(sorted(counts), key=lambda r: counts[r])
+    others = {}
+    leaves, fn = function_of(nl, root)
+    for other in sorted(counts):
+        if other == root:
+            continue
+        other_leaves, other_fn = function_of(nl, other)
+        if set(other_leaves) != set(leaves):
+            continue
+        parities = set()
+        for values in itertools.product([False, True], repeat=len(leaves)):
+            a = dict(zip(leaves, values))
+            parities.add(fn(a) != other_fn(a))
+        if len(parities) == 1:
+            others[other] = int(parities.pop())
+    return root, others
 
 
 def leaf_source(nl, net):
@@ -518,16 +555,22 @@ class Mend:
                 raise SystemExit(f"mend: register {r} is not in the database")
             db_regs.append(db.by_plain[r])
         old_root = enable_root(db, db_regs)
-        new_root = enable_root(new, registers)
+        new_root, new_others = common_root(new, registers)
         parity, fixed, leaves = compare_roots(db, old_root, new, new_root)
         self.report.append(f"enable {pattern}: {len(registers)} registers, database root {old_root}, new root "
                            f"{new_root}, {'inverse' if parity else 'equal'} with "
                            + (", ".join(f"{'/'.join(k[1:])}={int(v)}" for k, v in fixed.items()) or "no term") + " fixed")
+        if new_others:
+            self.report.append(f"  the new netlist builds the same select also as " + ", ".join(
+                f"{r}{' (inverse)' if p else ''}" for r, p in new_others.items()))
         targets = {(c, p) for c in self.exclusive_cone(db_regs) for p in db.inputs(c)}
         plan = self.plan_moves(old_root, targets, f"the multiplexers of {pattern}")
         x, y = self.centre(plan[0])
         net = self.copy_cone(new_root, x, y)
         self.mapped[new_root] = net
+        for other, other_parity in new_others.items():
+            if not other_parity:
+                self.mapped[other] = net
         if parity:
             net = self.inverter(net, x, y, "INVx2_ASAP7_75t_R")
             self.report[-1] += ", since the new root is the old one's inverse"
