@@ -5,7 +5,8 @@ source $::env(FLOW_DIR)/mend/route.tcl
 
 # MEND
 # The routed bank of the base netlist takes the functions that the RTL changed since (flow/mend/mend.py):
-# BANK_MEND_CONES names registers whose D input has a new function. The fill comes out and goes back after.
+# BANK_MEND_CONES names registers whose D input has a new function. A new load further than BANK_MAX_WIRE from
+# its net's driver gets a buffer beside the driver. The fill comes out and goes back after.
 bank_open 10_finish
 set_thread_count $::env(BANK_ROUTE_THREADS)
 set reports $::env(BANK_BUILD)/reports
@@ -15,6 +16,7 @@ bank_follow_tree extracted
 puts "before the mend:"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+puts "slew violations: [sta::max_slew_violation_count]"
 
 remove_fillers
 mend_dump $::env(BANK_BUILD)/11_mend.dump
@@ -23,7 +25,7 @@ foreach register $::env(BANK_MEND_CONES) {
   lappend targets --cone $register
 }
 puts [exec $::env(PYTHON_EXE) $::env(FLOW_DIR)/mend/mend.py --dump $::env(BANK_BUILD)/11_mend.dump \
-  --netlist $::env(BANK_MEND_NETLIST) --tag bank {*}$targets --edits $::env(BANK_BUILD)/11_mend.edits.tcl \
+  --netlist $::env(BANK_MEND_NETLIST) --tag bank {*}$targets --max-wire $::env(BANK_MAX_WIRE) --edits $::env(BANK_BUILD)/11_mend.edits.tcl \
   --report $reports/11_mend.rpt]
 file delete $::env(BANK_BUILD)/11_mend.dump
 
@@ -40,6 +42,7 @@ bank_follow_tree extracted
 puts "after the mend:"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+puts "slew violations: [sta::max_slew_violation_count]"
 
 # FINAL DATABASE
 bank_count_cells 11_mend

@@ -24,10 +24,12 @@ flow/mend/apply.tcl and a report of what it does.
 import argparse
 import fnmatch
 import itertools
+import math
 import re
 import sys
 
 OUTPUT_PINS = {"Y", "QN", "Q", "CON", "SN", "GCLK"}
+MEND_TAP = 10  # um: a new load this near a net's driver joins the net itself
 
 
 def kind_of(master):
@@ -318,6 +320,9 @@ class Mend:
         self.count = 0
         self.removed = set()
         self.mapped = {}     # a net of the new netlist -> the database net that now carries it
+        self.max_wire = None  # um; new loads further from a net's driver get a buffer beside it
+        self.buffer = "BUFx4f_ASAP7_75t_R"
+        self.reached = {}
 
     def fresh(self, what):
         self.count += 1
@@ -334,6 +339,31 @@ class Mend:
         self.edits.append(tcl("mend_connect", name, out_pin, out))
         self.db.add_pin(name, master, out_pin, out, True, x, y)
         return name, out
+
+    def reach(self, net, x, y):
+        """The net, or where its driver lies further than MEND_TAP from (x, y), a buffer of it beside the driver,
+        so that the driver's other loads take no slew from the new load, with repeaters on the way every half
+        of the longest wire."""
+        drv = self.db.driver.get(net)
+        if self.max_wire is None or drv is None or drv[0] == "port":
+            return net
+        _, dx, dy, _ = self.db.cells[drv[0]]
+        distance = abs(dx - x) + abs(dy - y)
+        if distance <= MEND_TAP * self.db.units:
+            return net
+        if (net, x, y) in self.reached:
+            return self.reached[(net, x, y)]
+        start = net
+        segments = max(1, math.ceil(distance / (self.max_wire / 2 * self.db.units)))
+        names = []
+        for k in range(segments):
+            bx, by = dx + (x - dx) * k // segments, dy + (y - dy) * k // segments
+            name, net = self.add_cell(self.buffer, {"A": net}, "Y", bx, by, "buf")
+            names.append(name)
+        self.report.append(f"  {', '.join(names)}: {self.buffer} from the driver of {drv[0]}'s net to a new load "
+                           f"{distance / self.db.units:.1f} um away")
+        self.reached[(start, x, y)] = net
+        return net
 
     def inverter(self, net, x, y, master="INVx1_ASAP7_75t_R"):
         name, out = self.add_cell(master, {"A": net}, "Y", x, y, "inv")
@@ -419,6 +449,7 @@ class Mend:
             if r[0] == "net":
                 return r[1]
             net, invert = self.nearest(r[1], r[2], x, y)
+            net = self.reach(net, x, y)
             return self.inverter(net, x, y) if invert else net
 
         def copy(cell):
@@ -473,11 +504,12 @@ class Mend:
         self.report.append(f"  {len(kept)} loads of {old_net} kept")
         inverted = None
         for cell, pin, parity in others:
-            target = old_net
+            _, px, py, _ = self.db.cells[cell]
+            target = self.reach(old_net, px, py)
             if parity:
                 if inverted is None:
                     x, y = self.centre([(c, p) for c, p, q in others if q])
-                    inverted = self.inverter(old_net, x, y, "INVx2_ASAP7_75t_R")
+                    inverted = self.inverter(self.reach(old_net, x, y), x, y, "INVx2_ASAP7_75t_R")
                 target = inverted
             self.move(cell, pin, self.db.cells[cell][3][pin], target)
             self.report.append(f"  {cell}/{pin} ({self.db.master(cell)}) reached through a moved buffer, back on "
@@ -606,6 +638,7 @@ def main():
     parser.add_argument("--tag", required=True)
     parser.add_argument("--cone", action="append", default=[])
     parser.add_argument("--enable", action="append", default=[])
+    parser.add_argument("--max-wire", type=float, help="um; a new load further from its net's driver gets a buffer")
     parser.add_argument("--edits", required=True)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -614,6 +647,7 @@ def main():
     db = read_dump(args.dump)
     new = read_verilog(args.netlist)
     mend = Mend(db, new, args.tag)
+    mend.max_wire = args.max_wire
     for register in args.cone:
         mend.cone(register)
     for pattern in args.enable:

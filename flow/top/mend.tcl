@@ -8,8 +8,9 @@ source [file join [file dirname [info script]] .. mend route.tcl]
 
 # MEND
 # The routed top of the base netlist takes the functions that the RTL changed since (flow/mend/mend.py): the
-# registers that match TOP_MEND_ENABLES load through multiplexers whose select has lost terms. The session reads
-# the bank's own views. The fill comes out and goes back after.
+# registers that match TOP_MEND_ENABLES load through multiplexers whose select has lost terms. A new load further
+# than TOP_MEND_MAX_WIRE (um) from its net's driver gets a buffer beside the driver. The session reads the bank's
+# own views. The fill comes out and goes back after.
 set block [ord::get_db_block]
 remove_fillers
 mend_dump $results/10_mend.dump
@@ -18,7 +19,7 @@ foreach pattern $::env(TOP_MEND_ENABLES) {
   lappend targets --enable $pattern
 }
 puts [exec $::env(PYTHON_EXE) [file join [file dirname [info script]] .. mend mend.py] --dump $results/10_mend.dump \
-  --netlist $::env(TOP_MEND_NETLIST) --tag top {*}$targets --edits $results/10_mend.edits.tcl \
+  --netlist $::env(TOP_MEND_NETLIST) --tag top {*}$targets --max-wire $::env(TOP_MEND_MAX_WIRE) --edits $results/10_mend.edits.tcl \
   --report $reports/10_mend.rpt]
 file delete $results/10_mend.dump
 
