@@ -136,14 +136,17 @@ $(TOP_BUILD)/9_finish.odb $(TOP_BASE_FINAL)/llc_top.def $(TOP_BASE_FINAL)/llc_to
 # (flow/mend/mend.py): the registers that match TOP_MEND_ENABLES load through multiplexers whose select lost
 # its reset term.
 TOP_MEND_ENABLES = u_config_sync.table_copy[* u_config_sync.table_q[*
+# A new load further than 10 um from its net's driver takes a buffer beside the driver, and repeaters every half
+# of this length in um.
+TOP_MEND_MAX_WIRE ?= 60
 TOP_MEND_SCRIPTS = $(TOP_SCRIPTS)/mend.tcl flow/mend/mend.py flow/mend/dump.tcl flow/mend/apply.tcl flow/mend/route.tcl
 $(eval $(call top_stamp,10_mend,$(TOP_MEND_SCRIPTS) $(TOP_SCRIPTS)/reports.tcl $(TOP_FINAL_COMMON) $(TOP_BUILD)/9_finish.odb \
   $(TOP_NETLIST)))
 $(TOP_BUILD)/10_mend.sum: private export STAMP_SETTINGS = 10_mend $(TOP_BASE_NETLIST) $(TOP_SDC) $(BANK_LEF) \
-  TOP_MEND_ENABLES='$(TOP_MEND_ENABLES)'
+  TOP_MEND_ENABLES='$(TOP_MEND_ENABLES)' TOP_MEND_MAX_WIRE=$(TOP_MEND_MAX_WIRE)
 $(TOP_BUILD)/10_mend.odb $(TOP_FINAL)/llc_top.def $(TOP_FINAL)/llc_top.v &: $(TOP_BUILD)/10_mend.sum
 	$(call top_stage,mend,THREADS=$(TOP_ROUTE_THREADS) $(top_final_env) TOP_MEND_NETLIST=$(TOP_NETLIST) \
-	  TOP_MEND_ENABLES='$(TOP_MEND_ENABLES)' PYTHON_EXE=$(PYTHON_EXE))
+	  TOP_MEND_ENABLES='$(TOP_MEND_ENABLES)' TOP_MEND_MAX_WIRE=$(TOP_MEND_MAX_WIRE) PYTHON_EXE=$(PYTHON_EXE))
 
 # The base netlist with the same mend: the netlist that the layout implements, which sign-off takes as the
 # synthesized one.
