@@ -553,6 +553,37 @@ class Mend:
         net = self.copy_cone(new_root, x, y)
         self.move_loads(old_root, plan, net)
 
+    def existing(self, old_root, new, new_root, depth=4):
+        """A net in the old root's fan-in, at most depth gates back, that computes the new root or its inverse:
+        (net, parity), or None."""
+        leaves, fn = function_of(new, new_root)
+        frontier = [old_root]
+        seen = {old_root}
+        for _ in range(depth):
+            following = []
+            for net in frontier:
+                drv = self.db.driver.get(net)
+                if drv is None or drv[0] == "port" or is_register(self.db.master(drv[0])):
+                    continue
+                for n in self.db.inputs(drv[0]).values():
+                    if n in seen:
+                        continue
+                    seen.add(n)
+                    following.append(n)
+                    if leaf_source(self.db, n) is not None:
+                        continue
+                    cand_leaves, cand_fn = function_of(self.db, n)
+                    if set(cand_leaves) != set(leaves):
+                        continue
+                    parities = set()
+                    for values in itertools.product([False, True], repeat=len(leaves)):
+                        a = dict(zip(leaves, values))
+                        parities.add(fn(a) != cand_fn(a))
+                    if len(parities) == 1:
+                        return n, int(parities.pop())
+            frontier = following
+        return None
+
     def exclusive_cone(self, registers):
         """The cells in the fan-in of the registers' D pins whose outputs reach those D pins alone."""
         db = self.db
@@ -598,7 +629,15 @@ class Mend:
         targets = {(c, p) for c in self.exclusive_cone(db_regs) for p in db.inputs(c)}
         plan = self.plan_moves(old_root, targets, f"the multiplexers of {pattern}")
         x, y = self.centre(plan[0])
-        net = self.copy_cone(new_root, x, y)
+        found = self.existing(old_root, new, new_root)
+        if found:
+            net, found_parity = found
+            self.report.append(f"  {net} of the database computes the new root"
+                               + (" inverted" if found_parity else "") + ": no copy")
+            if found_parity:
+                net = self.inverter(net, x, y)
+        else:
+            net = self.copy_cone(new_root, x, y)
         self.mapped[new_root] = net
         for other, other_parity in new_others.items():
             if not other_parity:
