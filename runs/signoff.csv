@@ -3,18 +3,18 @@ llc_bank,bench_port_beat_rate_pct,93.8
 llc_bank,bench_read_hit_latency_cycles,8
 llc_bank,bench_steady_end_ns,25652
 llc_bank,bench_steady_start_ns,2132
-llc_bank,cell_area_um2,10444
+llc_bank,cell_area_um2,10123.2
 llc_bank,core_area_um2,58987.9
 llc_bank,die_area_um2,60063.5
 llc_bank,excepted_endpoints,0
 llc_bank,exceptions,2
-llc_bank,hold_slack_ns,0.009645
+llc_bank,hold_slack_ns,0.010042
 llc_bank,period_ns,1.176
-llc_bank,power_mw,32.0579
-llc_bank,setup_slack_ns,-0.036425
-llc_bank,synth_cells,28622
-llc_bank,timed_endpoints,48420
-llc_bank,wire_length_um,1.08689e+06
+llc_bank,power_mw,32.2835
+llc_bank,setup_slack_ns,-0.02106
+llc_bank,synth_cells,28637
+llc_bank,timed_endpoints,48582
+llc_bank,wire_length_um,1.04577e+06
 llc_top,bench_port_beat_rate_pct,93.8
 llc_top,bench_read_hit_latency_cycles,8
 llc_top,bench_steady_end_ns,25652

@@ -1,6 +1,77 @@
 Bank sign-off
 =============
 
+Bank run 36, whole run
+----------------------
+
+``signoff run signoff/llc_bank.toml --record -j 8`` on bank run 36 in ``build/llc_bank``: bank run 31 made
+again by the committed flow from the base netlist and mended with the RTL of commit ``bc72325`` (``wb_error``
+from the recorded B), at commit ``482c16c`` on 26 December from 17:45, 30 minutes, beside the top's mend stage
+and a CI run. Its 16 figures replaced bank run 34's in ``runs/signoff.csv``. Setup (-21.1 ps on 147
+endpoints), hold (+10.0 ps at FF) and slew (53, 34 and 33 pins at SS, TT and FF, worst 248 ps at
+``load_slew32915/A``) are bank run 31's figures; bank run 34's were -36.4 ps and 128, 83 and 71 pins. IR drop
+reads 0.641% VDD and 0.657% VSS (run 31: 0.636% and 0.652%, run 34: 0.640% and 0.657%) and power 32.28 mW
+(31.27 and 32.06 mW): the workload's window has been 20,000 cycles since run 34's record. The synthesized
+netlist that sign-off reads is the base netlist with the same mend (28,637 cells: bank run 31's 28,634, 4 in
+and 1 out). The verdict lines, cut at 200 characters, the pending reasons and notes left out:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 41 s
+   PASS  structure    7 of 7 items passed, 48 s
+   PASS  design       14 of 14 items passed, 55 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  coverage     3 of 3 items passed, 132 s
+   PASS  equiv        6 of 6 items passed, 132 s
+   PASS  bench        15 of 15 items passed, 147 s
+   PASS  placement    4 of 4 items passed, 176 s
+   PASS  crossings    2 of 2 items passed, 192 s
+   PASS  rtl          6 of 6 items passed, 412 s
+   PASS  grid         7 of 7 items passed, 444 s
+   PASS  lvs          7 of 7 items passed, 490 s
+   PASS  parasitics   3 of 3 items passed, 593 s
+   OPEN  electrical   7 of 13 items passed, 593 s
+           fail slew/func/SS: 53 pins over; worst load_slew32915/A 0.2478 ns (at most 0.09), load_slew31947/A 0.2425 ns (at most 0.09) [pending]
+           fail slew/func/TT: 34 pins over; worst _45408_/A 0.2256 ns (at most 0.09), load_slew68105/A 0.2241 ns (at most 0.09) [pending]
+           fail slew/func/FF: 33 pins over; worst _45408_/A 0.2249 ns (at most 0.09), load_slew68105/A 0.2241 ns (at most 0.09) [pending]
+           fail slew/shift/SS: 53 pins over; worst load_slew32915/A 0.2478 ns (at most 0.09), load_slew31947/A 0.2425 ns (at most 0.09) [pending]
+           fail slew/shift/TT: 34 pins over; worst _45408_/A 0.2256 ns (at most 0.09), load_slew68105/A 0.2241 ns (at most 0.09) [pending]
+           fail slew/shift/FF: 33 pins over; worst _45408_/A 0.2249 ns (at most 0.09), load_slew68105/A 0.2241 ns (at most 0.09) [pending]
+   OPEN  slack        35 of 36 items passed, 595 s
+           fail setup/func/SS: -0.02106 ns (at least 0), axi_wready to u_axi_master.axi_wstrb[4]$_DFFE_PP_/D; 147 of 23914 endpoints miss, by 2.456 ns in all [pending]
+   PASS  corners      11 of 11 items passed, 595 s
+   PASS  power        3 of 3 items passed, 1140 s
+   PASS  exceptions   3 of 3 items passed, 1212 s
+   PASS  clocks       10 of 10 items passed, 1212 s
+   PASS  constrained  19 of 19 items passed, 1212 s
+   PASS  sdc          22 of 22 items passed, 1213 s
+   PASS  macros       15 of 15 items passed, 1264 s
+   PASS  routing      6 of 6 items passed, 1345 s
+   PASS  gatesim      24 of 24 items passed, 1384 s
+   PASS  ir           2 of 2 items passed, 1521 s
+   PASS  mutants      3 of 3 items passed, 1651 s
+   PASS  drc          3 of 3 items passed, 1758 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   N/A   goals        no [[goal]] has a bound
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   figures: bench_read_hit_latency_cycles=8 bench_port_beat_rate_pct=93.8 bench_steady_start_ns=2132 bench_steady_end_ns=25652 synth_cells=28637 die_area_um2=60064 core_area_um2=58988 cell_area_um2=10123
+   SIGNOFF OPEN llc_bank (not signed off): 25 passed; open: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Bank run 36a, stopped
+---------------------
+
+The same command on the first mend, whose new gates joined nets 20 to 87 um away without buffers, from 17:14
+at commit ``8f8e050``; stopped after 21 minutes, once the cause was read, to free the files for the mend with
+buffers. It read setup -21.07 ps (147 endpoints) and slew 73 pins over at SS, 48 at TT and 44 at FF, the worst
+``mend_bank_cell5/A`` and ``mend_bank_cell1/A2`` at 340 ps: the inputs of the new gates in the bottom-right
+corner, 80 um from the drivers of ``b_pointer`` and ``nonalloc`` at x 58 to 65 um. Lock, size, structure,
+design, coverage, equiv, bench, crossings, lvs, grid, rtl, parasitics, corners, placement, macros and power had
+passed; nothing was recorded.
+
 Bank run 34, whole run
 ----------------------
 
