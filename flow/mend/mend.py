@@ -30,6 +30,7 @@ import sys
 
 OUTPUT_PINS = {"Y", "QN", "Q", "CON", "SN", "GCLK"}
 MEND_TAP = 10  # um: a new load this near a net's driver joins the net itself
+ROOT_BUFFER = "BUFx6f_ASAP7_75t_R"  # drives a select tree from an existing gate
 
 
 def kind_of(master):
@@ -636,6 +637,9 @@ class Mend:
                                + (" inverted" if found_parity else "") + ": no copy")
             if found_parity:
                 net = self.inverter(net, x, y)
+            # The gate that computes it drove one stage of the old root, not its tree: a buffer takes the tree.
+            name, net = self.add_cell(ROOT_BUFFER, {"A": net}, "Y", x, y, "buf")
+            self.report.append(f"  {name}: {ROOT_BUFFER} of it drives the moved loads")
         else:
             net = self.copy_cone(new_root, x, y)
         self.mapped[new_root] = net
