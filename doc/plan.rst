@@ -784,8 +784,8 @@ the top, about 225,000 for the eight banks and the top, with 152 SRAM macros. Af
 report each level's cells by kind: synthesized (the scan flops among them), repeaters, clock tree, hold and
 other. Synthesis itself is judged against 1.5 times the estimate of each level.
 
-The design as built holds about three times the estimate. On the final layouts of bank run 34 and top run
-TP20 the project's cell kinds check counts the following.
+The design as built holds about three times the estimate. On the final layouts of bank run 36 and top run
+TP21 the project's cell kinds check counts the following.
 
 .. list-table::
    :header-rows: 1
@@ -796,37 +796,37 @@ TP20 the project's cell kinds check counts the following.
      - Top
      - Design
    * - synthesized
-     - 28,073
-     - 34,365
-     - 258,949
+     - 26,829
+     - 34,846
+     - 249,478
    * - of which scan flops
      - 10,130
      - 12,079
      - 93,119
    * - repeaters
-     - 34,241
-     - 71,488 (36,135 on the spine)
-     - 345,416
+     - 30,782
+     - 72,385 (36,026 on the spine)
+     - 318,641
    * - clock tree
-     - 877
-     - 1,556
-     - 8,572
+     - 967
+     - 1,542
+     - 9,278
    * - hold
-     - 8,103
-     - 24,493
-     - 89,317
+     - 7,567
+     - 20,877
+     - 81,413
    * - other
-     - 20
-     - 1,352
-     - 1,512
+     - 1,353
+     - 1,765
+     - 12,589
    * - total
-     - 71,314
-     - 133,254
-     - 703,766
+     - 67,498
+     - 131,415
+     - 671,399
 
 Six in ten placed cells are repeaters and hold cells added in layout. In the bank, slew and load are repaired
 with 35% of the limits in hand and no wire longer than 60 um. The top adds the spine's planned repeaters,
-36,135 for about 3.5 m of bus wire where a hand estimate at one every 175 um gave 20,000, and hold cells on
+36,026 for about 3.5 m of bus wire where a hand estimate at one every 175 um gave 20,000, and hold cells on
 the requester inputs and the AXI4 paths, up to ten in a row on one input.
 
 Synthesis of the design as built, with clock gating, gives 28,622 cells for a bank at depth 8 and 35,423 for

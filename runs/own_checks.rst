@@ -1,6 +1,79 @@
 The project's own checks
 ========================
 
+Bank run 36 and top run TP21, 26 December
+-----------------------------------------
+
+``make own-cell-kinds own-slvt-share own-clock-layers own-clock-slew own-insertion-skew own-flat-timing
+own-scan-shift own-xcheck`` (build/own-checks, commit ``98fcf08``) on bank run 36 and top run TP21 in
+build/llc_bank and build/llc_top, 18:48 to 18:56 beside the top's whole sign-off run (a first pass from 18:17,
+on the top before its select tree's buffer, read the same figures); the floorplan and IR
+split check needs that run's report and follows below. Every parasitics item passes. Each figure of bank
+run 31 and TP16 comes back but one: the bank's clock slew reads 114.7 ps at ``clock_level2_13/A`` where bank
+run 31 read 114.6 ps. The same check on the bank's base DEF (``build/llc_bank/base/final``, bank run 31 before
+the mend, CHECKS_DIR=/var/cache/kayonza/own-base) reads 114.6 ps; the clock nets' wires are the same in both
+DEFs, and the mend's cells and wires lie 12 um from that buffer. Against bank run 34 and TP20 (above) the
+issue's figures are back: top clock slew 76.93 ps and 33 pins (85.87 ps, 65), trunk wire off its layers 457.8
+um on 47 nets at the top (965.3 um on 63) and none in the bank (4.4 um), flat hold at FF -60.1 ps (-75.1 ps);
+the flat setup, insertion and skew figures are TP16's (-78.7 ps, 815.3 ps, 143.4 ps), worse than TP20's
+(-57.3 ps, 799.8 ps, 133.5 ps). Lines cut at 200 characters, the shift mode's, the derate, the parasitics and
+the per-chain lines left out:
+
+.. code-block:: text
+
+   pass cell_kinds llc_bank/synthesized: 16699 cells (figure), such as _N_
+   pass cell_kinds llc_bank/scan: 10130 cells (figure), such as pin_bank_index[N]$_DFF_P_
+   pass cell_kinds llc_bank/clock: 967 cells (figure), such as clock_levelN_N
+   pass cell_kinds llc_bank/hold: 7567 cells (figure), such as holdN
+   pass cell_kinds llc_bank/repeaters: 30782 cells (figure), such as axi_arready_port_bufferN
+   pass cell_kinds llc_bank/other: 1353 cells (figure), such as _N__N
+   pass cell_kinds llc_bank/taps_fill: 725325 cells (figure), such as FILLER_N_N
+   pass cell_kinds llc_bank/macros: 19 cells (figure), such as u_sram_data.group[N].lane[N].u_ram
+   pass cell_kinds llc_top/synthesized: 22767 cells (figure), such as _N_
+   pass cell_kinds llc_top/scan: 12079 cells (figure), such as g_axi[N].u_ar.entryN[N]$_DFFE_PP_
+   pass cell_kinds llc_top/clock: 1542 cells (figure), such as clkbuf_N_apb_clk
+   pass cell_kinds llc_top/hold: 20877 cells (figure), such as holdN
+   pass cell_kinds llc_top/repeaters: 72385 cells (figure), such as eco_spine_rep_N, 36026 of them on the spine
+   pass cell_kinds llc_top/other: 1765 cells (figure), such as _N__N
+   pass cell_kinds llc_top/taps_fill: 701317 cells (figure), such as FILLER_N_N
+   pass cell_kinds llc_top/macros: 8 cells (figure), such as u_bankN
+   pass cell_kinds llc_bank/srams: 19 placed SRAM macros (exactly 19)
+   pass cell_kinds llc_top/banks: 8 placed banks (exactly 8)
+   pass cell_kinds design/srams: 152 placed SRAM macros over the design, 8 x 19 + 0 at the top (exactly 152)
+   pass slvt_share llc_bank: 18.42 % (at most 35), 12430 SLVT of 67498 cells
+   pass slvt_share llc_top: 32.16 % (at most 35), 42266 SLVT of 131415 cells
+   pass clock_layers llc_bank/routed: 175 of 175 trunk nets routed
+   pass clock_layers llc_bank/trunk_layers: 0.0 um of 5394.4 um of trunk wire off M5-M6 (at most 0) on 0 nets, and 54.3 um of pin access under 2 um; by layer (um): M2 6.7, M3 16.4, M4 31.3, M5 2565.0, M6
+   pass clock_layers llc_top/routed: 1147 of 1147 trunk nets routed
+   FAIL clock_layers llc_top/trunk_layers: 457.8 um of 13254.1 um of trunk wire off M6-M7 (at most 0) on 47 nets, such as _15592_, and 645.1 um of pin access under 2 um; by layer (um): M2 239.7, M3 130.0
+   FAIL clock_slew llc_bank/func/ss: 114.7 ps (at most 60), worst at clock_level2_13/A, 22 pins over, such as clock_level2_14/A, clock_level2_13/A, u_sram_data_group_0_u_clock_gate_u_icg_feed/A
+   FAIL clock_slew llc_bank/func/ff: 117.2 ps (at most 60), worst at clock_level2_13/A, 16 pins over, such as clock_level2_14/A, clock_level2_13/A, u_sram_data_group_0_u_clock_gate_u_icg_feed/A
+   FAIL clock_slew llc_top/func/ss: 76.93 ps (at most 60), worst at u_port2.g_bank[3].u_clock_gate.u_icg/CLK, 33 pins over, such as clockgate$_79/CLK, htree_local_west_2_1/A, htree_local_west_2_2/A
+   FAIL clock_slew llc_top/func/ff: 66.04 ps (at most 60), worst at u_port2.g_bank[3].u_clock_gate.u_icg/CLK, 5 pins over, such as u_port0.g_bank[7].u_clock_gate.u_icg/CLK, u_port0.g_bank[4].u_clock_gate
+   FAIL insertion_skew llc_bank/ss/insertion: 354.2 ps (at most 160), at u_sram_data.group[3].lane[0].u_ram/clk, over 10149 flop and SRAM clock pins
+   FAIL insertion_skew llc_bank/ss/skew: 111.8 ps (at most 50), earliest 242.4 ps at u_req_queue.way_mask[3][12]$_DFFE_PP_/CLK
+   FAIL insertion_skew llc_bank/ff/insertion: 258.4 ps (at most 160), at u_line_buffer.rsp_data[34]$_DFF_P_/CLK, over 10149 flop and SRAM clock pins
+   FAIL insertion_skew llc_bank/ff/skew: 92.64 ps (at most 50), earliest 165.8 ps at u_req_queue.way_mask[3][12]$_DFFE_PP_/CLK
+   FAIL insertion_skew llc_top/ss/insertion: 479.3 ps (at most 420), at u_bank0/clk, over 8 bank clock pins
+   pass insertion_skew llc_top/ss/skew: 9.453 ps (at most 25), earliest 469.9 ps at u_bank2/clk
+   pass insertion_skew llc_top/ff/insertion: 315.5 ps (at most 420), at u_bank0/clk, over 8 bank clock pins
+   pass insertion_skew llc_top/ff/skew: 5.144 ps (at most 25), earliest 310.3 ps at u_bank2/clk
+   FAIL insertion_skew flat/ss/insertion: 815.3 ps (at most 590), at u_bank0/u_sram_data.group[3].lane[0].u_ram/clk, over 92349 flop and SRAM clock pins
+   FAIL insertion_skew flat/ss/skew: 143.4 ps (at most 100), earliest 671.8 ps at u_core_reset_sync_bank6.stage$_DFF_P_/CLK
+   FAIL insertion_skew flat/ss/top_to_banks: 91.72 ps (at most 25), top registers 671.8 to 744.5 ps against the banks' mean 763.6 ps
+   pass insertion_skew flat/ff/insertion: 566.2 ps (at most 590), at u_bank0/u_line_buffer.rsp_data[34]$_DFF_P_/CLK, over 92349 flop and SRAM clock pins
+   FAIL insertion_skew flat/ff/skew: 130 ps (at most 100), earliest 436.2 ps at u_core_reset_sync_bank6.stage$_DFF_P_/CLK
+   FAIL insertion_skew flat/ff/top_to_banks: 85.1 ps (at most 25), top registers 436.2 to 493.4 ps against the banks' mean 521.3 ps
+   FAIL flat_timing flat/func/ss/setup: -78.72 ps (at least 0), tns -27931.0 ps, at u_port2.data[114]$_DFFE_PP_/D
+   FAIL flat_timing flat/func/ss/hold: -65.49 ps (at least 0), tns -14447.9 ps, at axi3_wdata[47]
+   pass flat_timing flat/func/ff/setup: 200 ps (at least 0), tns 0.0 ps, at u_port2.line[33]$_DFF_P_/D
+   FAIL flat_timing flat/func/ff/hold: -60.1 ps (at least 0), tns -36799.6 ps, at axi3_wdata[47]
+   pass scan_shift llc_bank/stitched: 10130 of 10130 scan flops of the netlist on its 8 whole chains
+   pass scan_shift llc_top/stitched: 12079 of 12079 scan flops of the netlist on its 20 whole chains
+   pass scan_shift llc_top/bank_chains: 64 passes through bank chains, each of the 64 exactly once
+   scan_shift: 31 passed, 0 failed
+   xcheck: 74 passed, 0 failed
+
 Bank run 34 and top run TP20, 26 December
 -----------------------------------------
 
