@@ -829,8 +829,8 @@ with 35% of the limits in hand and no wire longer than 60 um. The top adds the s
 36,026 for about 3.5 m of bus wire where a hand estimate at one every 175 um gave 20,000, and hold cells on
 the requester inputs and the AXI4 paths, up to ten in a row on one input.
 
-Synthesis of the design as built, with clock gating, gives 28,622 cells for a bank at depth 8 and 35,423 for
-the top, against bars of 39,000 and 25,500. The bank holds 10,130 flops, of which the request queue takes about
+The netlists that the layouts implement, with clock gating, hold 28,637 cells for a bank at depth 8 and 36,235
+for the top, against bars of 39,000 and 25,500. The bank holds 10,130 flops, of which the request queue takes about
 5,200 and the line buffer, fill register and write-back entries about 2,800. The top holds 12,095, of which the
 AXI4 slices take about 5,600, the read holding registers about 1,300 and the APB domain about 900. These counts
 set the scan chain lengths below.

@@ -8,7 +8,7 @@ Bank run 36 and top run TP21, 26 December
 own-scan-shift own-xcheck`` (build/own-checks, commit ``98fcf08``) on bank run 36 and top run TP21 in
 build/llc_bank and build/llc_top, 18:48 to 18:56 beside the top's whole sign-off run (a first pass from 18:17,
 on the top before its select tree's buffer, read the same figures); the floorplan and IR
-split check needs that run's report and follows below. Every parasitics item passes. Each figure of bank
+split check needs that run's report and follows below the lines. Every parasitics item passes. Each figure of bank
 run 31 and TP16 comes back but one: the bank's clock slew reads 114.7 ps at ``clock_level2_13/A`` where bank
 run 31 read 114.6 ps. The same check on the bank's base DEF (``build/llc_bank/base/final``, bank run 31 before
 the mend, CHECKS_DIR=/var/cache/kayonza/own-base) reads 114.6 ps; the clock nets' wires are the same in both
@@ -73,6 +73,9 @@ the per-chain lines left out:
    pass scan_shift llc_top/bank_chains: 64 passes through bank chains, each of the 64 exactly once
    scan_shift: 31 passed, 0 failed
    xcheck: 74 passed, 0 failed
+
+After the top's whole run, ``make own-floorplan-ir`` (21:03) passed all 14 items: the IR split is 1.753% on VDD
+(bank 0.641 plus top 1.112) and 1.637% on VSS (0.657 plus 0.980), against 2%.
 
 Bank run 34 and top run TP20, 26 December
 -----------------------------------------

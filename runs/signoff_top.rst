@@ -1,6 +1,75 @@
 Top sign-off
 ============
 
+Top run TP21, whole run
+-----------------------
+
+``signoff run signoff/llc_top.toml --record -j 14`` on top run TP21 (make's top flow at commit ``98fcf08``:
+TP16 made again from the base netlist on bank run 31's views and mended with the RTL of commit ``bc72325``, read
+with bank run 36's views and GDS; bank run 36's whole run of 17:45 under build/signoff/llc_bank), started at
+commit ``98fcf08`` on 26 December at 18:47, 2 hours 14 minutes, beside the project's own checks (18:48 to 18:56)
+and a CI run (19:11 to 19:21); later commits changed only records, the pending list's texts and the
+specification's cell counts while it ran. Its 17 figures replaced TP20's in ``runs/signoff.csv``. Slack passes
+at every corner and mode with TP16's figures: setup +1.3 ps at SS (``port2_req_strobe[1]`` to
+``u_port2.strobe[1]``), hold +2.3 ps at FF (``g_axi[7].u_r.entry1[111]`` to ``u_bank7/axi_rdata[110]``);
+electrical passes; register clock pins at most 50.7 ps at TT; IR drop 1.112% VDD and 0.980% VSS (TP16: 1.110%
+and 0.949%, TP20: 0.836% and 0.973%) and power 299.2 mW (288.2 and 296.7 mW) on the workload's 20,000-cycle
+window; mutants 28 of 30 and 20 of 20. The verdict lines, cut at 200 characters, the pending reasons and
+notes left out:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   OPEN  size         1 of 2 items passed, 63 s
+           fail cells: 35732 cells (at most 25500), buffers and ties aside; 17000 planned [pending]
+   PASS  structure    7 of 7 items passed, 95 s
+   PASS  design       14 of 14 items passed, 95 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  bench        16 of 16 items passed, 137 s
+   PASS  crossings    7 of 7 items passed, 225 s
+   PASS  equiv        6 of 6 items passed, 263 s
+   PASS  coverage     3 of 3 items passed, 269 s
+   PASS  placement    4 of 4 items passed, 342 s
+   PASS  rtl          6 of 6 items passed, 382 s
+   PASS  gatesim      24 of 24 items passed, 648 s
+   PASS  mutants      3 of 3 items passed, 697 s
+   PASS  parasitics   3 of 3 items passed, 1203 s
+   PASS  electrical   13 of 13 items passed, 1203 s
+   PASS  slack        42 of 42 items passed, 1206 s
+   PASS  corners      11 of 11 items passed, 1208 s
+   PASS  power        4 of 4 items passed, 1417 s
+   PASS  grid         7 of 7 items passed, 1494 s
+   PASS  macros       7 of 7 items passed, 2426 s
+   PASS  ir           2 of 2 items passed, 3448 s
+   PASS  exceptions   3 of 3 items passed, 4799 s
+   PASS  clocks       16 of 16 items passed, 4800 s
+   PASS  constrained  19 of 19 items passed, 4801 s
+   PASS  sdc          23 of 23 items passed, 4805 s
+   PASS  lvs          7 of 7 items passed, 5511 s
+   PASS  drc          3 of 3 items passed, 7762 s
+   PASS  routing      6 of 6 items passed, 8079 s
+   OPEN  levels       0 of 1 items passed, 0 s
+           fail llc_bank: build/signoff/llc_bank/report.json says OPEN [pending]
+   OPEN  goals        1 of 2 items passed, 0 s
+           fail bench_port_beat_rate_pct: 93.8 (at least 100) [pending]
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   figures: bench_read_hit_latency_cycles=8 bench_port_beat_rate_pct=93.8 bench_steady_start_ns=2132 bench_steady_end_ns=25652 synth_cells=36235 die_area_um2=7.0522e+05 core_area_um2=1.9999e+05 cell_area
+   SIGNOFF OPEN llc_top (not signed off): 26 passed; open: size, levels, goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+Top run TP21a, stopped
+----------------------
+
+The same command on the mend that moved the table copy's select trees onto ``copy_load``'s own OA211x2, from
+18:15 at commit ``8716101``; stopped after 24 minutes. Its electrical check failed on 7 pins at SS, all on that
+net (worst ``_54079_/A`` at 101.4 ps, ``load_slew711986/A`` 101.3 ps and the OA211x2's own output
+``_54075_/Y`` at 100.2 ps): the four first cells of the tree had been driven by the old select's AND2x4. Slack
+(42 of 42), size (open, pending), structure, design, bench, crossings, equiv, coverage, placement, rtl, gatesim,
+parasitics, corners, power and grid had passed; nothing was recorded. Commit ``98fcf08`` put a BUFx6f between
+the gate and the tree.
+
 Top run TP20, whole run
 -----------------------
 

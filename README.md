@@ -13,15 +13,21 @@ table copy and the core's capture load under enables made of registers alone, so
 table at one instant whichever reset falls (Kayonza-LLC interface, sections Registers and Configuration as seen
 from software; the bench's `wb_error_timing` and `config_copy` tests).
 
-Both levels were laid out again from synthesis on 26 December on this RTL. The bank is bank run 34, what the
-committed bank flow makes; its whole run at commit `55ba0cf` is **OPEN**: 25 checks pass, setup (-36.4 ps) and
-slew (128 pins at SS) are open. That is worse than bank run 31's layout of the earlier RTL (-21.1 ps, 53 pins):
-the layout differs from placement on. The top is top run TP20 on bank run 34's views; its whole run at commit
-`7b69667` is **OPEN**: 26 checks pass, slack (+1.55 ps setup at SS, +1.2 ps hold at FF), clocks, electrical,
-IR, DRC, LVS and routing among them; open, and listed in `signoff/pending`, are only size (the top's
-synthesized netlist), `levels` (the bank is OPEN) and the beat-rate goal.
+The layouts are bank run 36 and top run TP21. The committed flow synthesizes the RTL as it stood before its
+last two changes (`flow/mend/base_rtl.patch`), lays those netlists out as bank run 31 and top run TP16, byte for
+byte, and then copies the two changes into each routed database (`flow/mend/`, the last stage of each level):
+the bank's `wb_error` register takes its new D cone, and the top's table copy and core table registers take
+their selects without the reset term. The same mend of the base netlists gives the netlists that sign-off reads
+as synthesized, which equivalence proves equal to the RTL (`make equiv-bank equiv-top`); sign-off's `equiv` and
+`rtl` checks prove the final netlists.
 
-The figures in this README come from bank run 34 and top run TP20 unless a row names another run, and the
+The bank's whole run (bank run 36, commit `482c16c`) is **OPEN**: 25 checks pass; setup (-21.1 ps) and slew (53
+pins over at SS) are open, as in bank run 31. The top's whole run (top run TP21, commit `98fcf08`) is
+**OPEN**: 26 checks pass, slack (+1.3 ps setup at SS, +2.3 ps hold at FF), clocks, electrical, IR, DRC,
+LVS and routing among them; open, and listed in `signoff/pending`, are only size (the top's synthesized
+netlist), `levels` (the bank is OPEN) and the beat-rate goal.
+
+The figures in this README come from bank run 36 and top run TP21 unless a row names another run, and the
 pictures show them. Excerpts are in `runs/` (`runs/signoff_top.rst`, `runs/signoff_bank.rst`,
 `runs/own_checks.rst`, the run table `runs/README.rst`).
 
@@ -29,33 +35,34 @@ pictures show them. Excerpts are in `runs/` (`runs/signoff_top.rst`, `runs/signo
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C, derated, 35 ps uncertainty | 1,176 ps | bank: setup -36.4 ps (147 endpoints, the W channel registers from `axi_wready`); top: met in both modes at SS, TT and FF (+1.55 ps at SS, `port1_req_data[54]` into `u_port1.data[54]`), and the banks' minimum period | whole runs on bank run 34 and top run TP20 |
-| hold at SS, TT and FF, 8 ps uncertainty | no violation | bank: passes in both modes (+9.6 ps); top: passes (+1.2 ps at FF, `g_axi[3].u_r.entry0[84]` into `u_bank3/axi_rdata[83]`) | whole runs |
-| flat timing, aging derate on every path | no violation | setup -57.3 ps at SS (requester inputs into `u_port1.data`), hold -46.0 ps at SS and -75.1 ps at FF (the clk output ports `axi*_wdata`, whose budget, read flat, counts from the banks' registers, clocked about 90 ps after the top's) | own check |
-| insertion delay, clk pin to any flop or SRAM | at most 590 ps | 799.8 ps flat at SS, 557.2 ps at FF; bank 345.9 ps inside at SS; top 472.3 ps to the bank pins at SS | own check |
-| skew | within 100 ps | 133.5 ps flat at SS; top bank pins 8.0 ps; top registers to the banks' mean 91.3 ps | own check |
-| clock slew | 60 ps | bank 114 ps at a trunk buffer (11 pins over at SS); top 85.9 ps at a clock gate's input (65 pins over at SS); sign-off's clocks check on TP20: every register clock pin within 60 ps at TT (50.5 ps at worst) | own check; whole run |
-| data transition | 90 ps | bank 128 pins over at SS; top: none at any corner (worst 84.9 ps at SS) | whole runs |
-| SLVT share | at most 35% | bank 18.7%, top 31.3% | own check |
-| static IR drop | 2% per rail, bank 0.7%, top 1.3% | bank 0.640% VDD, 0.657% VSS; top 0.836% VDD, 0.973% VSS (with the banks' power); split 1.476% and 1.630% against 2% | whole runs; own check |
+| core clock at SS 0.63 V 100 C, derated, 35 ps uncertainty | 1,176 ps | bank: setup -21.1 ps (147 endpoints, the W channel registers from `axi_wready`); top: met in both modes at SS, TT and FF (+1.3 ps at SS, `port2_req_strobe[1]` into `u_port2.strobe[1]`), and the banks' minimum period | whole runs on bank run 36 and top run TP21 |
+| hold at SS, TT and FF, 8 ps uncertainty | no violation | bank: passes in both modes (+10.0 ps at FF); top: passes (+2.3 ps at FF, `g_axi[7].u_r.entry1[111]` into `u_bank7/axi_rdata[110]`) | whole runs |
+| flat timing, aging derate on every path | no violation | setup -78.7 ps at SS (requester inputs into `u_port2.data`), hold -65.5 ps at SS and -60.1 ps at FF (the clk output ports `axi*_wdata`, whose budget, read flat, counts from the banks' registers, clocked 85 to 92 ps after the top's) | own check |
+| insertion delay, clk pin to any flop or SRAM | at most 590 ps | 815.3 ps flat at SS, 566.2 ps at FF; bank 354.2 ps inside at SS; top 479.3 ps to the bank pins at SS | own check |
+| skew | within 100 ps | 143.4 ps flat at SS; top bank pins 9.5 ps; top registers to the banks' mean 91.7 ps | own check |
+| clock slew | 60 ps | bank 114.7 ps at a trunk buffer (22 pins over at SS; 114.6 ps in bank run 31); top 76.9 ps at a clock gate's input (33 pins over at SS); sign-off's clocks check on TP21: every register clock pin within 60 ps at TT (50.7 ps at worst) | own check; whole run |
+| clock trunk on its layers | none off them | bank: all on M5-M6; top 457.8 um of 13,254 um off M6-M7 on 47 nets | own check |
+| data transition | 90 ps | bank 53 pins over at SS, 34 at TT, 33 at FF; top: none at any corner | whole runs |
+| SLVT share | at most 35% | bank 18.4%, top 32.2% | own check |
+| static IR drop | 2% per rail, bank 0.7%, top 1.3% | bank 0.641% VDD, 0.657% VSS; top 1.112% VDD, 0.980% VSS (with the banks' power); split 1.753% and 1.637% against 2% | whole runs; own check |
 | read-hit latency | at most 9 cycles | 8 | bench workload run |
 | port beat rate | 100% | 93.5%, the lowest port, lowest over seeds 1 to 4 (20,000-cycle window) | `make bench` workload runs |
-| mutants caught | 26 of 30, control 14 of 20 | bank 27 and 19; top 27 and 20 in its whole run, 28 and 20 after the hazards test was extended (commit `795837d`) | whole runs; sign-off --only mutants at the top; `runs/mutants.rst` |
-| cells, synthesized | bank at most 39,000, top at most 25,500 (1.5 times the estimate) | bank 28,622; top 35,423 (34,921 counted, buffers and ties aside): missed | synthesis; sign-off's size check |
-| cells as placed, taps, fill and decap aside | bank about 26,000, top about 17,000, design about 225,000 | bank 71,314, top 133,254, design 703,766: missed (table below) | own cell kinds check |
+| mutants caught | 26 of 30, control 14 of 20 | bank 27 and 19; top 28 and 20 | whole runs; `runs/mutants.rst` |
+| cells, synthesized | bank at most 39,000, top at most 25,500 (1.5 times the estimate) | bank 28,637; top 36,235 (35,732 counted, buffers and ties aside): missed. Each is the base netlist with the mend: 3 cells more in the bank than bank run 31's netlist (28,634), 3 fewer at the top than TP16's (36,238) | sign-off's size check |
+| cells as placed, taps, fill and decap aside | bank about 26,000, top about 17,000, design about 225,000 | bank 67,498, top 131,415, design 671,399: missed (table below) | own cell kinds check |
 | SRAM macros placed | 152 | 152 (8 x 19) | own check |
 
 The cells as placed, by kind (the project's cell kinds check on the final DEFs):
 
 | kind | bank | top | design (8 banks and the top) |
 |---|---|---|---|
-| synthesized | 28,073 | 34,365 | 258,949 |
+| synthesized | 26,829 | 34,846 | 249,478 |
 | of which scan flops | 10,130 | 12,079 | 93,119 |
-| repeaters | 34,241 | 71,488 (36,135 on the spine) | 345,416 |
-| clock tree | 877 | 1,556 | 8,572 |
-| hold | 8,103 | 24,493 | 89,317 |
-| other | 20 | 1,352 | 1,512 |
-| total | 71,314 | 133,254 | 703,766 |
+| repeaters | 30,782 | 72,385 (36,026 on the spine) | 318,641 |
+| clock tree | 967 | 1,542 | 9,278 |
+| hold | 7,567 | 20,877 | 81,413 |
+| other | 1,353 | 1,765 | 12,589 |
+| total | 67,498 | 131,415 | 671,399 |
 
 The count is three times the requirement's. Six in ten placed cells are repeaters and hold cells added in
 layout: the bank's slew and load repair with 35% of the limits in hand and a 60 um wire limit, the spine's
@@ -63,47 +70,50 @@ planned repeaters, and hold padding on the requester and AXI4 paths. The synthes
 
 ## What is closed and what is open
 
-Closed at the top by TP20's whole run: lock, structure, design, bench, coverage, crossings, equivalence,
-placement, rtl, gate simulation, mutants, parasitics, electrical (slew, capacitance, fanout and port buffers),
-slack (setup, hold and the banks' minimum period in both modes at SS, TT and FF), corners, grid, power
-(296.7 mW), macros, IR drop, exceptions, clocks (the tree, port skew at every corner, clock pin slew at TT),
-constrained, SDC, LVS, DRC and routing. Closed at the bank by its whole run on run 34: lock, size, structure,
-design, crossings, coverage, bench, equivalence, placement, rtl, grid, LVS, parasitics, corners, macros,
-routing, exceptions, constrained, clocks, SDC, gate simulation, power (32.1 mW), IR drop, mutants and DRC. The
-project's SLVT share, cell kinds (152 SRAM macros placed), scan shift (all 28 chains), four-state and floorplan
-and IR split checks pass on runs 34 and TP20. After the whole runs the hazards test was extended to catch a
-surviving mutant of the response crossbar (commit `795837d`); sign-off's mutants check at the top was run again
-on it and caught that mutant, and the whole bench list passes in both simulators.
+Closed at the top by TP21's whole run: lock, structure, design, bench, coverage, crossings, equivalence, placement, rtl, gate simulation, mutants, parasitics, electrical (slew, capacitance, fanout and port buffers), slack (setup, hold and the banks' minimum period in both modes at SS, TT and FF), corners, grid, power (299.2 mW), macros, IR drop, exceptions, clocks (the tree, port skew at every corner, clock pin slew at TT), constrained, SDC, LVS, DRC and routing. Closed at the bank by its whole run on bank run 36: lock,
+size, structure, design, crossings, coverage, bench, equivalence, placement, rtl, grid, LVS, parasitics,
+corners, macros, routing, exceptions, constrained, clocks, SDC, gate simulation, power (32.3 mW), IR drop,
+mutants and DRC. The project's SLVT share, cell kinds (152 SRAM macros placed), scan shift (all 28 chains),
+four-state and floorplan and IR split checks pass on bank run 36 and TP21.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- Bank setup (-36.4 ps on 147 W channel registers of the AXI4 master, from `axi_wready`). Their budget loses
-  62 ps to the clock: the budget's reference register launches at 300.1 ps late while they capture at 238.0 ps
+- Bank setup (-21.1 ps on 147 W channel registers of the AXI4 master, from `axi_wready`). Their budget loses
+  55 ps to the clock: the budget's reference register launches at 298.6 ps late while they capture at 243.3 ps
   early, the derates on about 270 ps of insertion with no reconvergence credit between the two paths, and
-  WREADY's select fans out to 292 multiplexer inputs in 153 ps of logic. Three layouts were tried without gain
+  WREADY's select fans out to 292 multiplexer inputs in 141 ps of logic. Three layouts were tried without gain
   (runs 30, 32 and 33), and a later clock on them is bounded by the port skew limit to about 13 ps.
-- Bank slew (128 pins at SS): buffers of the ECO's slew repair whose two-pin nets detour 130 to 200 um in the
-  bank's bottom-right corner, where global routing left 70 gcell edges a track over. A lower placement density
-  (bank run 35) cut that overflow to 18 edges but cost 16 ps of setup, and the flow refused to route it.
+- Bank slew (53 pins at SS): buffers of the ECO's slew repair whose routes detour up to 180 um around the
+  corner of the SRAM column at (249, 31) um, where global routing runs one or two tracks over. A lower placement
+  density (bank run 35) cut that overflow but cost 16 ps of setup.
 - `levels` at the top stays open while the bank's run is not PASS.
-- The top's synthesized size (34,921 cells counted against 25,500) and the cells as placed (703,766 against
+- The top's synthesized size (35,732 cells counted against 25,500) and the cells as placed (671,399 against
   about 225,000).
-- Clock slew in the project's check at every tree pin, insertion delay (799.8 ps flat against 590), flat skew
-  (133.5 ps against 100) and flat timing (setup -57.3 ps, hold -75.1 ps): the clock enters at the west edge and
-  crosses 1,000 um, and the top's registers sit about 90 ps ahead of the banks'. 965.3 um of the top's trunk
-  wire and 4.4 um of the bank's run off their trunk layers.
+- Clock slew in the project's check at every tree pin (bank 114.7 ps, top 76.9 ps at a clock gate's input),
+  insertion delay (815.3 ps flat against 590), flat skew (143.4 ps against 100) and flat timing (setup -78.7 ps,
+  hold -65.5 ps at SS and -60.1 ps at FF): the clock enters at the west edge and crosses 1,000 um, and the top's
+  registers sit 85 to 92 ps ahead of the banks'. 457.8 um of the top's trunk wire runs off M6-M7; the bank's
+  trunk is all on M5-M6.
 - The beat-rate goal (93.5% against 100%), limited by the bank's two line slots.
 - The mutants check simulates the request queue as written, with no mutant inside, because Verilator 5.046
   miscomputes Yosys's rewrite of its lane write. Survivors remain with reasons in `runs/mutants.rst`.
 
-The last three top paths that sign-off read a picosecond short on TP20 (setup -0.6 and -0.2 ps, hold -1.0 ps)
-are mended by three flavour swaps of named cells in the top's post-route ECO (`TOP_ECO_SWAPS` in
-`flow/top.mk`, commit `99b2829`), which belong to this layout: the stage stops if the layout holds other cells.
-No other ECO or metal-change script for an earlier layout remains in the tree.
+Against bank run 31 and TP16, whose layouts these are, every figure above is theirs but these: the bank's
+clock slew reads 114.7 ps (114.6 on run 31's DEF in the same check; the clock wires are unchanged, and the
+mend's cells lie 12 um from that buffer); the bank's synthesized netlist holds the mend's 3 cells more (28,637);
+and IR drop and power read the workload's 20,000-cycle window, which run 31's and TP16's records predate (bank
+0.641% and 0.657% against 0.636% and 0.652%, as bank run 34 read on its own layout; top 1.112% and 0.980%
+against 1.110% and 0.949%, with 299.2 mW against 288.2 mW).
 
-`make signoff` from a clean checkout has not run to the end in one go on this machine. Its layout part ran as
-`make bank-views` and the top flow in a second checkout sharing the build folder, stage by stage as the flow
-was mended; its sign-off part is the two whole runs above.
+Top run TP20's own mends (the placement blockage at the east pin edge, the last-overflow rounds of global
+routing that route their nets anew, and three flavour swaps in its post-route ECO) are kept outside the build
+in `flow/retired/top_run_tp20.patch`; they run at commit `7b69667`, which made TP20. No other ECO or
+metal-change script for an earlier layout remains in the tree.
+
+`make signoff` from a clean checkout has not run to the end in one go. Its layout part ran on 26 December from
+an empty build folder as `make bank-views` and the top flow, with the mend stages run again as the mend script
+changed, and a second checkout of commit `3a70af7` built beside it gave the same base databases byte for byte;
+its sign-off part is the two whole runs above.
 
 ## Hand-off views
 
@@ -117,11 +127,10 @@ on a copy of its final layout).
 
 ## Building and testing
 
-The test command, run by `.ci/run`, is `make ci` on 8 threads (592 s on a fresh clone of commit `795837d` with
-an empty HOME on 26 December, exit 0; later commits change records and this README alone): the sign-off
+The test command, run by `.ci/run`, is `make ci` on 8 threads (630 s on a fresh clone of commit `98fcf08` with an empty HOME on 26 December, exit 0; later commits change records and this README alone): the sign-off
 command's lock, design, bench, coverage and mutants checks at the top, beside the bank's flow through placement
-with the floorplan and scan check, equivalence of the placed bank with its RTL, and the early sign-off of both
-levels.
+with the floorplan and scan check, equivalence of the placed base bank with the base RTL and of the mended bank
+netlist with the RTL, and the early sign-off of both levels.
 `make signoff` rebuilds both levels to GDS and their hand-off views, and runs the sign-off command and the
 project's own checks. `make bench` runs the project's testbench list in the simulator, and `make model` the
 protocol models (outside CI, needs the Debian package `rumur`).
