@@ -127,8 +127,10 @@ on a copy of its final layout).
 
 ## Building and testing
 
-The test command, run by `.ci/run`, is `make ci` on 8 threads (630 s on a fresh clone of commit `98fcf08` with an empty HOME on 26 December, exit 0; later commits change records and this README alone): the sign-off
-command's lock, design, bench, coverage and mutants checks at the top, beside the bank's flow through placement
+The test command, run by `.ci/run`, is `make ci` on 8 threads (630 s on a fresh clone of commit `98fcf08` with
+an empty HOME on 26 December, exit 0; later commits change records, the specification's cell counts, the
+pending list's texts and this README alone): the sign-off command's lock, design, bench, coverage and mutants
+checks at the top, beside the bank's flow through placement
 with the floorplan and scan check, equivalence of the placed base bank with the base RTL and of the mended bank
 netlist with the RTL, and the early sign-off of both levels.
 `make signoff` rebuilds both levels to GDS and their hand-off views, and runs the sign-off command and the
