@@ -226,6 +226,9 @@ $(BANK_BUILD)/10_finish.odb $(BANK_BASE_FINAL)/llc_bank.def $(BANK_BASE_FINAL)/l
 # The RTL's changes since the base netlist, copied from the synthesized netlist into the routed database
 # (flow/mend/mend.py): the registers in BANK_MEND_CONES have a new D function.
 export BANK_MEND_CONES = u_writeback.wb_error$$_DFF_P_
+# The layers of the nets that the mend routes: M2-M3, two under the clock trunk's M5-M6, where a wire that
+# crosses the trunk adds next to no load to it.
+export BANK_MEND_LAYERS = M2-M3
 BANK_MEND_SCRIPTS = flow/bank/mend.tcl flow/mend/mend.py flow/mend/dump.tcl flow/mend/apply.tcl flow/mend/route.tcl
 $(eval $(call bank_stamp,11_mend,$(BANK_MEND_SCRIPTS) $(BANK_COMMON),$(BANK_BUILD)/10_finish.odb $(BANK_NETLIST) $(BANK_INPUTS)))
 $(BANK_BUILD)/11_mend.odb $(BANK_FINAL)/llc_bank.def $(BANK_FINAL)/llc_bank.v $(BANK_FINAL)/llc_bank.lef &: \

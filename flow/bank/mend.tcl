@@ -6,7 +6,9 @@ source $::env(FLOW_DIR)/mend/route.tcl
 # MEND
 # The routed bank of the base netlist takes the functions that the RTL changed since (flow/mend/mend.py):
 # BANK_MEND_CONES names registers whose D input has a new function. A new load further than BANK_MAX_WIRE from
-# its net's driver gets a buffer beside the driver. The fill comes out and goes back after.
+# its net's driver gets a buffer beside the driver. The nets that the mend routes keep to BANK_MEND_LAYERS, two
+# layers under the clock trunk's, so that they add no load to the trunk where they cross it. The fill comes out
+# and goes back after.
 bank_open 10_finish
 set_thread_count $::env(BANK_ROUTE_THREADS)
 set reports $::env(BANK_BUILD)/reports
@@ -31,7 +33,7 @@ file delete $::env(BANK_BUILD)/11_mend.dump
 
 global_route -start_incremental
 set nets [mend_apply $::env(BANK_BUILD)/11_mend.edits.tcl]
-mend_route $nets $reports/11_mend.drc.rpt
+mend_route $nets $reports/11_mend.drc.rpt $::env(BANK_MEND_LAYERS)
 
 # FILL
 filler_placement $::env(BANK_FILL_CELLS)

@@ -1,9 +1,11 @@
 # MEND: PLACEMENT AND ROUTING OF THE EDITS
 # Every cell that the edits did not add stays locked where the router left it; the new cells are legalized
-# among them, and the touched nets lose their wires and are routed again on the existing guides. Nets that
-# the router leaves with violations lose their wires and are routed again, in up to three passes; a marker
-# left after that stops the session.
-proc mend_route {nets drc_report} {
+# among them, and the touched nets lose their wires and are routed again on the existing guides. Given a
+# layer range (min-max), the touched nets keep to it, so that below the clock trunk's layers they pass under
+# the trunk without adding to its load, and the clock nets are held (dont_touch) while the router works.
+# Nets that the router leaves with violations lose their wires and are routed again, in up to three passes; a
+# marker left after that stops the session.
+proc mend_route {nets drc_report {layers ""}} {
   set block [ord::get_db_block]
   set locked {}
   foreach inst [$block getInsts] {
@@ -27,6 +29,17 @@ proc mend_route {nets drc_report} {
       odb::dbWire_destroy [$net getWire]
     }
   }
+  set held {}
+  if {$layers ne ""} {
+    tool_route_nets_on $layers [lmap net $nets {$net getName}]
+    foreach net [$block getNets] {
+      if {[$net getSigType] eq "CLOCK"} {
+        lappend held [$net getName]
+      }
+    }
+    set_dont_touch $held
+    puts "mend: [llength $nets] nets on $layers, [llength $held] clock nets held"
+  }
   global_route -end_incremental
   detailed_route -output_drc $drc_report -verbose 1
   for {set pass 0} {$pass < 3} {incr pass} {
@@ -40,6 +53,9 @@ proc mend_route {nets drc_report} {
     }
     puts "mend: [llength $names] nets with violations routed again"
     detailed_route -output_drc $drc_report -verbose 1
+  }
+  if {[llength $held]} {
+    unset_dont_touch $held
   }
   set left [mend_violation_nets $drc_report]
   if {[llength $left]} {
