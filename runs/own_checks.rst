@@ -1,6 +1,84 @@
 The project's own checks
 ========================
 
+Bank run 37 and top run TP22, 26 December
+-----------------------------------------
+
+``make own-cell-kinds own-slvt-share own-clock-layers`` and ``make -k own-clock-slew own-insertion-skew
+own-flat-timing own-scan-shift own-xcheck`` (build/own-checks, commit ``1f52c32``) on bank run 37 and top run
+TP22 (TP21's layout, its DEF byte for byte, on bank run 37's views) in build/llc_bank and build/llc_top, 22:12
+to 22:25 beside the bank's whole sign-off run. Every parasitics item passes. The bank's clock slew at SS reads
+114.6 ps at ``clock_level2_13/A`` (22 pins over), where bank run 36 read 114.7 ps (22 pins): the same check's
+scripts on the same extraction, printing four decimals, read 114.6757 ps on bank run 36's DEF, 114.6435 ps on
+the base DEF (``build/llc_bank/base/final``) and 114.6344 ps on bank run 37's. At FF it reads 117.2 ps (16 pins)
+on all three. The other figures that the README gives are bank run 36's and TP21's but flat insertion at FF,
+566.1 ps (566.2); others move by 0.1 ps at most (the bank's insertion at FF 258.3 against 258.4 ps). Lines
+cut at 200 characters, the shift mode's, the derate, the parasitics and the per-chain lines left out:
+
+.. code-block:: text
+
+   pass cell_kinds llc_bank/synthesized: 16699 cells (figure), such as _N_
+   pass cell_kinds llc_bank/scan: 10130 cells (figure), such as pin_bank_index[N]$_DFF_P_
+   pass cell_kinds llc_bank/clock: 967 cells (figure), such as clock_levelN_N
+   pass cell_kinds llc_bank/hold: 7567 cells (figure), such as holdN
+   pass cell_kinds llc_bank/repeaters: 30782 cells (figure), such as axi_arready_port_bufferN
+   pass cell_kinds llc_bank/other: 1353 cells (figure), such as _N__N
+   pass cell_kinds llc_bank/taps_fill: 725325 cells (figure), such as FILLER_N_N
+   pass cell_kinds llc_bank/macros: 19 cells (figure), such as u_sram_data.group[N].lane[N].u_ram
+   pass cell_kinds llc_top/synthesized: 22767 cells (figure), such as _N_
+   pass cell_kinds llc_top/scan: 12079 cells (figure), such as g_axi[N].u_ar.entryN[N]$_DFFE_PP_
+   pass cell_kinds llc_top/clock: 1542 cells (figure), such as clkbuf_N_apb_clk
+   pass cell_kinds llc_top/hold: 20877 cells (figure), such as holdN
+   pass cell_kinds llc_top/repeaters: 72385 cells (figure), such as eco_spine_rep_N, 36026 of them on the spine
+   pass cell_kinds llc_top/other: 1765 cells (figure), such as _N__N
+   pass cell_kinds llc_top/taps_fill: 701317 cells (figure), such as FILLER_N_N
+   pass cell_kinds llc_top/macros: 8 cells (figure), such as u_bankN
+   pass cell_kinds llc_bank/srams: 19 placed SRAM macros (exactly 19)
+   pass cell_kinds llc_top/banks: 8 placed banks (exactly 8)
+   pass cell_kinds design/srams: 152 placed SRAM macros over the design, 8 x 19 + 0 at the top (exactly 152)
+   pass slvt_share llc_bank: 18.42 % (at most 35), 12430 SLVT of 67498 cells
+   pass slvt_share llc_top: 32.16 % (at most 35), 42266 SLVT of 131415 cells
+   slvt_share: 2 passed, 0 failed
+   pass clock_layers llc_bank/routed: 175 of 175 trunk nets routed
+   pass clock_layers llc_bank/trunk_layers: 0.0 um of 5394.4 um of trunk wire off M5-M6 (at most 0) on 0 nets, and 54.3 um of pin access under 2 um; by layer (um): M2 6.7, M3 16.4, M4 31.3, M5 2565.0, M6
+   pass clock_layers llc_top/routed: 1147 of 1147 trunk nets routed
+   FAIL clock_layers llc_top/trunk_layers: 457.8 um of 13254.1 um of trunk wire off M6-M7 (at most 0) on 47 nets, such as _15592_, and 645.1 um of pin access under 2 um; by layer (um): M2 239.7, M3 130.0
+   clock_layers: 3 passed, 1 failed
+   FAIL clock_slew llc_bank/func/ss: 114.6 ps (at most 60), worst at clock_level2_13/A, 22 pins over, such as clock_level2_14/A, clock_level2_13/A, u_sram_data_group_0_u_clock_gate_u_icg_feed/A
+   FAIL clock_slew llc_bank/func/ff: 117.2 ps (at most 60), worst at clock_level2_13/A, 16 pins over, such as clock_level2_14/A, clock_level2_13/A, u_sram_data_group_0_u_clock_gate_u_icg_feed/A
+   FAIL clock_slew llc_top/func/ss: 76.93 ps (at most 60), worst at u_port2.g_bank[3].u_clock_gate.u_icg/CLK, 33 pins over, such as clockgate$_79/CLK, htree_local_west_2_1/A, htree_local_west_2_2/A
+   FAIL clock_slew llc_top/func/ff: 66.04 ps (at most 60), worst at u_port2.g_bank[3].u_clock_gate.u_icg/CLK, 5 pins over, such as u_port0.g_bank[7].u_clock_gate.u_icg/CLK, u_port0.g_bank[4].u_clock_gate
+   FAIL insertion_skew llc_bank/ss/insertion: 354.2 ps (at most 160), at u_sram_data.group[3].lane[0].u_ram/clk, over 10149 flop and SRAM clock pins
+   FAIL insertion_skew llc_bank/ss/skew: 111.8 ps (at most 50), earliest 242.4 ps at u_req_queue.way_mask[3][12]$_DFFE_PP_/CLK
+   FAIL insertion_skew llc_bank/ff/insertion: 258.3 ps (at most 160), at u_line_buffer.rsp_data[34]$_DFF_P_/CLK, over 10149 flop and SRAM clock pins
+   FAIL insertion_skew llc_bank/ff/skew: 92.58 ps (at most 50), earliest 165.8 ps at u_req_queue.way_mask[3][12]$_DFFE_PP_/CLK
+   FAIL insertion_skew llc_top/ss/insertion: 479.3 ps (at most 420), at u_bank0/clk, over 8 bank clock pins
+   pass insertion_skew llc_top/ss/skew: 9.453 ps (at most 25), earliest 469.9 ps at u_bank2/clk
+   pass insertion_skew llc_top/ff/insertion: 315.5 ps (at most 420), at u_bank0/clk, over 8 bank clock pins
+   pass insertion_skew llc_top/ff/skew: 5.144 ps (at most 25), earliest 310.3 ps at u_bank2/clk
+   FAIL insertion_skew flat/ss/insertion: 815.3 ps (at most 590), at u_bank0/u_sram_data.group[3].lane[0].u_ram/clk, over 92349 flop and SRAM clock pins
+   FAIL insertion_skew flat/ss/skew: 143.4 ps (at most 100), earliest 671.8 ps at u_core_reset_sync_bank6.stage$_DFF_P_/CLK
+   FAIL insertion_skew flat/ss/top_to_banks: 91.71 ps (at most 25), top registers 671.8 to 744.5 ps against the banks' mean 763.6 ps
+   pass insertion_skew flat/ff/insertion: 566.1 ps (at most 590), at u_bank0/u_line_buffer.rsp_data[34]$_DFF_P_/CLK, over 92349 flop and SRAM clock pins
+   FAIL insertion_skew flat/ff/skew: 130 ps (at most 100), earliest 436.2 ps at u_core_reset_sync_bank6.stage$_DFF_P_/CLK
+   FAIL insertion_skew flat/ff/top_to_banks: 85.09 ps (at most 25), top registers 436.2 to 493.4 ps against the banks' mean 521.3 ps
+   FAIL flat_timing flat/func/ss/setup: -78.72 ps (at least 0), tns -27930.5 ps, at u_port2.data[114]$_DFFE_PP_/D
+   FAIL flat_timing flat/func/ss/hold: -65.49 ps (at least 0), tns -14448.1 ps, at axi3_wdata[47]
+   pass flat_timing flat/func/ff/setup: 200 ps (at least 0), tns 0.0 ps, at u_port2.line[33]$_DFF_P_/D
+   FAIL flat_timing flat/func/ff/hold: -60.1 ps (at least 0), tns -36799.9 ps, at axi3_wdata[47]
+   pass scan_shift llc_bank/stitched: 10130 of 10130 scan flops of the netlist on its 8 whole chains
+   pass scan_shift llc_top/stitched: 12079 of 12079 scan flops of the netlist on its 20 whole chains
+   pass scan_shift llc_top/bank_chains: 64 passes through bank chains, each of the 64 exactly once
+   scan_shift: 9 passed, 0 failed
+   scan_shift: 22 passed, 0 failed
+   xcheck: 74 passed, 0 failed
+
+At the top the mend's wires run beside register clock leaves on M2-M4, where the leaf nets also run: the same
+clock slew check with each pin's slew written out (a scratch copy of the script) reads, on TP22's DEF against
+the top's base DEF (``build/llc_top/base/final``), up to 0.19 ps more at 731 pins (the worst ``u_req_xbar.
+g_bank[4].body_q[26]$_DFF_P_/CLK``, 25.15 to 25.34 ps) and up to 0.07 ps less at 716; the worst pin (76.93 ps)
+and the 33 pins over 60 ps at SS are the same on both. The top's mend routes without a layer range.
+
 Bank run 36 and top run TP21, 26 December
 -----------------------------------------
 

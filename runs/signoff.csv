@@ -14,7 +14,7 @@ llc_bank,power_mw,32.2835
 llc_bank,setup_slack_ns,-0.02106
 llc_bank,synth_cells,28637
 llc_bank,timed_endpoints,48582
-llc_bank,wire_length_um,1.04577e+06
+llc_bank,wire_length_um,1.04581e+06
 llc_top,bench_port_beat_rate_pct,93.8
 llc_top,bench_read_hit_latency_cycles,8
 llc_top,bench_steady_end_ns,25652

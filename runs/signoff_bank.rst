@@ -1,6 +1,63 @@
 Bank sign-off
 =============
 
+Bank run 37, whole run
+----------------------
+
+``signoff run signoff/llc_bank.toml --record -j 8`` on bank run 37 in ``build/llc_bank``: bank run 36's mend
+with its 27 routed nets on M2-M3 and the clock nets held (commit ``1f52c32``), on 26 December from 22:09, 29
+minutes, beside the top's mend stage and the project's own checks. Its 16 figures replaced bank run 36's in
+``runs/signoff.csv``; all are bank run 36's but the wire length (1.04581e+06 against 1.04577e+06 um): setup
+-21.1 ps on 147 endpoints, hold +10.0 ps at FF, slew 53, 34 and 33 pins at SS, TT and FF (worst 248 ps at
+``load_slew32915/A``), IR drop 0.641% VDD and 0.657% VSS, power 32.28 mW, mutants 27 of 30 and 19 of 20. The
+verdict lines, cut at 200 characters, the pending reasons and notes left out:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 39 s
+   PASS  structure    7 of 7 items passed, 47 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  design       14 of 14 items passed, 96 s
+   PASS  coverage     3 of 3 items passed, 131 s
+   PASS  crossings    2 of 2 items passed, 132 s
+   PASS  bench        15 of 15 items passed, 144 s
+   PASS  equiv        6 of 6 items passed, 158 s
+   PASS  rtl          6 of 6 items passed, 318 s
+   PASS  lvs          7 of 7 items passed, 431 s
+   PASS  grid         7 of 7 items passed, 480 s
+   PASS  parasitics   3 of 3 items passed, 489 s
+   OPEN  electrical   7 of 13 items passed, 489 s
+           fail slew/func/SS: 53 pins over; worst load_slew32915/A 0.2478 ns (at most 0.09), load_slew31947/A 0.2425 ns (at most 0.09) [pending]
+           fail slew/func/TT: 34 pins over; worst _45408_/A 0.2256 ns (at most 0.09), load_slew68105/A 0.2241 ns (at most 0.09) [pending]
+           fail slew/func/FF: 33 pins over; worst _45408_/A 0.2249 ns (at most 0.09), load_slew68105/A 0.2241 ns (at most 0.09) [pending]
+           fail slew/shift/SS: 53 pins over; worst load_slew32915/A 0.2478 ns (at most 0.09), load_slew31947/A 0.2425 ns (at most 0.09) [pending]
+           fail slew/shift/TT: 34 pins over; worst _45408_/A 0.2256 ns (at most 0.09), load_slew68105/A 0.2241 ns (at most 0.09) [pending]
+           fail slew/shift/FF: 33 pins over; worst _45408_/A 0.2249 ns (at most 0.09), load_slew68105/A 0.2241 ns (at most 0.09) [pending]
+   OPEN  slack        35 of 36 items passed, 491 s
+           fail setup/func/SS: -0.02106 ns (at least 0), axi_wready to u_axi_master.axi_wstrb[4]$_DFFE_PP_/D; 147 of 23914 endpoints miss, by 2.456 ns in all [pending]
+   PASS  corners      11 of 11 items passed, 491 s
+   PASS  placement    4 of 4 items passed, 495 s
+   PASS  macros       15 of 15 items passed, 1069 s
+   PASS  exceptions   3 of 3 items passed, 1190 s
+   PASS  constrained  19 of 19 items passed, 1190 s
+   PASS  clocks       10 of 10 items passed, 1190 s
+   PASS  sdc          22 of 22 items passed, 1191 s
+   PASS  gatesim      24 of 24 items passed, 1257 s
+   PASS  routing      6 of 6 items passed, 1274 s
+   PASS  power        3 of 3 items passed, 1451 s
+   PASS  mutants      3 of 3 items passed, 1608 s
+   PASS  drc          3 of 3 items passed, 1658 s
+   PASS  ir           2 of 2 items passed, 1696 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   N/A   goals        no [[goal]] has a bound
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   figures: bench_read_hit_latency_cycles=8 bench_port_beat_rate_pct=93.8 bench_steady_start_ns=2132 bench_steady_end_ns=25652 synth_cells=28637 die_area_um2=60064 core_area_um2=58988 cell_area_um2=10123
+   SIGNOFF OPEN llc_bank (not signed off): 25 passed; open: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
 Bank run 36, whole run
 ----------------------
 
