@@ -79,6 +79,9 @@ the top's base DEF (``build/llc_top/base/final``), up to 0.19 ps more at 731 pin
 g_bank[4].body_q[26]$_DFF_P_/CLK``, 25.15 to 25.34 ps) and up to 0.07 ps less at 716; the worst pin (76.93 ps)
 and the 33 pins over 60 ps at SS are the same on both. The top's mend routes without a layer range.
 
+After the top's whole run, ``make own-floorplan-ir`` (00:55) passed all 14 items: the IR split is 1.753% on VDD
+(bank 0.641 plus top 1.112) and 1.637% on VSS (0.657 plus 0.980), against 2%.
+
 Bank run 36 and top run TP21, 26 December
 -----------------------------------------
 

@@ -1,6 +1,61 @@
 Top sign-off
 ============
 
+Top run TP22, whole run
+-----------------------
+
+``signoff run signoff/llc_top.toml --record -j 14`` on top run TP22 (make's top flow at commit ``1f52c32``:
+its reference synthesis on bank run 37's views, and its mend stage, which wrote TP21's DEF again byte for byte;
+read with bank run 37's views and GDS, bank run 37's whole run of 22:09 under build/signoff/llc_bank), started at
+commit ``1f52c32`` on 26 December at 22:40, 2 hours 14 minutes, beside a CI run (22:42 to 22:54); later
+commits changed only records and the layout tools' notes while it ran. Its 17 figures in ``runs/signoff.csv``
+are TP21's, unchanged: setup +1.3 ps at SS (``port2_req_strobe[1]`` to ``u_port2.strobe[1]``), hold +2.3 ps at
+FF, electrical passes, register clock pins at most 50.7 ps at TT, IR drop 1.112% VDD and 0.980% VSS, power
+299.2 mW, mutants 28 of 30 and 20 of 20. The verdict lines, cut at 200 characters, the pending reasons and
+notes left out:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   OPEN  size         1 of 2 items passed, 53 s
+           fail cells: 35732 cells (at most 25500), buffers and ties aside; 17000 planned [pending]
+   PASS  structure    7 of 7 items passed, 75 s
+   PASS  design       14 of 14 items passed, 84 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  bench        16 of 16 items passed, 122 s
+   PASS  crossings    7 of 7 items passed, 247 s
+   PASS  coverage     3 of 3 items passed, 248 s
+   PASS  equiv        6 of 6 items passed, 250 s
+   PASS  placement    4 of 4 items passed, 357 s
+   PASS  rtl          6 of 6 items passed, 443 s
+   PASS  gatesim      24 of 24 items passed, 626 s
+   PASS  mutants      3 of 3 items passed, 704 s
+   PASS  power        4 of 4 items passed, 1309 s
+   PASS  grid         7 of 7 items passed, 1343 s
+   PASS  parasitics   3 of 3 items passed, 1363 s
+   PASS  electrical   13 of 13 items passed, 1372 s
+   PASS  slack        42 of 42 items passed, 1380 s
+   PASS  macros       7 of 7 items passed, 1380 s
+   PASS  corners      11 of 11 items passed, 1394 s
+   PASS  ir           2 of 2 items passed, 2980 s
+   PASS  exceptions   3 of 3 items passed, 4537 s
+   PASS  clocks       16 of 16 items passed, 4538 s
+   PASS  constrained  19 of 19 items passed, 4538 s
+   PASS  sdc          23 of 23 items passed, 4544 s
+   PASS  lvs          7 of 7 items passed, 5546 s
+   PASS  drc          3 of 3 items passed, 7428 s
+   PASS  routing      6 of 6 items passed, 7692 s
+   OPEN  levels       0 of 1 items passed, 0 s
+           fail llc_bank: build/signoff/llc_bank/report.json says OPEN [pending]
+   OPEN  goals        1 of 2 items passed, 0 s
+           fail bench_port_beat_rate_pct: 93.8 (at least 100) [pending]
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   figures: bench_read_hit_latency_cycles=8 bench_port_beat_rate_pct=93.8 bench_steady_start_ns=2132 bench_steady_end_ns=25652 synth_cells=36235 die_area_um2=7.0522e+05 core_area_um2=1.9999e+05 cell_area
+   SIGNOFF OPEN llc_top (not signed off): 26 passed; open: size, levels, goals; not applicable: frozen, antenna, rebuilt, faults, record
+
 Top run TP21, whole run
 -----------------------
 

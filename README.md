@@ -13,21 +13,20 @@ table copy and the core's capture load under enables made of registers alone, so
 table at one instant whichever reset falls (Kayonza-LLC interface, sections Registers and Configuration as seen
 from software; the bench's `wb_error_timing` and `config_copy` tests).
 
-The layouts are bank run 36 and top run TP21. The committed flow synthesizes the RTL as it stood before its
-last two changes (`flow/mend/base_rtl.patch`), lays those netlists out (the base layouts, bank run 31 and top run
+The layouts are bank run 37 and top run TP22. The committed flow synthesizes the RTL as it stood before its last
+two changes (`flow/mend/base_rtl.patch`), lays those netlists out (the base layouts, bank run 31 and top run
 TP16), and then copies the two changes into each routed database (`flow/mend/`, the last stage of each level):
-the bank's `wb_error` register takes its new D cone, and the top's table copy and core table registers take
-their selects without the reset term. The same mend of the base netlists gives the netlists that sign-off reads
-as synthesized, which equivalence proves equal to the RTL (`make equiv-bank equiv-top`); sign-off's `equiv` and
-`rtl` checks prove the final netlists.
+the bank's `wb_error` register takes its new D cone, routed on M2-M3 under the clock trunk, and the top's table
+copy and core table registers take their selects without the reset term. The same mend of the base netlists
+gives the netlists that sign-off reads as synthesized, which equivalence proves equal to the RTL (`make
+equiv-bank equiv-top`); sign-off's `equiv` and `rtl` checks prove the final netlists.
 
-The bank's whole run (bank run 36, commit `482c16c`) is **OPEN**: 25 checks pass; setup (-21.1 ps) and slew (53
-pins over at SS) are open. The top's whole run (top run TP21, commit `98fcf08`) is
-**OPEN**: 26 checks pass, slack (+1.3 ps setup at SS, +2.3 ps hold at FF), clocks, electrical, IR, DRC,
-LVS and routing among them; open, and listed in `signoff/pending`, are only size (the top's synthesized
+The bank's whole run (bank run 37, commit `1f52c32`) is **OPEN**: 25 checks pass; setup and slew are open. The
+top's whole run (top run TP22, commit `1f52c32`) is **OPEN**: 26 checks pass, slack, clocks, electrical, IR,
+DRC, LVS and routing among them; open, and listed in `signoff/pending`, are only size (the top's synthesized
 netlist), `levels` (the bank is OPEN) and the beat-rate goal.
 
-The figures in this README come from bank run 36 and top run TP21 unless a row names another run, and the
+The figures in this README come from bank run 37 and top run TP22 unless a row names another run, and the
 pictures show them. Excerpts are in `runs/` (`runs/signoff_top.rst`, `runs/signoff_bank.rst`,
 `runs/own_checks.rst`, the run table `runs/README.rst`).
 
@@ -35,12 +34,12 @@ pictures show them. Excerpts are in `runs/` (`runs/signoff_top.rst`, `runs/signo
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C, derated, 35 ps uncertainty | 1,176 ps | bank: setup -21.1 ps (147 endpoints, the W channel registers from `axi_wready`); top: met in both modes at SS, TT and FF (+1.3 ps at SS, `port2_req_strobe[1]` into `u_port2.strobe[1]`), and the banks' minimum period | whole runs on bank run 36 and top run TP21 |
+| core clock at SS 0.63 V 100 C, derated, 35 ps uncertainty | 1,176 ps | bank: setup -21.1 ps (147 endpoints, the W channel registers from `axi_wready`); top: met in both modes at SS, TT and FF (+1.3 ps at SS, `port2_req_strobe[1]` into `u_port2.strobe[1]`), and the banks' minimum period | whole runs on bank run 37 and top run TP22 |
 | hold at SS, TT and FF, 8 ps uncertainty | no violation | bank: passes in both modes (+10.0 ps at FF); top: passes (+2.3 ps at FF, `g_axi[7].u_r.entry1[111]` into `u_bank7/axi_rdata[110]`) | whole runs |
 | flat timing, aging derate on every path | no violation | setup -78.7 ps at SS (requester inputs into `u_port2.data`), hold -65.5 ps at SS and -60.1 ps at FF (the clk output ports `axi*_wdata`, whose budget, read flat, counts from the banks' registers, clocked 85 to 92 ps after the top's) | own check |
-| insertion delay, clk pin to any flop or SRAM | at most 590 ps | 815.3 ps flat at SS, 566.2 ps at FF; bank 354.2 ps inside at SS; top 479.3 ps to the bank pins at SS | own check |
+| insertion delay, clk pin to any flop or SRAM | at most 590 ps | 815.3 ps flat at SS, 566.1 ps at FF; bank 354.2 ps inside at SS; top 479.3 ps to the bank pins at SS | own check |
 | skew | within 100 ps | 143.4 ps flat at SS; top bank pins 9.5 ps; top registers to the banks' mean 91.7 ps | own check |
-| clock slew | 60 ps | bank 114.7 ps at a trunk buffer (22 pins over at SS); top 76.9 ps at a clock gate's input (33 pins over at SS); sign-off's clocks check on TP21: every register clock pin within 60 ps at TT (50.7 ps at worst) | own check; whole run |
+| clock slew | 60 ps | bank 114.6 ps at a trunk buffer (22 pins over at SS); top 76.9 ps at a clock gate's input (33 pins over at SS); sign-off's clocks check on TP22: every register clock pin within 60 ps at TT (50.7 ps at worst) | own check; whole run |
 | clock trunk on its layers | none off them | bank: all on M5-M6; top 457.8 um of 13,254 um off M6-M7 on 47 nets | own check |
 | data transition | 90 ps | bank 53 pins over at SS, 34 at TT, 33 at FF; top: none at any corner | whole runs |
 | SLVT share | at most 35% | bank 18.4%, top 32.2% | own check |
@@ -49,7 +48,7 @@ pictures show them. Excerpts are in `runs/` (`runs/signoff_top.rst`, `runs/signo
 | port beat rate | 100% | 93.5%, the lowest port, lowest over seeds 1 to 4 (20,000-cycle window) | `make bench` workload runs |
 | mutants caught | 26 of 30, control 14 of 20 | bank 27 and 19; top 28 and 20 | whole runs; `runs/mutants.rst` |
 | cells, synthesized | bank at most 39,000, top at most 25,500 (1.5 times the estimate) | bank 28,637; top 36,235 (35,732 counted, buffers and ties aside): missed | sign-off's size check |
-| cells as placed, taps, fill and decap aside | bank about 26,000, top about 17,000, design about 225,000 | bank 67,498, top 131,415, design 671,399: missed (table below) | own cell kinds check |
+| cells as placed, taps, fill and decap aside | bank about 26,000, top about 17,000, design about 225,000 | missed: the totals of the table below | own cell kinds check |
 | SRAM macros placed | 152 | 152 (8 x 19) | own check |
 
 The cells as placed, by kind (the project's cell kinds check on the final DEFs):
@@ -70,31 +69,30 @@ planned repeaters, and hold padding on the requester and AXI4 paths. The synthes
 
 ## What is closed and what is open
 
-Closed at the top by TP21's whole run: lock, structure, design, bench, coverage, crossings, equivalence, placement, rtl, gate simulation, mutants, parasitics, electrical (slew, capacitance, fanout and port buffers), slack (setup, hold and the banks' minimum period in both modes at SS, TT and FF), corners, grid, power (299.2 mW), macros, IR drop, exceptions, clocks (the tree, port skew at every corner, clock pin slew at TT), constrained, SDC, LVS, DRC and routing. Closed at the bank by its whole run on bank run 36: lock,
+Closed at the top by TP22's whole run: lock, structure, design, bench, coverage, crossings, equivalence, placement, rtl, gate simulation, mutants, parasitics, electrical (slew, capacitance, fanout and port buffers), slack (setup, hold and the banks' minimum period in both modes at SS, TT and FF), corners, grid, power (299.2 mW), macros, IR drop, exceptions, clocks (the tree, port skew at every corner, clock pin slew at TT), constrained, SDC, LVS, DRC and routing. Closed at the bank by its whole run on bank run 37: lock,
 size, structure, design, crossings, coverage, bench, equivalence, placement, rtl, grid, LVS, parasitics,
 corners, macros, routing, exceptions, constrained, clocks, SDC, gate simulation, power (32.3 mW), IR drop,
 mutants and DRC. The project's SLVT share, cell kinds (152 SRAM macros placed), scan shift (all 28 chains),
-four-state and floorplan and IR split checks pass on bank run 36 and TP21.
+four-state and floorplan and IR split checks pass on bank run 37 and TP22.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- Bank setup (-21.1 ps on 147 W channel registers of the AXI4 master, from `axi_wready`). Their budget loses
+- Bank setup, on the W channel registers of the AXI4 master, from `axi_wready`. Their budget loses
   55 ps to the clock: the budget's reference register launches at 298.6 ps late while they capture at 243.3 ps
   early, the derates on about 270 ps of insertion with no reconvergence credit between the two paths, and
   WREADY's select fans out to 292 multiplexer inputs in 141 ps of logic. Three layouts were tried without gain
   (runs 30, 32 and 33), and a later clock on them is bounded by the port skew limit to about 13 ps.
-- Bank slew (53 pins at SS): buffers of the ECO's slew repair whose routes detour up to 180 um around the
+- Bank slew: buffers of the ECO's slew repair whose routes detour up to 180 um around the
   corner of the SRAM column at (249, 31) um, where global routing runs one or two tracks over. A lower placement
   density (bank run 35) cut that overflow but cost 16 ps of setup.
 - `levels` at the top stays open while the bank's run is not PASS.
-- The top's synthesized size (35,732 cells counted against 25,500) and the cells as placed (671,399 against
-  about 225,000).
-- Clock slew in the project's check at every tree pin (bank 114.7 ps, top 76.9 ps at a clock gate's input),
-  insertion delay (815.3 ps flat against 590), flat skew (143.4 ps against 100) and flat timing (setup -78.7 ps,
-  hold -65.5 ps at SS and -60.1 ps at FF): the clock enters at the west edge and crosses 1,000 um, and the top's
-  registers sit 85 to 92 ps ahead of the banks'. 457.8 um of the top's trunk wire runs off M6-M7; the bank's
-  trunk is all on M5-M6.
-- The beat-rate goal (93.5% against 100%), limited by the bank's two line slots.
+- The top's synthesized size and the cells as placed.
+- Clock slew in the project's check at every tree pin, insertion delay, flat skew and flat timing: the clock
+  enters at the west edge and crosses 1,000 um, and the top's registers sit ahead of the banks'. At the top the
+  mend's wires run beside register clock leaves on the leaves' own layers, M2-M4, and raise the slew at some
+  of those pins by up to 0.19 ps (`runs/own_checks.rst`); the worst pin and the count over 60 ps stay as on the
+  top's base layout. Part of the top's trunk wire runs off M6-M7.
+- The beat-rate goal, limited by the bank's two line slots.
 - The mutants check simulates the request queue as written, with no mutant inside, because Verilator 5.046
   miscomputes Yosys's rewrite of its lane write. Survivors remain with reasons in `runs/mutants.rst`.
 
@@ -104,9 +102,10 @@ in `flow/retired/top_run_tp20.patch`; they run at commit `7b69667`, which made T
 metal-change script for an earlier layout remains in the tree.
 
 `make signoff` from a clean checkout has not run to the end in one go. Its layout part ran on 26 December from
-an empty build folder as `make bank-views` and the top flow, with the mend stages run again as the mend script
-changed, and a second checkout of commit `3a70af7` built beside it gave the same base databases byte for byte;
-its sign-off part is the two whole runs above.
+an empty build folder as `make bank-views` and the top flow, with the mend stages run again as the mend scripts
+changed (last at commit `1f52c32`, where make redid the bank's mend stage and the stages after it, and the top's
+reference synthesis, mend stage and views), and a second checkout of commit `3a70af7` built beside it gave the
+same base databases byte for byte; its sign-off part is the two whole runs above.
 
 ## Hand-off views
 
@@ -120,9 +119,9 @@ on a copy of its final layout).
 
 ## Building and testing
 
-The test command, run by `.ci/run`, is `make ci` on 8 threads (630 s on a fresh clone of commit `98fcf08` with
-an empty HOME on 26 December, exit 0; later commits change records, the specification's cell counts, the
-pending list's texts and this README alone): the sign-off command's lock, design, bench, coverage and mutants
+The test command, run by `.ci/run`, is `make ci` on 8 threads (686 s on a fresh clone of commit `715f9ad` with
+an empty HOME on 26 December, exit 0; later commits change records, the pending list's texts and this README
+alone): the sign-off command's lock, design, bench, coverage and mutants
 checks at the top, beside the bank's flow through placement
 with the floorplan and scan check, equivalence of the placed base bank with the base RTL and of the mended bank
 netlist with the RTL, and the early sign-off of both levels.
