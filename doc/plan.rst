@@ -784,8 +784,8 @@ the top, about 225,000 for the eight banks and the top, with 152 SRAM macros. Af
 report each level's cells by kind: synthesized (the scan flops among them), repeaters, clock tree, hold and
 other. Synthesis itself is judged against 1.5 times the estimate of each level.
 
-The design as built holds about three times the estimate. On the final layouts of bank run 36 and top run
-TP21 the project's cell kinds check counts the following.
+The design as built holds about three times the estimate. On the final layouts of bank run 37 and top run
+TP22 the project's cell kinds check counts the following.
 
 .. list-table::
    :header-rows: 1
