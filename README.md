@@ -119,9 +119,8 @@ on a copy of its final layout).
 
 ## Building and testing
 
-The test command, run by `.ci/run`, is `make ci` on 8 threads (686 s on a fresh clone of commit `715f9ad` with
-an empty HOME on 26 December, exit 0; later commits change records, the pending list's texts and this README
-alone): the sign-off command's lock, design, bench, coverage and mutants
+The test command, run by `.ci/run`, is `make ci` on 8 threads (631 s on a fresh clone of commit `9e51611` with
+an empty HOME on 27 December, exit 0; the commits after it change the plan's and this README's text alone): the sign-off command's lock, design, bench, coverage and mutants
 checks at the top, beside the bank's flow through placement
 with the floorplan and scan check, equivalence of the placed base bank with the base RTL and of the mended bank
 netlist with the RTL, and the early sign-off of both levels.
