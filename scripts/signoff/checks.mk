@@ -9,6 +9,7 @@ CHECKS_BANK_NETLIST ?= build/llc_bank/final/llc_bank.v
 CHECKS_BANK_SYNTH   ?= build/llc_bank/synth_mended/llc_bank.v
 CHECKS_BANK_LEF     ?= build/llc_bank/views/llc_bank.lef
 CHECKS_BANK_LIB_ss  ?= build/llc_bank/views/llc_bank_ss.lib
+CHECKS_BANK_LIB_tt  ?= build/llc_bank/views/llc_bank_tt.lib
 CHECKS_BANK_LIB_ff  ?= build/llc_bank/views/llc_bank_ff.lib
 CHECKS_TOP_DEF      ?= build/llc_top/final/llc_top.def
 CHECKS_TOP_NETLIST  ?= build/llc_top/final/llc_top.v
@@ -20,6 +21,8 @@ CHECKS_SRAM_MODELS  ?= model/sram/fakeram_256x128.v model/sram/fakeram7_64x256.v
 CHECKS_LEVELS  := llc_bank llc_top
 CHECKS_MODES   := func shift
 CHECKS_CORNERS := ss ff
+# The clock slew limit holds at every corner that sign-off reads, TT among them.
+CHECKS_SLEW_CORNERS := ss tt ff
 CHECKS_BANK_SPEF := $(CHECKS_DIR)/llc_bank/llc_bank.spef
 CHECKS_TOP_SPEF  := $(CHECKS_DIR)/llc_top/llc_top.spef
 
@@ -63,10 +66,11 @@ checks_parasitics = for spef in $(CHECKS_BANK_SPEF) $(CHECKS_TOP_SPEF); do \
 # CLOCK SLEW
 own-clock-slew:
 	@status=0; $(checks_parasitics); \
-	for level in $(CHECKS_LEVELS); do for mode in $(CHECKS_MODES); do for corner in $(CHECKS_CORNERS); do \
+	for level in $(CHECKS_LEVELS); do for mode in $(CHECKS_MODES); do for corner in $(CHECKS_SLEW_CORNERS); do \
 	  if [ $$level = llc_bank ]; then def=$(CHECKS_BANK_DEF); spef=$(CHECKS_BANK_SPEF); \
 	  else def=$(CHECKS_TOP_DEF); spef=$(CHECKS_TOP_SPEF); fi; \
-	  lib=$$([ $$corner = ss ] && echo $(CHECKS_BANK_LIB_ss) || echo $(CHECKS_BANK_LIB_ff)); \
+	  lib=$$(case $$corner in ss) echo $(CHECKS_BANK_LIB_ss);; tt) echo $(CHECKS_BANK_LIB_tt);; \
+	    *) echo $(CHECKS_BANK_LIB_ff);; esac); \
 	  $(call checks_session,clock_slew,$${level}_$${mode}_$${corner},OWN_LEVEL=$$level OWN_MODE=$$mode \
 	    OWN_CORNER=$$corner OWN_DEF=$$def OWN_SPEF=$$spef OWN_BANK_LIB=$$lib); \
 	done; done; done; exit $$status
