@@ -112,20 +112,31 @@ $(TOP_BUILD)/8_detail_route.spef: $(TOP_BUILD)/8_extract.sum
 # extraction of TP4 (its parasitics folder), which read 91.4 ps at the worst hop, where the router's read 48.6.
 TOP_ECO_SLEW_LIMIT ?= 88
 TOP_ECO_SPEF ?= $(TOP_BUILD)/8_detail_route.spef
-# A clock leaf whose registers' clock pins read over TOP_ECO_CLOCK_SLEW_LIMIT (ps, this extraction at SS) gives
-# the loads beyond its largest step in distance, if at least TOP_ECO_CLOCK_GAP (um), a buffer of their own. The
-# sign-off limit is 60 ps at TT, which read 0.91 times this extraction's SS on the pins of top run TP15.
-TOP_ECO_CLOCK_SLEW_LIMIT ?= 60
+# Every clock net with an input over TOP_ECO_CLOCK_SLEW_LIMIT (ps, this extraction at SS) is mended: a clock
+# leaf's loads beyond its largest step in distance, if at least TOP_ECO_CLOCK_GAP (um), get a buffer of their
+# own, and other nets are cut among copies of their driver (flow/top/eco.tcl). The constraints' limit is 60 ps
+# on every clock pin at every corner; the project's own clock slew check read 5 ps over this extraction on the
+# same pin (u_port2.last, 62.8 against 57.6 ps, top run TP16).
+TOP_ECO_CLOCK_SLEW_LIMIT ?= 52
 TOP_ECO_CLOCK_GAP ?= 20
+# The post-route ECO gives back hold padding on paths under TOP_ECO_SETUP_MARGIN and takes it on paths under
+# TOP_ECO_HOLD_MARGIN (ps, its own extraction; flow/top/eco.tcl, PADDING GIVEN BACK AND TAKEN). Sign-off read
+# setup 5.5 ps below this extraction and hold as it does in top run TP22.
+TOP_ECO_SETUP_MARGIN ?= 7
+TOP_ECO_HOLD_MARGIN ?= 3
+TOP_ECO_HOLD_BUFFER ?= BUFx2_ASAP7_75t_R
 # Flavour swaps of single cells (instance:master:new master) for the last paths that sign-off reads as
 # failing (flow/top/eco.tcl, LAST PATHS). The list belongs to one layout; this one needs none.
 TOP_ECO_SWAPS ?=
 $(eval $(call top_stamp,8_eco,$(TOP_SCRIPTS)/eco.tcl $(TOP_SCRIPTS)/reports.tcl $(TOP_COMMON) $(TOP_ECO_SPEF) $(TOP_BUILD)/8_detail_route.odb))
 $(TOP_BUILD)/8_eco.sum: private export STAMP_SETTINGS = 8_eco $(TOP_BASE_NETLIST) $(TOP_SDC) $(BANK_BASE_LEF) TOP_ECO_SLEW_LIMIT=$(TOP_ECO_SLEW_LIMIT) TOP_ECO_SPEF=$(TOP_ECO_SPEF) \
-  TOP_ECO_CLOCK_SLEW_LIMIT=$(TOP_ECO_CLOCK_SLEW_LIMIT) TOP_ECO_CLOCK_GAP=$(TOP_ECO_CLOCK_GAP) TOP_ECO_SWAPS='$(TOP_ECO_SWAPS)'
+  TOP_ECO_CLOCK_SLEW_LIMIT=$(TOP_ECO_CLOCK_SLEW_LIMIT) TOP_ECO_CLOCK_GAP=$(TOP_ECO_CLOCK_GAP) TOP_ECO_SWAPS='$(TOP_ECO_SWAPS)' \
+  TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) TOP_ECO_HOLD_BUFFER=$(TOP_ECO_HOLD_BUFFER)
 $(TOP_BUILD)/8_eco.odb: $(TOP_BUILD)/8_eco.sum
 	$(call top_stage,eco,THREADS=$(TOP_ROUTE_THREADS) TOP_ECO_SLEW_LIMIT=$(TOP_ECO_SLEW_LIMIT) TOP_ECO_SPEF=$(TOP_ECO_SPEF) \
-	  TOP_ECO_CLOCK_SLEW_LIMIT=$(TOP_ECO_CLOCK_SLEW_LIMIT) TOP_ECO_CLOCK_GAP=$(TOP_ECO_CLOCK_GAP) TOP_ECO_SWAPS='$(TOP_ECO_SWAPS)')
+	  TOP_ECO_CLOCK_SLEW_LIMIT=$(TOP_ECO_CLOCK_SLEW_LIMIT) TOP_ECO_CLOCK_GAP=$(TOP_ECO_CLOCK_GAP) TOP_ECO_SWAPS='$(TOP_ECO_SWAPS)' \
+	  TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+	  TOP_ECO_HOLD_BUFFER=$(TOP_ECO_HOLD_BUFFER))
 
 $(eval $(call top_stamp,9_finish,$(TOP_SCRIPTS)/finish.tcl $(TOP_SCRIPTS)/reports.tcl $(TOP_COMMON) $(TOP_BUILD)/8_eco.odb))
 $(TOP_BUILD)/9_finish.odb $(TOP_BASE_FINAL)/llc_top.def $(TOP_BASE_FINAL)/llc_top.v &: $(TOP_BUILD)/9_finish.sum

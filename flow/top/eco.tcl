@@ -10,8 +10,9 @@ source [file join [file dirname [info script]] reports.tcl]
 # but moved the whole placement and missed setup by 26.7 and 70 ps elsewhere. This stage mends only the hops that
 # the extracted routes show over TOP_ECO_SLEW_LIMIT (ps, below the limit by the difference seen between this
 # extraction and sign-off's): each gets a repeater of its driver's kind at its middle. So does the far load of a
-# clock leaf over that limit, and far groups of a clock leaf's registers get a buffer of their own (below). Every other cell stays where
-# it is, and only the nets whose pins changed are routed again.
+# clock leaf over that limit, far groups of a clock leaf's registers get a buffer of their own, and other clock nets with
+# an input over the clock slew limit are cut by place among copies of their driver (below). Every other cell stays
+# where it is, and only the nets whose pins changed or moved are routed again.
 set block [ord::get_db_block]
 set limit $::env(TOP_ECO_SLEW_LIMIT)
 set_routing_layers -signal M2-M7 -clock M6-M7
@@ -101,6 +102,73 @@ dict for {net_name pins} $far_nets {
   lappend splits [list $net_name $far]
   puts [format "ECO: clock net %s, %d of %d loads beyond a step of %.1f um at %.1f um (worst %s at %.1f ps)" $net_name \
     [llength $far] [llength $loads] $step [lindex $loads $cut 0] {*}[lindex [lsort -real -decreasing -index 1 $pins] 0]]
+}
+
+# CLOCK NETS OVER THE LIMIT
+# The constraints hold every pin of a clock path to 60 ps at each corner. On this extraction at SS, the routed top
+# of top run TP22 (this stage's input in top run TP23) read over TOP_ECO_CLOCK_SLEW_LIMIT at the clock pins of
+# gates whose leaf buffer (a BUFx12f) drives up to eight gates spread over 120 um, its own output at up to 71 ps,
+# and at the inputs of local tree buffers at the far end of 80 to 105 um of trunk wire. The loads of each such
+# net that the far groups above leave are cut by place into two parts of equal count, or three where its worst
+# input is over 1.4 times the limit. The driver keeps the part whose centre is nearest to it, and each other part
+# is driven by a copy of the driver set halfway between the driver and the part's centre, so that the net above
+# grows by half the way: set beside the driver, copies left the far ends of the taps' and nodes' nets at 55 to
+# 58 ps. A copy stands at its driver's depth, so that every load keeps its stage count. Nets are cut from the
+# deepest up (latest clock arrival at the driver first), so that a copy made below is cut with the loads of the
+# net above it. A load that takes a repeater at its middle (above) is cut with that repeater.
+set split_names [dict create]
+foreach split $splits {
+  dict set split_names [lindex $split 0] 1
+}
+set cuts {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [dict exists $split_names [$net getName]]} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set worst 0.0
+  set worst_pin ""
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set slew [get_property [get_pins [$iterm getName]] slew_max]
+    if {$slew ne "" && $slew > $worst} {
+      set worst $slew
+      set worst_pin [$iterm getName]
+    }
+  }
+  if {$worst <= $clock_limit} continue
+  if {![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    puts [format "ECO: clock net %s reads %.1f ps at %s and no buffer drives it; left to sign-off" [$net getName] \
+      $worst $worst_pin]
+    continue
+  }
+  # The trunk's branches down to the bank columns are equal by construction, and a copy on one would make one
+  # branch's wire longer than its twin's.
+  if {[regexp {^htree_(trunk|west|east|column)} [[$driver getInst] getName]]} {
+    puts [format "ECO: trunk net %s reads %.1f ps at %s; left to sign-off" [$net getName] $worst $worst_pin]
+    continue
+  }
+  set depth [get_property [get_pins [$driver getName]] arrival_max_rise]
+  lappend cuts [list $depth [$net getName] $worst $worst_pin]
+}
+set cuts [lsort -real -decreasing -index 0 $cuts]
+puts "ECO: [llength $cuts] clock nets to cut"
+
+# Parts of equal count: the loads in order along the axis of their wider spread, cut into runs.
+proc place_groups {points count} {
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $points]
+  set groups {}
+  for {set index 0} {$index < $count} {incr index} {
+    set run [lrange $sorted [expr {$index * [llength $sorted] / $count}] [expr {($index + 1) * [llength $sorted] / $count - 1}]]
+    if {![llength $run]} continue
+    set cx [expr {[tcl::mathop::+ {*}[lmap point $run {lindex $point 0}]] / double([llength $run])}]
+    set cy [expr {[tcl::mathop::+ {*}[lmap point $run {lindex $point 1}]] / double([llength $run])}]
+    lappend groups [list [list $cx $cy] [lmap point $run {lindex $point 2}]]
+  }
+  return $groups
 }
 
 # A REPEATER AT THE MIDDLE OF EACH
@@ -193,12 +261,95 @@ foreach split $splits {
   puts "ECO: [llength $far] loads of $net_name moved to [$inst getName], a copy of [$leaf getName]"
 }
 
-if {[dict size $edited]} {
-  # The rows were filled before routing; the fill comes out around the new cells and goes back after them.
+# A copy of the driver for each part of a cut net but the driver's own.
+set index 0
+foreach cut $cuts {
+  lassign $cut depth net_name worst worst_pin
+  set net [$block findNet $net_name]
+  set driver [$net getFirstOutput]
+  set leaf [$driver getInst]
+  set master [$leaf getMaster]
+  set points {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [lrange [$iterm getAvgXY] 1 2] x y
+    lappend points [list $x $y $iterm]
+  }
+  set count [expr {min([llength $points], $worst > 1.4 * $clock_limit ? 3 : 2)}]
+  set groups [place_groups $points $count]
+  lassign [lrange [$driver getAvgXY] 1 2] x0 y0
+  set own 0
+  set best 1e30
+  for {set g 0} {$g < [llength $groups]} {incr g} {
+    lassign [lindex $groups $g 0] gx gy
+    set reach [expr {abs($gx - $x0) + abs($gy - $y0)}]
+    if {$reach < $best} {
+      set best $reach
+      set own $g
+    }
+  }
+  set kept [list [$leaf isDoNotTouch] [$net isDoNotTouch]]
+  $leaf setDoNotTouch 0
+  $net setDoNotTouch 0
+  set inputs {}
+  foreach term [$leaf getITerms] {
+    if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+      lappend inputs [[$term getNet] getName]
+    }
+  }
+  set text {}
+  for {set g 0} {$g < [llength $groups]} {incr g} {
+    lassign [lindex $groups $g] centre members
+    lassign $centre gx gy
+    if {$g == $own} {
+      lappend text "[llength $members] stay"
+      continue
+    }
+    set inst [odb::dbInst_create $block $master eco_clock_cut_[incr index]]
+    set output [odb::dbNet_create $block eco_clock_cut_net_$index]
+    $output setSigType CLOCK
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $output setNonDefaultRule [$net getNonDefaultRule]
+    }
+    lassign [$leaf getLocation] lx ly
+    $inst setLocation [expr {round(($lx + $gx - [$master getWidth] / 2) / 2)}] [expr {round(($ly + $gy - [$master getHeight] / 2) / 2)}]
+    $inst setOrient [$leaf getOrient]
+    $inst setPlacementStatus PLACED
+    foreach term [$leaf getITerms] {
+      if {![$term isInputSignal] || [$term getNet] eq "NULL"} continue
+      [$inst findITerm [[$term getMTerm] getName]] connect [$term getNet]
+    }
+    [$inst findITerm [[$driver getMTerm] getName]] connect $output
+    foreach iterm $members {
+      set load_inst [$iterm getInst]
+      set load_kept [$load_inst isDoNotTouch]
+      $load_inst setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $output
+      $load_inst setDoNotTouch $load_kept
+    }
+    $inst setDoNotTouch [lindex $kept 0]
+    $output setDoNotTouch [lindex $kept 1]
+    dict set edited [$output getName] 1
+    lappend text "[llength $members] to [$inst getName]"
+  }
+  $leaf setDoNotTouch [lindex $kept 0]
+  $net setDoNotTouch [lindex $kept 1]
+  foreach name [concat $net_name $inputs] { dict set edited $name 1 }
+  puts [format "ECO: clock net %s (%.1f ps at %s) cut in %d: %s" $net_name $worst $worst_pin [llength $groups] \
+    [join $text {, }]]
+}
+
+# ROUTING THE EDITS
+# The rows were filled before routing; the fill comes out around the new cells (named by the pattern) and goes
+# back after them. The nets in edited lose their wires and are routed again, closing the router's incremental
+# session, and nets left with violations are routed again, in up to three rounds, as in the detailed route stage.
+proc route_edits {edited pattern} {
+  set block [ord::get_db_block]
   remove_fillers
   set locked {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![regexp {^eco_(spine_rep|clock_rep|clock_split)_} [$inst getName]]} {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![regexp $pattern [$inst getName]]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -207,21 +358,22 @@ if {[dict size $edited]} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
-  filler_placement $fill_cells
+  filler_placement $::fill_cells
   global_connect
   check_placement
   dict for {name _} $edited {
     set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "ECO: net $name is not in the database"
+    }
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
   global_route -end_incremental
-  detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
-  # Nets left with violations lose their wires and are routed again, in up to three rounds, as in the
-  # detailed route stage.
+  detailed_route -output_drc $::reports/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
   for {set round 0} {$round < 3} {incr round} {
-    set channel [open $reports/eco_drc.rpt]
+    set channel [open $::reports/eco_drc.rpt]
     set names [lsort -unique [regexp -all -inline {net:\S+} [read $channel]]]
     close $channel
     if {![llength $names]} break
@@ -233,11 +385,127 @@ if {[dict size $edited]} {
       }
     }
     puts "ECO: [llength $names] nets with violations routed again"
-    detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+    detailed_route -output_drc $::reports/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
   }
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+}
+
+if {[dict size $edited]} {
+  route_edits $edited {^eco_(spine_rep|clock_rep|clock_split|clock_cut)_}
 } else {
   global_route -end_incremental
+}
+
+# PADDING GIVEN BACK AND TAKEN
+# A cut net's loads come earlier by as much as their clock pins' slew fell, and the registers behind them, such as
+# the requester ports' input registers in the west strip, lose setup that their hold padding was sized for: with
+# the cuts alone, this extraction read -10.5 ps at SS into u_port2.strobe[1] (+6.8 ps without them), and hold
+# between the port's registers, whose clocks moved apart, -4.8 ps at FF. So each endpoint under
+# TOP_ECO_SETUP_MARGIN (ps, this extraction at SS) gives back padding: the hold buffers (cells named hold*) on
+# its worst path take their LVT twin, one a round from the path's end, while the buffer's own hold slack stays
+# at least TOP_ECO_HOLD_MARGIN (ps, this extraction, every corner). Each endpoint under the hold margin takes
+# padding: a cell of its worst hold path at FF in LVT or SLVT takes its RVT twin, one a round from the path's
+# end, while the cell's setup slack stays at least the setup margin. A swap that breaks the other bound is
+# undone. Twins have the same footprint and pins, so no wire changes. At most eight rounds.
+set setup_margin $::env(TOP_ECO_SETUP_MARGIN)
+set hold_margin $::env(TOP_ECO_HOLD_MARGIN)
+proc twin {master flavour} {
+  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} [$master getName] -> stem]} {
+    return NULL
+  }
+  return [[ord::get_db] findMaster $stem$flavour]
+}
+proc pin_slack {inst kind} {
+  set values {}
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+      set value [get_property [get_pins [$term getName]] slack_$kind]
+      if {$value ne "" && $value < 1e20} {
+        lappend values $value
+      }
+    }
+  }
+  return [expr {[llength $values] ? [tcl::mathfunc::min {*}$values] : 1e30}]
+}
+set swapped_back 0
+set swapped_hold 0
+set hold_pins [dict create]
+set tried [dict create]
+for {set round 0} {$round < 8} {incr round} {
+  set changed 0
+  foreach {kind paths} [list max [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max $setup_margin -sort_by_slack -scenes ss] \
+    min [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max $hold_margin -sort_by_slack -scenes ff]] {
+    foreach path $paths {
+      set candidates {}
+      foreach point [lrange [get_property $path points] 1 end] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
+        set inst [$block findInst [get_full_name [get_property $pin instance]]]
+        if {$inst eq "NULL" || [$inst isDoNotTouch] || [dict exists $tried [$inst getName]]} continue
+        set name [[$inst getMaster] getName]
+        if {[regexp {^(SDF|DFF|ICG|DHL|DLL)} $name]} continue
+        if {$kind eq "max" && [string match hold* [$inst getName]] && [string match *_R $name]} {
+          lappend candidates $inst
+        } elseif {$kind eq "min" && [regexp {_(L|SL)$} $name]} {
+          lappend candidates $inst
+        }
+      }
+      if {![llength $candidates]} {
+        set endpoint [get_property $path endpoint]
+        if {$kind eq "min" && ![get_property $endpoint is_port]} {
+          dict set hold_pins [get_full_name $endpoint] [get_property $path slack]
+        }
+        continue
+      }
+      set inst [lindex $candidates end]
+      dict set tried [$inst getName] 1
+      set old [$inst getMaster]
+      set new [twin $old [expr {$kind eq "max" ? "L" : "R"}]]
+      if {$new eq "NULL"} continue
+      $inst swapMaster $new
+      if {$kind eq "max" && [pin_slack $inst min] < $hold_margin || $kind eq "min" && [pin_slack $inst max] < $setup_margin} {
+        $inst swapMaster $old
+        continue
+      }
+      incr changed
+      incr [expr {$kind eq "max" ? "swapped_back" : "swapped_hold"}]
+    }
+  }
+  puts "ECO: padding round $round, $changed swaps"
+  if {!$changed} break
+}
+puts "ECO: $swapped_back hold buffers to LVT for setup, $swapped_hold cells to RVT for hold"
+
+# An endpoint under the hold margin with no cell to swap, such as a scan input wired straight to the register
+# before it whose clock the cuts brought earlier, gets a hold buffer (TOP_ECO_HOLD_BUFFER, named hold_eco_*) in
+# front of its pin if its setup slack is at least the setup margin and 60 ps more, and the new nets are routed.
+set hold_master $::env(TOP_ECO_HOLD_BUFFER)
+set hold_edits [dict create]
+set index 0
+dict for {name slack} $hold_pins {
+  set pin [get_pins $name]
+  if {[get_property $pin slack_min] >= $hold_margin} continue
+  if {[get_property $pin slack_max] < $setup_margin + 60.0} {
+    puts [format "ECO: %s reads hold %.1f ps, and its setup slack pays no buffer; left to sign-off" $name $slack]
+    continue
+  }
+  if {![dict size $hold_edits]} {
+    global_route -start_incremental
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [[$iterm getNet] getName]
+  lassign [lrange [$iterm getAvgXY] 1 2] x y
+  set dbu [$block getDbUnitsPerMicron]
+  insert_buffer -buffer_cell $hold_master -load_pins $pin -buffer_name hold_eco_[incr index] \
+    -net_name hold_eco_net_$index -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  dict set hold_edits $net 1
+  dict set hold_edits [[[sta::sta_to_db_pin $pin] getNet] getName] 1
+  puts [format "ECO: %s (hold %.1f ps) behind a hold buffer" $name $slack]
+}
+if {[dict size $hold_edits]} {
+  route_edits $hold_edits {^hold_eco_}
 }
 
 # LAST PATHS
