@@ -340,6 +340,19 @@ foreach cut $cuts {
     [join $text {, }]]
 }
 
+# A clock net that drives no register: its loads are buffers, clock gates and banks.
+proc is_clock_trunk {net} {
+  if {[$net getSigType] ne "CLOCK"} {
+    return 0
+  }
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal] && ![regexp {^(BUF|ICG|llc_bank)} [[[$term getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # ROUTING THE EDITS
 # The rows were filled before routing; the fill comes out around the new cells (named by the pattern) and goes
 # back after them. The nets in edited lose their wires and are routed again, closing the router's incremental
@@ -361,6 +374,7 @@ proc route_edits {edited pattern} {
   filler_placement $::fill_cells
   global_connect
   check_placement
+  set trunk {}
   dict for {name _} $edited {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
@@ -369,6 +383,14 @@ proc route_edits {edited pattern} {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
+    if {[is_clock_trunk $net]} {
+      lappend trunk $name
+    }
+  }
+  # Edited nets of the clock tree above its registers keep to the trunk's layers, M6-M7: routed among the
+  # finished wires without that, the cut nets and the nets above them ran 229 um off those layers.
+  if {[llength $trunk]} {
+    tool_route_nets_on M6-M7 $trunk
   }
   global_route -end_incremental
   detailed_route -output_drc $::reports/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
