@@ -43,7 +43,7 @@ define top_stage
 	  { tail -20 $(TOP_BUILD)/logs/$(1)$(3).log; exit 1; }
 endef
 
-.PHONY: top-floorplan top-grid top-place top-spine-report top-htree top-tree top-repair top-route top-detail-route top-eco \
+.PHONY: top-floorplan top-grid top-place top-spine-report top-htree top-tree top-repair top-route top-detail-route top-eco top-padding \
   top-final top-gds top-clock-reports top-pictures top-views
 top-floorplan: $(TOP_BUILD)/1_floorplan.odb
 top-grid: $(TOP_BUILD)/2_grid.odb
@@ -55,6 +55,7 @@ top-repair: $(TOP_BUILD)/6_repair.odb
 top-route: $(TOP_BUILD)/7_global_route.odb
 top-detail-route: $(TOP_BUILD)/8_detail_route.odb
 top-eco: $(TOP_BUILD)/8_eco.odb
+top-padding: $(TOP_BUILD)/8_padding.odb
 top-final: $(TOP_FINAL)/llc_top.def
 top-gds: $(TOP_FINAL)/llc_top.gds
 top-clock-reports: $(foreach corner,ss ff,$(foreach stage,planned tree route final,$(TOP_BUILD)/reports/clock_$(corner)_$(stage).rpt))
@@ -119,26 +120,33 @@ TOP_ECO_SPEF ?= $(TOP_BUILD)/8_detail_route.spef
 # same pin (u_port2.last, 62.8 against 57.6 ps, top run TP16).
 TOP_ECO_CLOCK_SLEW_LIMIT ?= 52
 TOP_ECO_CLOCK_GAP ?= 20
-# The post-route ECO gives back hold padding on paths under TOP_ECO_SETUP_MARGIN and takes it on paths under
-# TOP_ECO_HOLD_MARGIN (ps, its own extraction; flow/top/eco.tcl, PADDING GIVEN BACK AND TAKEN). Sign-off read
-# setup 5.5 ps below this extraction and hold as it does in top run TP22.
+$(eval $(call top_stamp,8_eco,$(TOP_SCRIPTS)/eco.tcl $(TOP_SCRIPTS)/eco_route.tcl $(TOP_SCRIPTS)/reports.tcl $(TOP_COMMON) $(TOP_ECO_SPEF) $(TOP_BUILD)/8_detail_route.odb))
+$(TOP_BUILD)/8_eco.sum: private export STAMP_SETTINGS = 8_eco $(TOP_BASE_NETLIST) $(TOP_SDC) $(BANK_BASE_LEF) TOP_ECO_SLEW_LIMIT=$(TOP_ECO_SLEW_LIMIT) TOP_ECO_SPEF=$(TOP_ECO_SPEF) \
+  TOP_ECO_CLOCK_SLEW_LIMIT=$(TOP_ECO_CLOCK_SLEW_LIMIT) TOP_ECO_CLOCK_GAP=$(TOP_ECO_CLOCK_GAP)
+$(TOP_BUILD)/8_eco.odb: $(TOP_BUILD)/8_eco.sum
+	$(call top_stage,eco,THREADS=$(TOP_ROUTE_THREADS) TOP_ECO_SLEW_LIMIT=$(TOP_ECO_SLEW_LIMIT) TOP_ECO_SPEF=$(TOP_ECO_SPEF) \
+	  TOP_ECO_CLOCK_SLEW_LIMIT=$(TOP_ECO_CLOCK_SLEW_LIMIT) TOP_ECO_CLOCK_GAP=$(TOP_ECO_CLOCK_GAP))
+
+# PADDING
+# A session of its own on the ECO's database gives back hold padding on paths under TOP_ECO_SETUP_MARGIN and
+# takes it on paths under TOP_ECO_HOLD_MARGIN (ps, the router's extraction), and puts a TOP_ECO_HOLD_BUFFER before
+# endpoints under the hold margin that have no cell to swap (flow/top/eco_padding.tcl). Sign-off read setup
+# 5.5 ps below the ECO's own session in top run TP22.
 TOP_ECO_SETUP_MARGIN ?= 7
 TOP_ECO_HOLD_MARGIN ?= 3
 TOP_ECO_HOLD_BUFFER ?= BUFx2_ASAP7_75t_R
 # Flavour swaps of single cells (instance:master:new master) for the last paths that sign-off reads as
-# failing (flow/top/eco.tcl, LAST PATHS). The list belongs to one layout; this one needs none.
+# failing (flow/top/eco_padding.tcl, LAST PATHS). The list belongs to one layout; this one needs none.
 TOP_ECO_SWAPS ?=
-$(eval $(call top_stamp,8_eco,$(TOP_SCRIPTS)/eco.tcl $(TOP_SCRIPTS)/reports.tcl $(TOP_COMMON) $(TOP_ECO_SPEF) $(TOP_BUILD)/8_detail_route.odb))
-$(TOP_BUILD)/8_eco.sum: private export STAMP_SETTINGS = 8_eco $(TOP_BASE_NETLIST) $(TOP_SDC) $(BANK_BASE_LEF) TOP_ECO_SLEW_LIMIT=$(TOP_ECO_SLEW_LIMIT) TOP_ECO_SPEF=$(TOP_ECO_SPEF) \
-  TOP_ECO_CLOCK_SLEW_LIMIT=$(TOP_ECO_CLOCK_SLEW_LIMIT) TOP_ECO_CLOCK_GAP=$(TOP_ECO_CLOCK_GAP) TOP_ECO_SWAPS='$(TOP_ECO_SWAPS)' \
-  TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) TOP_ECO_HOLD_BUFFER=$(TOP_ECO_HOLD_BUFFER)
-$(TOP_BUILD)/8_eco.odb: $(TOP_BUILD)/8_eco.sum
-	$(call top_stage,eco,THREADS=$(TOP_ROUTE_THREADS) TOP_ECO_SLEW_LIMIT=$(TOP_ECO_SLEW_LIMIT) TOP_ECO_SPEF=$(TOP_ECO_SPEF) \
-	  TOP_ECO_CLOCK_SLEW_LIMIT=$(TOP_ECO_CLOCK_SLEW_LIMIT) TOP_ECO_CLOCK_GAP=$(TOP_ECO_CLOCK_GAP) TOP_ECO_SWAPS='$(TOP_ECO_SWAPS)' \
-	  TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
-	  TOP_ECO_HOLD_BUFFER=$(TOP_ECO_HOLD_BUFFER))
+$(eval $(call top_stamp,8_padding,$(TOP_SCRIPTS)/eco_padding.tcl $(TOP_SCRIPTS)/eco_route.tcl $(TOP_SCRIPTS)/reports.tcl $(TOP_COMMON) $(TOP_BUILD)/8_eco.odb))
+$(TOP_BUILD)/8_padding.sum: private export STAMP_SETTINGS = 8_padding $(TOP_BASE_NETLIST) $(TOP_SDC) $(BANK_BASE_LEF) \
+  TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) TOP_ECO_HOLD_BUFFER=$(TOP_ECO_HOLD_BUFFER) \
+  TOP_ECO_SWAPS='$(TOP_ECO_SWAPS)'
+$(TOP_BUILD)/8_padding.odb: $(TOP_BUILD)/8_padding.sum
+	$(call top_stage,eco_padding,THREADS=$(TOP_ROUTE_THREADS) TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
+	  TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) TOP_ECO_HOLD_BUFFER=$(TOP_ECO_HOLD_BUFFER) TOP_ECO_SWAPS='$(TOP_ECO_SWAPS)')
 
-$(eval $(call top_stamp,9_finish,$(TOP_SCRIPTS)/finish.tcl $(TOP_SCRIPTS)/reports.tcl $(TOP_COMMON) $(TOP_BUILD)/8_eco.odb))
+$(eval $(call top_stamp,9_finish,$(TOP_SCRIPTS)/finish.tcl $(TOP_SCRIPTS)/reports.tcl $(TOP_COMMON) $(TOP_BUILD)/8_padding.odb))
 $(TOP_BUILD)/9_finish.odb $(TOP_BASE_FINAL)/llc_top.def $(TOP_BASE_FINAL)/llc_top.v &: $(TOP_BUILD)/9_finish.sum
 	$(call top_stage,finish)
 

@@ -1,4 +1,4 @@
-set checkpoint 8_eco.odb
+set checkpoint 8_padding.odb
 set parasitics placement
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] reports.tcl]
