@@ -1,6 +1,62 @@
 Bank sign-off
 =============
 
+Bank run 38, whole run
+----------------------
+
+``signoff run signoff/llc_bank.toml --record -j 8`` on bank run 38 in ``build/llc_bank``: the committed bank
+flow (commit ``99d7b3d``, the flow of bank run 37) made again by ``make bank-views`` from an empty build folder
+on 27 December, its whole run from 11:45, 51 minutes, beside the top's flow. Its 16 figures in
+``runs/signoff.csv`` are bank run 37's, every one, the wire length among them: setup -21.1 ps on 147 endpoints,
+hold +10.0 ps at FF, slew 53, 34 and 33 pins at SS, TT and FF (worst 248 ps at ``load_slew32915/A``), IR drop
+0.641% VDD and 0.657% VSS, power 32.28 mW, mutants 27 of 30 and 19 of 20. The verdict lines, cut at 200
+characters, the pending reasons and notes left out:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  size         2 of 2 items passed, 73 s
+   PASS  structure    7 of 7 items passed, 89 s
+   PASS  design       14 of 14 items passed, 98 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  bench        15 of 15 items passed, 314 s
+   PASS  coverage     3 of 3 items passed, 318 s
+   PASS  crossings    2 of 2 items passed, 335 s
+   PASS  equiv        6 of 6 items passed, 335 s
+   PASS  placement    4 of 4 items passed, 576 s
+   PASS  rtl          6 of 6 items passed, 588 s
+   PASS  grid         7 of 7 items passed, 675 s
+   PASS  lvs          7 of 7 items passed, 810 s
+   OPEN  electrical   7 of 13 items passed, 1040 s
+           fail slew/func/SS: 53 pins over; worst load_slew32915/A 0.2478 ns (at most 0.09), load_slew31947/A 0.2425 ns (at most 0.09) [pending]
+           fail slew/func/TT: 34 pins over; worst _45408_/A 0.2256 ns (at most 0.09), load_slew68105/A 0.2241 ns (at most 0.09) [pending]
+           fail slew/func/FF: 33 pins over; worst _45408_/A 0.2249 ns (at most 0.09), load_slew68105/A 0.2241 ns (at most 0.09) [pending]
+           fail slew/shift/SS: 53 pins over; worst load_slew32915/A 0.2478 ns (at most 0.09), load_slew31947/A 0.2425 ns (at most 0.09) [pending]
+           fail slew/shift/TT: 34 pins over; worst _45408_/A 0.2256 ns (at most 0.09), load_slew68105/A 0.2241 ns (at most 0.09) [pending]
+           fail slew/shift/FF: 33 pins over; worst _45408_/A 0.2249 ns (at most 0.09), load_slew68105/A 0.2241 ns (at most 0.09) [pending]
+   PASS  parasitics   3 of 3 items passed, 1040 s
+   OPEN  slack        35 of 36 items passed, 1043 s
+           fail setup/func/SS: -0.02106 ns (at least 0), axi_wready to u_axi_master.axi_wstrb[4]$_DFFE_PP_/D; 147 of 23914 endpoints miss, by 2.456 ns in all [pending]
+   PASS  corners      11 of 11 items passed, 1043 s
+   PASS  power        3 of 3 items passed, 1748 s
+   PASS  exceptions   3 of 3 items passed, 2014 s
+   PASS  constrained  19 of 19 items passed, 2015 s
+   PASS  clocks       10 of 10 items passed, 2015 s
+   PASS  sdc          22 of 22 items passed, 2016 s
+   PASS  macros       15 of 15 items passed, 2178 s
+   PASS  gatesim      24 of 24 items passed, 2289 s
+   PASS  routing      6 of 6 items passed, 2448 s
+   PASS  ir           2 of 2 items passed, 2635 s
+   PASS  mutants      3 of 3 items passed, 2909 s
+   PASS  drc          3 of 3 items passed, 3044 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   N/A   goals        no [[goal]] has a bound
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN llc_bank (not signed off): 25 passed; open: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
 Bank run 37, whole run
 ----------------------
 
