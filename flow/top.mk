@@ -130,8 +130,9 @@ $(TOP_BUILD)/8_eco.odb: $(TOP_BUILD)/8_eco.sum
 # PADDING
 # A session of its own on the ECO's database gives back hold padding on paths under TOP_ECO_SETUP_MARGIN and
 # takes it on paths under TOP_ECO_HOLD_MARGIN (ps, the router's extraction), and puts a TOP_ECO_HOLD_BUFFER before
-# endpoints under the hold margin that have no cell to swap (flow/top/eco_padding.tcl). Sign-off read setup
-# 5.5 ps below the ECO's own session in top run TP22.
+# endpoints under the hold margin that have no cell to swap (flow/top/eco_padding.tcl). The margins are in this
+# session's timing, which ended at setup -5.4 ps and hold +2.6 ps on top run TP25, where sign-off read +18.1 and
+# +1.6 ps.
 TOP_ECO_SETUP_MARGIN ?= 7
 TOP_ECO_HOLD_MARGIN ?= 3
 TOP_ECO_HOLD_BUFFER ?= BUFx2_ASAP7_75t_R

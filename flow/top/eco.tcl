@@ -105,17 +105,17 @@ dict for {net_name pins} $far_nets {
 }
 
 # CLOCK NETS OVER THE LIMIT
-# The constraints hold every pin of a clock path to 60 ps at each corner. On this extraction at SS, the routed top
-# of top run TP22 (this stage's input in top run TP23) read over TOP_ECO_CLOCK_SLEW_LIMIT at the clock pins of
-# gates whose leaf buffer (a BUFx12f) drives up to eight gates spread over 120 um, its own output at up to 71 ps,
-# and at the inputs of local tree buffers at the far end of 80 to 105 um of trunk wire. The loads of each such
-# net that the far groups above leave are cut by place into two parts of equal count, or three where its worst
-# input is over 1.4 times the limit. The driver keeps the part whose centre is nearest to it, and each other part
-# is driven by a copy of the driver set halfway between the driver and the part's centre, so that the net above
-# grows by half the way: set beside the driver, copies left the far ends of the taps' and nodes' nets at 55 to
-# 58 ps. A copy stands at its driver's depth, so that every load keeps its stage count. Nets are cut from the
-# deepest up (latest clock arrival at the driver first), so that a copy made below is cut with the loads of the
-# net above it. A load that takes a repeater at its middle (above) is cut with that repeater.
+# The constraints hold every pin of a clock path to 60 ps at each corner. The inputs over TOP_ECO_CLOCK_SLEW_LIMIT
+# on this extraction at SS are of two kinds: the clock pins of gates behind a leaf buffer (a BUFx12f) that drives
+# up to eight gates spread over 120 um, where the buffer's own output is slow, and the inputs of local tree
+# buffers at the far end of 80 to 105 um of trunk wire. The loads of each such net that the far groups above
+# leave are cut by place into two parts of equal count, or three where its worst input is over 1.4 times the
+# limit. The driver keeps the part whose centre is nearest to it, and each other part is driven by a copy of the
+# driver set halfway between the driver and the part's centre: the far loads' wire shortens, and the net above
+# grows by half the way. A copy stands at its driver's depth, so that every load keeps its stage count. Nets are
+# cut from the deepest up (latest clock arrival at the driver first), so that a copy made below is cut with the
+# loads of the net above it. A load that takes a repeater at its middle (above) is cut with that repeater. The
+# registers behind a cut net come earlier; the padding stage (flow/top/eco_padding.tcl) answers for their paths.
 set split_names [dict create]
 foreach split $splits {
   dict set split_names [lindex $split 0] 1

@@ -15,11 +15,9 @@ report_stage_timing padding_start
 
 # PADDING GIVEN BACK AND TAKEN
 # The ECO stage's cuts bring the registers behind the cut nets earlier, and paths into and out of them lose setup
-# or hold that the padding before them had been sized for. The timer of the ECO's own session, which had read the
-# constraints before the cuts, did not show it: it read setup +7.0 and hold +3.0 ps at its end where sign-off read
-# -12.6 ps into u_port2.last (from port2_req_last) and -4.6 ps of hold at nine scan inputs (top run TP24). This
-# stage reads the cut database in a session of its own, so that the constraints' reference registers and the
-# clock arrivals are this layout's; the same session on TP24's database read -32.4 ps and -5.7 ps at those pins.
+# or hold that the padding before them was sized for. This stage times the cut database in a session of its own,
+# so that the constraints' reference registers and the clock arrivals are those of the cut tree; a session that
+# read the constraints before the cuts keeps the uncut tree's.
 # Each endpoint under TOP_ECO_SETUP_MARGIN (ps, this extraction at SS) gives back padding: the hold buffers (cells
 # named hold*) on its worst path take their LVT twin, one a round from the path's end, while the buffer's own
 # hold slack stays at least TOP_ECO_HOLD_MARGIN (ps, this extraction, every corner). Each endpoint under the hold

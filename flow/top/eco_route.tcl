@@ -49,8 +49,8 @@ proc route_edits {edited pattern} {
       lappend trunk $name
     }
   }
-  # Edited nets of the clock tree above its registers keep to the trunk's layers, M6-M7: routed among the
-  # finished wires without that, the cut nets and the nets above them ran 229 um off those layers.
+  # Edited nets of the clock tree above its registers keep to the trunk's layers, M6-M7, which the router
+  # leaves for lower layers among the finished wires unless they are bound.
   if {[llength $trunk]} {
     tool_route_nets_on M6-M7 $trunk
   }
