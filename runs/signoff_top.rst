@@ -1,6 +1,89 @@
 Top sign-off
 ============
 
+Top run TP25, whole run (not ended at the time of writing)
+----------------------------------------------------------
+
+``signoff run signoff/llc_top.toml --record -j 14`` on top run TP25 (make's top flow at commit ``7572b6b``, on
+bank run 38's views and GDS, bank run 38's whole run under build/signoff/llc_bank), started on 27 December at
+14:10, beside the project's own checks (14:10 to 14:23) and a CI run (14:23 to 14:36). At 16:30, when these
+records were written, it had not ended: DRC had judged 640 of its 1,437 windows, and LVS and routing had not
+ended; its verdict and its figures in ``runs/signoff.csv`` are not recorded here. Its own timing reports read
+setup +18.1 ps at SS (``u_bank4`` to ``g_axi[4].u_aw.ready_q``) and hold +1.6 ps at FF (a scan input,
+``u_port1.g_bank[2].hold_line[21]`` to ``u_port2.g_bank[7].hold_line[21]``), and its IR logs 1.11% on VDD and
+0.98% on VSS. The verdict lines that it had printed, cut at 200 characters, the pending reasons and notes left
+out:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   OPEN  size         1 of 2 items passed, 101 s
+           fail cells: 35732 cells (at most 25500), buffers and ties aside; 17000 planned [pending]
+   PASS  design       14 of 14 items passed, 106 s
+   PASS  structure    7 of 7 items passed, 128 s
+   PASS  bench        16 of 16 items passed, 205 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  coverage     3 of 3 items passed, 332 s
+   PASS  crossings    7 of 7 items passed, 408 s
+   PASS  equiv        6 of 6 items passed, 430 s
+   PASS  placement    4 of 4 items passed, 658 s
+   PASS  rtl          6 of 6 items passed, 690 s
+   PASS  gatesim      24 of 24 items passed, 1066 s
+   PASS  mutants      3 of 3 items passed, 1075 s
+   PASS  parasitics   3 of 3 items passed, 2443 s
+   PASS  electrical   13 of 13 items passed, 2444 s
+   PASS  slack        42 of 42 items passed, 2450 s
+   PASS  corners      11 of 11 items passed, 2458 s
+   PASS  grid         7 of 7 items passed, 2714 s
+   PASS  macros       7 of 7 items passed, 2815 s
+   PASS  power        4 of 4 items passed, 2816 s
+   PASS  ir           2 of 2 items passed, 5294 s
+   PASS  exceptions   3 of 3 items passed, 8014 s
+   PASS  clocks       16 of 16 items passed, 8015 s
+   PASS  constrained  19 of 19 items passed, 8015 s
+   PASS  sdc          23 of 23 items passed, 8023 s
+
+Top run TP24, whole run stopped
+-------------------------------
+
+``signoff run signoff/llc_top.toml --record -j 14`` on top run TP24 (make's top flow at commit ``b5564da``, on
+bank run 38's views), started on 27 December at 13:12 and stopped after 45 minutes, once slack had failed; it
+wrote no record. Electrical passed. Slack failed on one setup endpoint at SS and nine hold endpoints at FF, in
+both modes, paths whose clocks the ECO's cuts had moved; the ECO's own session had read setup +7.0 ps and hold
++3.0 ps at its end. The verdict lines that it printed, cut at 200 characters, the pending reasons and notes
+left out:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   OPEN  size         1 of 2 items passed, 86 s
+           fail cells: 35732 cells (at most 25500), buffers and ties aside; 17000 planned [pending]
+   PASS  design       14 of 14 items passed, 91 s
+   PASS  structure    7 of 7 items passed, 107 s
+   PASS  bench        16 of 16 items passed, 188 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  coverage     3 of 3 items passed, 253 s
+   PASS  equiv        6 of 6 items passed, 383 s
+   PASS  crossings    7 of 7 items passed, 386 s
+   PASS  placement    4 of 4 items passed, 628 s
+   PASS  rtl          6 of 6 items passed, 720 s
+   PASS  gatesim      24 of 24 items passed, 1052 s
+   PASS  mutants      3 of 3 items passed, 1094 s
+   PASS  grid         7 of 7 items passed, 1807 s
+   PASS  parasitics   3 of 3 items passed, 2304 s
+   PASS  electrical   13 of 13 items passed, 2314 s
+   PASS  macros       7 of 7 items passed, 2321 s
+   FAIL  slack        39 of 42 items passed, 2321 s
+           fail setup/func/SS: -0.01257 ns (at least 0), port2_req_last to u_port2.last$_DFFE_PP_/D; 1 of 27220 endpoints miss, by 0.01257 ns in all
+           fail hold/func/FF: -0.004598 ns (at least 0), u_port3.g_bank[4].hold_line[10]$_DFF_P_/QN to u_port2.g_bank[5].hold_line[13]$_DFF_P_/SI; 9 of 27197 endpoints miss, by 0.01456 ns in all
+           fail hold/shift/FF: -0.004598 ns (at least 0), u_port3.g_bank[4].hold_line[10]$_DFF_P_/QN to u_port2.g_bank[5].hold_line[13]$_DFF_P_/SI; 9 of 27188 endpoints miss, by 0.01456 ns in all
+   PASS  power        4 of 4 items passed, 2333 s
+   PASS  corners      11 of 11 items passed, 2335 s
+
 Top run TP22, whole run
 -----------------------
 

@@ -13,20 +13,24 @@ table copy and the core's capture load under enables made of registers alone, so
 table at one instant whichever reset falls (Kayonza-LLC interface, sections Registers and Configuration as seen
 from software; the bench's `wb_error_timing` and `config_copy` tests).
 
-The layouts are bank run 37 and top run TP22. The committed flow synthesizes the RTL as it stood before its last
-two changes (`flow/mend/base_rtl.patch`), lays those netlists out (the base layouts, bank run 31 and top run
-TP16), and then copies the two changes into each routed database (`flow/mend/`, the last stage of each level):
+The layouts are bank run 38 and top run TP25. The committed flow synthesizes the RTL as it stood before its last
+two changes (`flow/mend/base_rtl.patch`), lays those netlists out (the base layouts: bank run 31's, and at the
+top TP16's route taken through the post-route ECO and padding stages that hold every clock pin to 60 ps), and
+then copies the two changes into each routed database (`flow/mend/`, the last stage of each level):
 the bank's `wb_error` register takes its new D cone, routed on M2-M3 under the clock trunk, and the top's table
 copy and core table registers take their selects without the reset term. The same mend of the base netlists
 gives the netlists that sign-off reads as synthesized, which equivalence proves equal to the RTL (`make
 equiv-bank equiv-top`); sign-off's `equiv` and `rtl` checks prove the final netlists.
 
-The bank's whole run (bank run 37, commit `1f52c32`) is **OPEN**: 25 checks pass; setup and slew are open. The
-top's whole run (top run TP22, commit `1f52c32`) is **OPEN**: 26 checks pass, slack, clocks, electrical, IR,
-DRC, LVS and routing among them; open, and listed in `signoff/pending`, are only size (the top's synthesized
-netlist), `levels` (the bank is OPEN) and the beat-rate goal.
+The bank's whole run (bank run 38, the flow of commit `1f52c32` made again at commit `99d7b3d`) is **OPEN**: 25
+checks pass; setup and slew are open. The top's whole run on top run TP25 (commit `7572b6b`, started 14:10) had
+not ended when this README was written (16:30): 23 checks had passed, slack, electrical, clocks, IR and power
+among them, and size was open as listed; DRC (640 of 1,437 windows done), LVS and routing were still running,
+and `levels` and the beat-rate goal stay open as listed. TP25 is not signed off until that run's verdict is
+read. The constraints' 60 ps limit on every clock pin, which the sign-off command here does not judge, is met
+at the top at SS, TT and FF in the project's own check (Known issues, below).
 
-The figures in this README come from bank run 37 and top run TP22 unless a row names another run, and the
+The figures in this README come from bank run 38 and top run TP25 unless a row names another run, and the
 pictures show them. Excerpts are in `runs/` (`runs/signoff_top.rst`, `runs/signoff_bank.rst`,
 `runs/own_checks.rst`, the run table `runs/README.rst`).
 
@@ -34,19 +38,19 @@ pictures show them. Excerpts are in `runs/` (`runs/signoff_top.rst`, `runs/signo
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C, derated, 35 ps uncertainty | 1,176 ps | bank: setup -21.1 ps (147 endpoints, the W channel registers from `axi_wready`); top: met in both modes at SS, TT and FF (+1.3 ps at SS, `port2_req_strobe[1]` into `u_port2.strobe[1]`), and the banks' minimum period | whole runs on bank run 37 and top run TP22 |
-| hold at SS, TT and FF, 8 ps uncertainty | no violation | bank: passes in both modes (+10.0 ps at FF); top: passes (+2.3 ps at FF, `g_axi[7].u_r.entry1[111]` into `u_bank7/axi_rdata[110]`) | whole runs |
-| flat timing, aging derate on every path | no violation | setup -78.7 ps at SS (requester inputs into `u_port2.data`), hold -65.5 ps at SS and -60.1 ps at FF (the clk output ports `axi*_wdata`, whose budget, read flat, counts from the banks' registers, clocked 85 to 92 ps after the top's) | own check |
-| insertion delay, clk pin to any flop or SRAM | at most 590 ps | 815.3 ps flat at SS, 566.1 ps at FF; bank 354.2 ps inside at SS; top 479.3 ps to the bank pins at SS | own check |
-| skew | within 100 ps | 143.4 ps flat at SS; top bank pins 9.5 ps; top registers to the banks' mean 91.7 ps | own check |
-| clock slew | 60 ps | bank 114.6 ps at a trunk buffer (22 pins over at SS); top 76.9 ps at a clock gate's input (33 pins over at SS); sign-off's clocks check on TP22: every register clock pin within 60 ps at TT (50.7 ps at worst) | own check; whole run |
-| clock trunk on its layers | none off them | bank: all on M5-M6; top 457.8 um of 13,254 um off M6-M7 on 47 nets | own check |
+| core clock at SS 0.63 V 100 C, derated, 35 ps uncertainty | 1,176 ps | bank: setup -21.1 ps (147 endpoints, the W channel registers from `axi_wready`); top: met in both modes at SS, TT and FF (+18.1 ps at SS, `u_bank4` into `g_axi[4].u_aw.ready_q`), and the banks' minimum period | whole runs on bank run 38 and top run TP25 |
+| hold at SS, TT and FF, 8 ps uncertainty | no violation | bank: passes in both modes (+10.0 ps at FF); top: passes (+1.6 ps at FF, a scan input: `u_port1.g_bank[2].hold_line[21]` into `u_port2.g_bank[7].hold_line[21]`) | whole runs |
+| flat timing, aging derate on every path | no violation | setup -67.7 ps at SS (requester inputs into `u_port2.data`), hold -70.9 ps at SS and -62.8 ps at FF (the clk output ports `axi*_wdata`, whose budget, read flat, counts from the banks' registers, clocked 85 to 96 ps after the top's) | own check |
+| insertion delay, clk pin to any flop or SRAM | at most 590 ps | 815.3 ps flat at SS, 566.2 ps at FF; bank 354.2 ps inside at SS; top 479.4 ps to the bank pins at SS | own check |
+| skew | within 100 ps | 147.6 ps flat at SS; top bank pins 9.5 ps; top registers to the banks' mean 95.9 ps | own check |
+| clock slew | 60 ps | bank 114.6 ps at a trunk buffer (22 pins over at SS, 15 at TT, 16 at FF); top within 60 ps at every clock pin at SS, TT and FF in both modes (58.9 ps at SS at a trunk leg's input, 47.7 at TT, 45.8 at FF); sign-off's clocks check on TP25 passes (every register clock pin within 60 ps at TT) | own check; whole run |
+| clock trunk on its layers | none off them | bank: all on M5-M6; top 425.2 um of 13,456 um off M6-M7 on 44 nets | own check |
 | data transition | 90 ps | bank 53 pins over at SS, 34 at TT, 33 at FF; top: none at any corner | whole runs |
 | SLVT share | at most 35% | bank 18.4%, top 32.2% | own check |
-| static IR drop | 2% per rail, bank 0.7%, top 1.3% | bank 0.641% VDD, 0.657% VSS; top 1.112% VDD, 0.980% VSS (with the banks' power); split 1.753% and 1.637% against 2% | whole runs; own check |
+| static IR drop | 2% per rail, bank 0.7%, top 1.3% | bank 0.641% VDD, 0.657% VSS; top 1.11% VDD, 0.98% VSS (with the banks' power); the split check, which reads the top's whole run, not run on TP25 | whole runs; own check |
 | read-hit latency | at most 9 cycles | 8 | bench workload run |
 | port beat rate | 100% | 93.5%, the lowest port, lowest over seeds 1 to 4 (20,000-cycle window) | `make bench` workload runs |
-| mutants caught | 26 of 30, control 14 of 20 | bank 27 and 19; top 28 and 20 | whole runs; `runs/mutants.rst` |
+| mutants caught | 26 of 30, control 14 of 20 | bank 27 and 19; top: the check passes on TP25 | whole runs; `runs/mutants.rst` |
 | cells, synthesized | bank at most 39,000, top at most 25,500 (1.5 times the estimate) | bank 28,637; top 36,235 (35,732 counted, buffers and ties aside): missed | sign-off's size check |
 | cells as placed, taps, fill and decap aside | bank about 26,000, top about 17,000, design about 225,000 | missed: the totals of the table below | own cell kinds check |
 | SRAM macros placed | 152 | 152 (8 x 19) | own check |
@@ -58,10 +62,10 @@ The cells as placed, by kind (the project's cell kinds check on the final DEFs):
 | synthesized | 26,829 | 34,846 | 249,478 |
 | of which scan flops | 10,130 | 12,079 | 93,119 |
 | repeaters | 30,782 | 72,385 (36,026 on the spine) | 318,641 |
-| clock tree | 967 | 1,542 | 9,278 |
-| hold | 7,567 | 20,877 | 81,413 |
+| clock tree | 967 | 1,553 | 9,289 |
+| hold | 7,567 | 20,925 | 81,461 |
 | other | 1,353 | 1,765 | 12,589 |
-| total | 67,498 | 131,415 | 671,399 |
+| total | 67,498 | 131,474 | 671,458 |
 
 The count is three times the requirement's. Six in ten placed cells are repeaters and hold cells added in
 layout: the bank's slew and load repair with 35% of the limits in hand and a 60 um wire limit, the spine's
@@ -69,11 +73,17 @@ planned repeaters, and hold padding on the requester and AXI4 paths. The synthes
 
 ## What is closed and what is open
 
-Closed at the top by TP22's whole run: lock, structure, design, bench, coverage, crossings, equivalence, placement, rtl, gate simulation, mutants, parasitics, electrical (slew, capacitance, fanout and port buffers), slack (setup, hold and the banks' minimum period in both modes at SS, TT and FF), corners, grid, power (299.2 mW), macros, IR drop, exceptions, clocks (the tree, port skew at every corner, clock pin slew at TT), constrained, SDC, LVS, DRC and routing. Closed at the bank by its whole run on bank run 37: lock,
-size, structure, design, crossings, coverage, bench, equivalence, placement, rtl, grid, LVS, parasitics,
-corners, macros, routing, exceptions, constrained, clocks, SDC, gate simulation, power (32.3 mW), IR drop,
-mutants and DRC. The project's SLVT share, cell kinds (152 SRAM macros placed), scan shift (all 28 chains),
-four-state and floorplan and IR split checks pass on bank run 37 and TP22.
+Closed at the top by the checks of TP25's whole run that had ended: lock, structure, design, bench, coverage,
+crossings, equivalence, placement, rtl, gate simulation, mutants, parasitics, electrical (slew, capacitance,
+fanout and port buffers), slack (setup, hold and the banks' minimum period in both modes at SS, TT and FF),
+corners, grid, power, macros, IR drop, exceptions, clocks (the tree, port skew at every corner, clock pin slew
+at TT), constrained and SDC. LVS, DRC and routing were still running (TP22, the same route before the ECO's clock
+cuts and padding, passed all three). Closed at the bank by its whole run on bank run 38: lock, size,
+structure, design, crossings, coverage, bench, equivalence, placement, rtl, grid, LVS, parasitics, corners,
+macros, routing, exceptions, constrained, clocks, SDC, gate simulation, power (32.3 mW), IR drop, mutants and
+DRC. The project's SLVT share, cell kinds (152 SRAM macros placed), scan shift (all 28 chains) and four-state
+checks pass on bank run 38 and TP25, and its clock slew check at the top; its floorplan and IR split check
+reads the top's whole run and was not run on TP25.
 
 Open, each listed in `signoff/pending` with its figure:
 
@@ -87,11 +97,11 @@ Open, each listed in `signoff/pending` with its figure:
   density (bank run 35) cut that overflow but cost 16 ps of setup.
 - `levels` at the top stays open while the bank's run is not PASS.
 - The top's synthesized size and the cells as placed.
-- Clock slew in the project's check at every tree pin, insertion delay, flat skew and flat timing: the clock
-  enters at the west edge and crosses 1,000 um, and the top's registers sit ahead of the banks'. At the top the
-  mend's wires run beside register clock leaves on the leaves' own layers, M2-M4, and raise the slew at some
-  of those pins by up to 0.19 ps (`runs/own_checks.rst`); the worst pin and the count over 60 ps stay as on the
-  top's base layout. Part of the top's trunk wire runs off M6-M7.
+- The bank's clock slew in the project's check (its trunk buffer `clock_level2_13`'s input at 114.6 ps), and
+  insertion delay, flat skew and flat timing: the clock enters at the west edge and crosses 1,000 um, and the
+  top's registers sit ahead of the banks'. The top's post-route ECO, which cuts nine clock nets to bring every
+  clock pin at the top within 60 ps, brings the registers behind them earlier still, which widens the flat
+  skew and the flat hold miss (`runs/own_checks.rst`). Part of the top's trunk wire runs off M6-M7.
 - The beat-rate goal, limited by the bank's two line slots.
 - The mutants check simulates the request queue as written, with no mutant inside, because Verilator 5.046
   miscomputes Yosys's rewrite of its lane write. Survivors remain with reasons in `runs/mutants.rst`.
@@ -101,11 +111,32 @@ routing that route their nets anew, and three flavour swaps in its post-route EC
 in `flow/retired/top_run_tp20.patch`; they run at commit `7b69667`, which made TP20. No other ECO or
 metal-change script for an earlier layout remains in the tree.
 
-`make signoff` from a clean checkout has not run to the end in one go. Its layout part ran on 26 December from
-an empty build folder as `make bank-views` and the top flow, with the mend stages run again as the mend scripts
-changed (last at commit `1f52c32`, where make redid the bank's mend stage and the stages after it, and the top's
-reference synthesis, mend stage and views), and a second checkout of commit `3a70af7` built beside it gave the
-same base databases byte for byte; its sign-off part is the two whole runs above.
+`make signoff` from a clean checkout has not run to the end in one go. Its layout part ran on 27 December from
+an empty build folder on a new machine as `make bank-views` and the top flow, with the top's stages from the
+post-route ECO on run again as its scripts changed (last at commit `7572b6b`); on 26 December a second checkout
+of commit `3a70af7` built beside the first gave the same base databases byte for byte. Its sign-off part is
+the bank's whole run above and the top's, which had not ended.
+
+## Known issues
+
+The constraints hold every pin of a clock path to 60 ps at every corner (`set_max_transition -clock_path` in
+`constraints/grade.tcl`). The sign-off command on this machine (version 1.6d) does not judge that limit: its
+electrical check passes a layout whose clock pins are over it (top run TP22, 76.9 ps at SS and 33 pins over in
+the project's clock slew check). A miss of it is therefore listed here by its sign-off name, not in `signoff/pending`, and the
+project's clock slew check (`make own-clock-slew`, SS, TT and FF in both modes) stands in:
+
+| sign-off item | the project's check on top run TP25 |
+|---|---|
+| `llc_top:electrical:slew/func/SS` | no pin over; 58.87 ps at `htree_column0_north/A` |
+| `llc_top:electrical:slew/func/TT` | no pin over; 47.71 ps at `htree_local_west_2_3_gates_leaf2/A` |
+| `llc_top:electrical:slew/func/FF` | no pin over; 45.82 ps at `htree_local_west_2_3_gates_leaf2/A` |
+| `llc_top:electrical:slew/shift/SS` | no pin over; 58.87 ps, as in functional mode |
+| `llc_top:electrical:slew/shift/TT` | no pin over; 47.71 ps |
+| `llc_top:electrical:slew/shift/FF` | no pin over; 45.82 ps |
+
+None of these is a known miss at the top. The worst pin at SS, the trunk's leg into bank 0's clock pin, has
+1.1 ps in hand on that check. The same check reads the bank's clock tree at 114.6 ps at SS (a trunk buffer's input; `clock_slew` in
+`signoff/pending`).
 
 ## Hand-off views
 
@@ -119,8 +150,7 @@ on a copy of its final layout).
 
 ## Building and testing
 
-The test command, run by `.ci/run`, is `make ci` on 8 threads (631 s on a fresh clone of commit `9e51611` with
-an empty HOME on 27 December, exit 0; the commits after it change the plan's and this README's text alone): the sign-off command's lock, design, bench, coverage and mutants
+The test command, run by `.ci/run`, is `make ci` on 8 threads (770 s on a fresh clone of commit `7572b6b` with an empty HOME on 27 December, exit 0; the commits after it change comments, records and documents only): the sign-off command's lock, design, bench, coverage and mutants
 checks at the top, beside the bank's flow through placement
 with the floorplan and scan check, equivalence of the placed base bank with the base RTL and of the mended bank
 netlist with the RTL, and the early sign-off of both levels.
