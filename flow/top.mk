@@ -109,32 +109,37 @@ $(TOP_BUILD)/8_detail_route.spef: $(TOP_BUILD)/8_extract.sum
 
 # POST-ROUTE ECO
 # Spine hops whose slew is over TOP_ECO_SLEW_LIMIT (ps) get a repeater at their middle. They are judged on
-# TOP_ECO_SPEF, by default the extraction above; top run TP6 was made with the sign-off command's own SS
-# extraction of TP4 (its parasitics folder), which read 91.4 ps at the worst hop, where the router's read 48.6.
+# TOP_ECO_SPEF, by default the extraction above, which sets the kit's via resistances; the router's own
+# extraction reads the slowest hops at about half of sign-off's slew.
 TOP_ECO_SLEW_LIMIT ?= 88
 TOP_ECO_SPEF ?= $(TOP_BUILD)/8_detail_route.spef
-# Every clock net with an input over TOP_ECO_CLOCK_SLEW_LIMIT (ps, this extraction at SS) is mended: a clock
-# leaf's loads beyond its largest step in distance, if at least TOP_ECO_CLOCK_GAP (um), get a buffer of their
-# own, and other nets are cut among copies of their driver (flow/top/eco.tcl). The constraints' limit is 60 ps
-# on every clock pin at every corner; the project's own clock slew check read 5 ps over this extraction on the
-# same pin (u_port2.last, 62.8 against 57.6 ps, top run TP16).
-TOP_ECO_CLOCK_SLEW_LIMIT ?= 52
+# Every clock net with an input over TOP_ECO_CLOCK_SLEW_LIMIT (ps at SS, on an extraction with the technology LEF's
+# cut resistances, as the project's clock slew check reads them) is mended: a bigger driver where one serves, a
+# clock leaf's loads beyond its largest step in distance, if at least TOP_ECO_CLOCK_GAP (um), get a buffer of
+# their own, and other nets are cut (flow/top/eco.tcl). The constraints' limit is 60 ps on every clock pin at
+# every corner.
+TOP_ECO_CLOCK_SLEW_LIMIT ?= 57
 TOP_ECO_CLOCK_GAP ?= 20
-$(eval $(call top_stamp,8_eco,$(TOP_SCRIPTS)/eco.tcl $(TOP_SCRIPTS)/eco_route.tcl $(TOP_SCRIPTS)/reports.tcl $(TOP_COMMON) $(TOP_ECO_SPEF) $(TOP_BUILD)/8_detail_route.odb))
+# Clock drivers tried bigger before a cut, each master with its candidates (flow/top/eco.tcl, DRIVERS MADE BIGGER),
+# and the rounds of clock mends, each on the nets over the limit with none over it above them.
+TOP_ECO_CLOCK_UPSIZE ?= BUFx12f_ASAP7_75t_SL:BUFx16f_ASAP7_75t_SL,BUFx16f_ASAP7_75t_L,BUFx24_ASAP7_75t_L,BUFx16f_ASAP7_75t_R,BUFx24_ASAP7_75t_R
+TOP_ECO_CLOCK_ROUNDS ?= 4
+$(eval $(call top_stamp,8_eco,$(TOP_SCRIPTS)/eco.tcl $(TOP_SCRIPTS)/eco_route.tcl $(TOP_SCRIPTS)/extract.tcl tools/session_hook.tcl $(TOP_SCRIPTS)/reports.tcl $(TOP_COMMON) $(TOP_ECO_SPEF) $(TOP_BUILD)/8_detail_route.odb))
 $(TOP_BUILD)/8_eco.sum: private export STAMP_SETTINGS = 8_eco $(TOP_BASE_NETLIST) $(TOP_SDC) $(BANK_BASE_LEF) TOP_ECO_SLEW_LIMIT=$(TOP_ECO_SLEW_LIMIT) TOP_ECO_SPEF=$(TOP_ECO_SPEF) \
-  TOP_ECO_CLOCK_SLEW_LIMIT=$(TOP_ECO_CLOCK_SLEW_LIMIT) TOP_ECO_CLOCK_GAP=$(TOP_ECO_CLOCK_GAP)
+  TOP_ECO_CLOCK_SLEW_LIMIT=$(TOP_ECO_CLOCK_SLEW_LIMIT) TOP_ECO_CLOCK_GAP=$(TOP_ECO_CLOCK_GAP) \
+  TOP_ECO_CLOCK_UPSIZE=$(TOP_ECO_CLOCK_UPSIZE) TOP_ECO_CLOCK_ROUNDS=$(TOP_ECO_CLOCK_ROUNDS)
 $(TOP_BUILD)/8_eco.odb: $(TOP_BUILD)/8_eco.sum
 	$(call top_stage,eco,THREADS=$(TOP_ROUTE_THREADS) TOP_ECO_SLEW_LIMIT=$(TOP_ECO_SLEW_LIMIT) TOP_ECO_SPEF=$(TOP_ECO_SPEF) \
-	  TOP_ECO_CLOCK_SLEW_LIMIT=$(TOP_ECO_CLOCK_SLEW_LIMIT) TOP_ECO_CLOCK_GAP=$(TOP_ECO_CLOCK_GAP))
+	  TOP_ECO_CLOCK_SLEW_LIMIT=$(TOP_ECO_CLOCK_SLEW_LIMIT) TOP_ECO_CLOCK_GAP=$(TOP_ECO_CLOCK_GAP) \
+	  TOP_ECO_CLOCK_UPSIZE=$(TOP_ECO_CLOCK_UPSIZE) TOP_ECO_CLOCK_ROUNDS=$(TOP_ECO_CLOCK_ROUNDS))
 
 # PADDING
 # A session of its own on the ECO's database gives back hold padding on paths under TOP_ECO_SETUP_MARGIN and
 # takes it on paths under TOP_ECO_HOLD_MARGIN (ps, the router's extraction), and puts a TOP_ECO_HOLD_BUFFER before
-# endpoints under the hold margin that have no cell to swap (flow/top/eco_padding.tcl). The margins are in this
-# session's timing, which ended at setup -5.4 ps and hold +2.6 ps on top run TP25, where sign-off read +18.1 and
-# +1.6 ps.
+# endpoints under the hold margin that have no cell to swap, in up to three rounds (flow/top/eco_padding.tcl). The
+# margins are in this session's timing; sign-off has read hold about 1 ps below it.
 TOP_ECO_SETUP_MARGIN ?= 7
-TOP_ECO_HOLD_MARGIN ?= 3
+TOP_ECO_HOLD_MARGIN ?= 5
 TOP_ECO_HOLD_BUFFER ?= BUFx2_ASAP7_75t_R
 # Flavour swaps of single cells (instance:master:new master) for the last paths that sign-off reads as
 # failing (flow/top/eco_padding.tcl, LAST PATHS). The list belongs to one layout; this one needs none.

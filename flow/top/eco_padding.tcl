@@ -14,10 +14,10 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 report_stage_timing padding_start
 
 # PADDING GIVEN BACK AND TAKEN
-# The ECO stage's cuts bring the registers behind the cut nets earlier, and paths into and out of them lose setup
-# or hold that the padding before them was sized for. This stage times the cut database in a session of its own,
-# so that the constraints' reference registers and the clock arrivals are those of the cut tree; a session that
-# read the constraints before the cuts keeps the uncut tree's.
+# The ECO stage's clock mends move the registers behind the mended nets later, and paths into and out of them
+# lose setup or hold that the padding before them was sized for. This stage times the ECO's database in a session
+# of its own, so that the constraints' reference registers and the clock arrivals are those of the mended tree;
+# a session that read the constraints before the mends keeps the old tree's.
 # Each endpoint under TOP_ECO_SETUP_MARGIN (ps, this extraction at SS) gives back padding: the hold buffers (cells
 # named hold*) on its worst path take their LVT twin, one a round from the path's end, while the buffer's own
 # hold slack stays at least TOP_ECO_HOLD_MARGIN (ps, this extraction, every corner). Each endpoint under the hold
@@ -96,33 +96,46 @@ for {set round 0} {$round < 8} {incr round} {
 puts "ECO: $swapped_back hold buffers to LVT for setup, $swapped_hold cells to RVT for hold"
 
 # An endpoint under the hold margin with no cell to swap, such as a scan input wired straight to the register
-# before it whose clock the cuts brought earlier, gets a hold buffer (TOP_ECO_HOLD_BUFFER, named hold_eco_*) in
-# front of its pin if its setup slack is at least the setup margin and 60 ps more, and the new nets are routed.
+# before it, gets a hold buffer (TOP_ECO_HOLD_BUFFER, named hold_eco_r<round>_*) in front of its pin if its setup slack is
+# at least the setup margin and 60 ps more, and the new nets are routed. Up to three rounds: an endpoint still
+# under the margin on the new extraction gets another buffer.
 set hold_master $::env(TOP_ECO_HOLD_BUFFER)
-set hold_edits [dict create]
 set index 0
-dict for {name slack} $hold_pins {
-  set pin [get_pins $name]
-  if {[get_property $pin slack_min] >= $hold_margin} continue
-  if {[get_property $pin slack_max] < $setup_margin + 60.0} {
-    puts [format "ECO: %s reads hold %.1f ps, and its setup slack pays no buffer; left to sign-off" $name $slack]
-    continue
+for {set hold_round 0} {$hold_round < 3} {incr hold_round} {
+  if {$hold_round > 0} {
+    set hold_pins [dict create]
+    foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+        -slack_max $hold_margin -sort_by_slack -scenes ff] {
+      set endpoint [get_property $path endpoint]
+      if {![get_property $endpoint is_port]} {
+        dict set hold_pins [get_full_name $endpoint] [get_property $path slack]
+      }
+    }
   }
-  if {![dict size $hold_edits]} {
-    global_route -start_incremental
+  set hold_edits [dict create]
+  dict for {name slack} $hold_pins {
+    set pin [get_pins $name]
+    if {[get_property $pin slack_min] >= $hold_margin} continue
+    if {[get_property $pin slack_max] < $setup_margin + 60.0} {
+      puts [format "ECO: %s reads hold %.1f ps, and its setup slack pays no buffer; left to sign-off" $name $slack]
+      continue
+    }
+    if {![dict size $hold_edits]} {
+      global_route -start_incremental
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [[$iterm getNet] getName]
+    lassign [lrange [$iterm getAvgXY] 1 2] x y
+    set dbu [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell $hold_master -load_pins $pin -buffer_name hold_eco_r${hold_round}_[incr index] \
+      -net_name hold_eco_net_r${hold_round}_$index -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    dict set hold_edits $net 1
+    dict set hold_edits [[[sta::sta_to_db_pin $pin] getNet] getName] 1
+    puts [format "ECO: %s (hold %.1f ps) behind a hold buffer, round %d" $name $slack $hold_round]
   }
-  set iterm [sta::sta_to_db_pin $pin]
-  set net [[$iterm getNet] getName]
-  lassign [lrange [$iterm getAvgXY] 1 2] x y
-  set dbu [$block getDbUnitsPerMicron]
-  insert_buffer -buffer_cell $hold_master -load_pins $pin -buffer_name hold_eco_[incr index] \
-    -net_name hold_eco_net_$index -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-  dict set hold_edits $net 1
-  dict set hold_edits [[[sta::sta_to_db_pin $pin] getNet] getName] 1
-  puts [format "ECO: %s (hold %.1f ps) behind a hold buffer" $name $slack]
-}
-if {[dict size $hold_edits]} {
-  route_edits $hold_edits {^hold_eco_}
+  if {![dict size $hold_edits]} break
+  # Only this round's buffers are placed (the tool adds a number to each name given).
+  route_edits $hold_edits ^hold_eco_r${hold_round}_
 }
 
 # LAST PATHS
