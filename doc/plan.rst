@@ -785,7 +785,7 @@ report each level's cells by kind: synthesized (the scan flops among them), repe
 other. Synthesis itself is judged against 1.5 times the estimate of each level.
 
 The design as built holds about three times the estimate. On the final layouts of bank run 38 and top run
-TP25 the project's cell kinds check counts the following.
+TP26 the project's cell kinds check counts the following.
 
 .. list-table::
    :header-rows: 1
@@ -809,20 +809,20 @@ TP25 the project's cell kinds check counts the following.
      - 318,641
    * - clock tree
      - 967
-     - 1,553
-     - 9,289
+     - 1,548
+     - 9,284
    * - hold
      - 7,567
-     - 20,925
-     - 81,461
+     - 20,923
+     - 81,459
    * - other
      - 1,353
      - 1,765
      - 12,589
    * - total
      - 67,498
-     - 131,474
-     - 671,458
+     - 131,467
+     - 671,451
 
 Six in ten placed cells are repeaters and hold cells added in layout. In the bank, slew and load are repaired
 with 35% of the limits in hand and no wire longer than 60 um. The top adds the spine's planned repeaters,

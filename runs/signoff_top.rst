@@ -1,18 +1,17 @@
 Top sign-off
 ============
 
-Top run TP25, whole run (not ended at the time of writing)
-----------------------------------------------------------
+Top run TP25, whole run stopped
+-------------------------------
 
 ``signoff run signoff/llc_top.toml --record -j 14`` on top run TP25 (make's top flow at commit ``7572b6b``, on
 bank run 38's views and GDS, bank run 38's whole run under build/signoff/llc_bank), started on 27 December at
-14:10, beside the project's own checks (14:10 to 14:23) and a CI run (14:23 to 14:36). At 16:30, when these
-records were written, it had not ended: DRC had judged 640 of its 1,437 windows, and LVS and routing had not
-ended; its verdict and its figures in ``runs/signoff.csv`` are not recorded here. Its own timing reports read
-setup +18.1 ps at SS (``u_bank4`` to ``g_axi[4].u_aw.ready_q``) and hold +1.6 ps at FF (a scan input,
-``u_port1.g_bank[2].hold_line[21]`` to ``u_port2.g_bank[7].hold_line[21]``), and its IR logs 1.11% on VDD and
-0.98% on VSS. The verdict lines that it had printed, cut at 200 characters, the pending reasons and notes left
-out:
+14:10, beside the project's own checks (14:10 to 14:23) and a CI run (14:23 to 14:36). It was stopped with the
+working session after 16:30 (when DRC had judged 640 of its 1,437 windows and LVS and routing had not ended),
+and wrote no record: TP25 has no verdict. Its own timing reports read setup +18.1 ps at SS (``u_bank4`` to
+``g_axi[4].u_aw.ready_q``) and hold +1.6 ps at FF (a scan input, ``u_port1.g_bank[2].hold_line[21]`` to
+``u_port2.g_bank[7].hold_line[21]``), and its IR logs 1.11% on VDD and 0.98% on VSS. The verdict lines that it
+had printed, cut at 200 characters, the pending reasons and notes left out:
 
 .. code-block:: text
 
