@@ -2,8 +2,9 @@ Mutants
 =======
 
 The sign-off command's mutants check in the whole runs of bank run 34 (commit ``55ba0cf``) and top run TP20
-(commit ``7b69667``), and once more at the top alone after the hazards test was extended (``signoff run
---only mutants``, commit ``795837d``).
+(commit ``7b69667``), once more at the top alone after the hazards test was extended (``signoff run
+--only mutants``, commit ``795837d``), and in the whole run of top run TP26 (commit ``5ba2be9``), whose two
+survivors are the two at the top below.
 
 ========  =======================  =======================  ========================
 Level     All (bar 26 of 30)       Control (bar 14 of 20)   Run
@@ -11,6 +12,7 @@ Level     All (bar 26 of 30)       Control (bar 14 of 20)   Run
 bank      27 of 30                 19 of 20                 whole run, bank run 34
 top       27 of 30 (1 equivalent)  20 of 20                 whole run, TP20
 top       28 of 30 (1 equivalent)  20 of 20                 --only mutants, 795837d
+top       28 of 30 (1 equivalent)  20 of 20                 whole run, TP26
 ========  =======================  =======================  ========================
 
 The request queue is simulated as written, with no mutant inside. Verilator 5.046, which
