@@ -137,9 +137,11 @@ $(TOP_BUILD)/8_eco.odb: $(TOP_BUILD)/8_eco.sum
 # A session of its own on the ECO's database gives back hold padding on paths under TOP_ECO_SETUP_MARGIN and
 # takes it on paths under TOP_ECO_HOLD_MARGIN (ps, the router's extraction), and puts a TOP_ECO_HOLD_BUFFER before
 # endpoints under the hold margin that have no cell to swap, in up to three rounds (flow/top/eco_padding.tcl). The
-# margins are in this session's timing; sign-off has read hold about 1 ps below it.
+# margins are in this session's timing, whose extraction weighs vias lighter than sign-off's: sign-off has read
+# hold up to 4 ps below it (top run TP26, at a margin of 5 ps, on a scan input whose clock runs through the ECO's
+# slower-flavoured drivers).
 TOP_ECO_SETUP_MARGIN ?= 7
-TOP_ECO_HOLD_MARGIN ?= 5
+TOP_ECO_HOLD_MARGIN ?= 8
 TOP_ECO_HOLD_BUFFER ?= BUFx2_ASAP7_75t_R
 # Flavour swaps of single cells (instance:master:new master) for the last paths that sign-off reads as
 # failing (flow/top/eco_padding.tcl, LAST PATHS). The list belongs to one layout; this one needs none.
