@@ -136,17 +136,16 @@ $(TOP_BUILD)/8_eco.odb: $(TOP_BUILD)/8_eco.sum
 # PADDING
 # A session of its own on the ECO's database gives back hold padding on paths under TOP_ECO_SETUP_MARGIN and
 # takes it on paths under TOP_ECO_HOLD_MARGIN (ps, the router's extraction), and puts a TOP_ECO_HOLD_BUFFER before
-# endpoints under the hold margin that have no cell to swap, in up to three rounds (flow/top/eco_padding.tcl). The
-# margins are in this session's timing, whose extraction weighs vias lighter than sign-off's: sign-off has read
-# hold up to 4 ps below it (top run TP26, at a margin of 5 ps, on a scan input whose clock runs through the ECO's
-# slower-flavoured drivers).
+# endpoints still under the hold margin after its swaps, in up to three rounds (flow/top/eco_padding.tcl). The
+# setup margin is in this session's timing; the hold buffers are judged on an extraction with the technology
+# LEF's cut resistances, which reads the clock's mended branches nearer sign-off than the router's own.
 TOP_ECO_SETUP_MARGIN ?= 7
 TOP_ECO_HOLD_MARGIN ?= 8
 TOP_ECO_HOLD_BUFFER ?= BUFx2_ASAP7_75t_R
 # Flavour swaps of single cells (instance:master:new master) for the last paths that sign-off reads as
 # failing (flow/top/eco_padding.tcl, LAST PATHS). The list belongs to one layout; this one needs none.
 TOP_ECO_SWAPS ?=
-$(eval $(call top_stamp,8_padding,$(TOP_SCRIPTS)/eco_padding.tcl $(TOP_SCRIPTS)/eco_route.tcl $(TOP_SCRIPTS)/reports.tcl $(TOP_COMMON) $(TOP_BUILD)/8_eco.odb))
+$(eval $(call top_stamp,8_padding,$(TOP_SCRIPTS)/eco_padding.tcl $(TOP_SCRIPTS)/eco_route.tcl $(TOP_SCRIPTS)/extract.tcl tools/session_hook.tcl $(TOP_SCRIPTS)/reports.tcl $(TOP_COMMON) $(TOP_BUILD)/8_eco.odb))
 $(TOP_BUILD)/8_padding.sum: private export STAMP_SETTINGS = 8_padding $(TOP_BASE_NETLIST) $(TOP_SDC) $(BANK_BASE_LEF) \
   TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) TOP_ECO_HOLD_BUFFER=$(TOP_ECO_HOLD_BUFFER) \
   TOP_ECO_SWAPS='$(TOP_ECO_SWAPS)'

@@ -103,22 +103,13 @@ puts "ECO: [llength $hops] spine repeater and clock leaf inputs over $limit ps, 
 
 # CLOCK EXTRACTION
 # The clock nets are judged on an extraction that keeps the technology LEF's own cut resistances, as the project's
-# clock slew check reads them (flow/top/extract.tcl with EXTRACT_VIAS = lef, in a session of its own on a DEF of
-# this database): the kit's smaller via resistances, which the hops above are judged with, read the clock pins
-# of nets routed on M6-M7 down to pins on M1 up to 9 ps faster than that check.
-set script_dir [file dirname [info script]]
-source [file join $script_dir .. .. tools session_hook.tcl]
+# clock slew check reads them (extract_with_lef_vias, flow/top/eco_route.tcl): the kit's smaller via
+# resistances, which the hops above are judged with, read the clock pins of nets routed on M6-M7 down to pins
+# on M1 up to 9 ps faster than that check.
 proc clock_extraction {tag} {
-  set def $::results/8_eco_$tag.def
-  set spef $::results/8_eco_$tag.spef
-  write_def $def
-  set ::env(EXTRACT_DEF) $def
-  set ::env(EXTRACT_SPEF) $spef
-  set ::env(EXTRACT_VIAS) lef
-  tool_run_session [file join $::script_dir extract.tcl] $::reports/eco_extract_$tag.log
-  read_spef $spef
-  file delete $def $spef
+  extract_with_lef_vias eco_$tag
 }
+source [file join [file dirname [info script]] eco_route.tcl]
 clock_extraction start
 
 # CLOCK ARRIVALS BEFORE THE EDITS
@@ -209,8 +200,6 @@ proc nets_above {net} {
   }
   return $above
 }
-
-source [file join [file dirname [info script]] eco_route.tcl]
 
 # The nets on the banks' clock paths.
 set bank_path_nets [dict create]

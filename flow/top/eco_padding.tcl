@@ -95,21 +95,24 @@ for {set round 0} {$round < 8} {incr round} {
 }
 puts "ECO: $swapped_back hold buffers to LVT for setup, $swapped_hold cells to RVT for hold"
 
-# An endpoint under the hold margin with no cell to swap, such as a scan input wired straight to the register
-# before it, gets a hold buffer (TOP_ECO_HOLD_BUFFER, named hold_eco_r<round>_*) in front of its pin if its setup slack is
-# at least the setup margin and 60 ps more, and the new nets are routed. Up to three rounds: an endpoint still
-# under the margin on the new extraction gets another buffer.
+# An endpoint under the hold margin after the swaps, such as a scan input wired straight to the register before
+# it, gets a hold buffer (TOP_ECO_HOLD_BUFFER, named hold_eco_r<round>_*) in front of its pin if its setup slack
+# is at least the setup margin and 60 ps more, and the new nets are routed. The endpoints are read on an
+# extraction with the technology LEF's cut resistances (flow/top/eco_route.tcl), on which the clock's branches
+# through the ECO's mended nets come nearer sign-off's reading than on the router's own: a scan input that
+# sign-off read at +2.0 ps read +4.7 ps there and 8 ps or more on the router's own (top run TP27). Up to three
+# rounds: an
+# endpoint still under the margin on the new extraction gets another buffer.
 set hold_master $::env(TOP_ECO_HOLD_BUFFER)
 set index 0
 for {set hold_round 0} {$hold_round < 3} {incr hold_round} {
-  if {$hold_round > 0} {
-    set hold_pins [dict create]
-    foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
-        -slack_max $hold_margin -sort_by_slack -scenes ff] {
-      set endpoint [get_property $path endpoint]
-      if {![get_property $endpoint is_port]} {
-        dict set hold_pins [get_full_name $endpoint] [get_property $path slack]
-      }
+  extract_with_lef_vias padding_$hold_round
+  set hold_pins [dict create]
+  foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max $hold_margin -sort_by_slack -scenes ff] {
+    set endpoint [get_property $path endpoint]
+    if {![get_property $endpoint is_port]} {
+      dict set hold_pins [get_full_name $endpoint] [get_property $path slack]
     }
   }
   set hold_edits [dict create]

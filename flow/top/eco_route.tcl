@@ -2,6 +2,25 @@
 # Shared by the ECO stage (flow/top/eco.tcl) and the padding stage (flow/top/eco_padding.tcl), which open the
 # router's incremental session themselves before their edits.
 
+source [file join [file dirname [info script]] .. .. tools session_hook.tcl]
+set ::eco_script_dir [file dirname [info script]]
+
+# EXTRACTION WITH THE LEF'S VIA RESISTANCES
+# A DEF of this database is extracted in a session of its own (flow/top/extract.tcl with EXTRACT_VIAS = lef),
+# which keeps the technology LEF's own cut resistances as the project's own timing checks read them, and the
+# SPEF is read back here.
+proc extract_with_lef_vias {tag} {
+  set def $::results/8_$tag.def
+  set spef $::results/8_$tag.spef
+  write_def $def
+  set ::env(EXTRACT_DEF) $def
+  set ::env(EXTRACT_SPEF) $spef
+  set ::env(EXTRACT_VIAS) lef
+  tool_run_session [file join $::eco_script_dir extract.tcl] $::reports/extract_$tag.log
+  read_spef $spef
+  file delete $def $spef
+}
+
 # A clock net that drives no register: its loads are buffers, clock gates and banks.
 proc is_clock_trunk {net} {
   if {[$net getSigType] ne "CLOCK"} {
