@@ -785,7 +785,7 @@ report each level's cells by kind: synthesized (the scan flops among them), repe
 other. Synthesis itself is judged against 1.5 times the estimate of each level.
 
 The design as built holds about three times the estimate. On the final layouts of bank run 38 and top run
-TP27 the project's cell kinds check counts the following.
+TP28 the project's cell kinds check counts the following.
 
 .. list-table::
    :header-rows: 1
@@ -813,16 +813,16 @@ TP27 the project's cell kinds check counts the following.
      - 9,284
    * - hold
      - 7,567
-     - 20,994
-     - 81,530
+     - 20,953
+     - 81,489
    * - other
      - 1,353
      - 1,765
      - 12,589
    * - total
      - 67,498
-     - 131,538
-     - 671,522
+     - 131,497
+     - 671,481
 
 Six in ten placed cells are repeaters and hold cells added in layout. In the bank, slew and load are repaired
 with 35% of the limits in hand and no wire longer than 60 um. The top adds the spine's planned repeaters,
