@@ -19,16 +19,16 @@ llc_top,bench_port_beat_rate_pct,93.8
 llc_top,bench_read_hit_latency_cycles,8
 llc_top,bench_steady_end_ns,25652
 llc_top,bench_steady_start_ns,2132
-llc_top,cell_area_um2,24365.8
+llc_top,cell_area_um2,24374.1
 llc_top,core_area_um2,199988
 llc_top,die_area_um2,705223
 llc_top,excepted_endpoints,3740
 llc_top,exceptions,20
-llc_top,hold_slack_ns,0.002345
+llc_top,hold_slack_ns,0.000967
 llc_top,max_delays_ns,11.176
 llc_top,period_ns,1.176
-llc_top,power_mw,299.208
-llc_top,setup_slack_ns,0.001322
+llc_top,power_mw,299.243
+llc_top,setup_slack_ns,0.016089
 llc_top,synth_cells,36235
 llc_top,timed_endpoints,59158
-llc_top,wire_length_um,4.05219e+06
+llc_top,wire_length_um,4.05242e+06

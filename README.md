@@ -30,12 +30,10 @@ in `runs/README.rst`). Each mended part's driver then takes a flavour slow enoug
 clocked earlier than before the ECO (`flow/top/eco.tcl`).
 
 The bank's whole run (bank run 38, the flow of commit `1f52c32` made again at commit `99d7b3d`) is **OPEN**: 25
-checks pass; setup and slew are open. The top's whole run on top run TP28 (commit `3b12928`, started at 19:44) had
-passed 24 checks when this README was written (22:35), slack, electrical, clocks, IR, power, mutants and LVS
-among them, with size open as listed and none failed; DRC and routing were still running, and `levels` and the
-beat-rate goal stay open as listed, so TP28 has no verdict yet (`runs/signoff_top.rst`). The constraints' 60 ps
-limit on every clock pin, which the sign-off command here does not judge, is met at the top at SS, TT and FF in
-the project's own check (Known issues, below).
+checks pass; setup and slew are open. The top's whole run on top run TP28 (commit `3b12928`) is **OPEN**:
+26 checks pass; size, `levels` and the beat-rate goal are open, each listed in `signoff/pending`. The
+constraints' 60 ps limit on every clock pin, which the sign-off command here does not judge, is met at the top
+at SS, TT and FF in the project's own check (Known issues, below).
 
 The figures in this README come from bank run 38 and top run TP28 unless a row names another run, and the
 pictures show them. Excerpts are in `runs/` (`runs/signoff_top.rst`, `runs/signoff_bank.rst`,
@@ -54,7 +52,7 @@ pictures show them. Excerpts are in `runs/` (`runs/signoff_top.rst`, `runs/signo
 | clock trunk on its layers | none off them | bank: all on M5-M6; top 430.8 um of 13,397 um off M6-M7 on 43 nets | own check |
 | data transition | 90 ps | bank 53 pins over at SS, 34 at TT, 33 at FF; top: none at any corner | whole runs |
 | SLVT share | at most 35% | bank 18.4%, top 32.1% | own check |
-| static IR drop | 2% per rail, bank 0.7%, top 1.3% | bank 0.641% VDD, 0.657% VSS; top 1.11% VDD, 0.98% VSS (with the banks' power); the split check reads the top's whole run and was not run on TP28 | whole runs; own check |
+| static IR drop | 2% per rail, bank 0.7%, top 1.3% | bank 0.641% VDD, 0.657% VSS; top 1.112% VDD, 0.980% VSS (with the banks' power); bank plus top 1.753% VDD, 1.637% VSS against 2% (the split check) | whole runs; own check |
 | read-hit latency | at most 9 cycles | 8 | bench workload run |
 | port beat rate | 100% | 93.5%, the lowest port, lowest over seeds 1 to 4 (20,000-cycle window) | `make bench` workload runs |
 | mutants caught | 26 of 30, control 14 of 20 | bank 27 and 19; top 28 of 30 (one equivalent) and 20 of 20 | whole runs; `runs/mutants.rst` |
@@ -80,15 +78,15 @@ planned repeaters, and hold padding on the requester and AXI4 paths. The synthes
 
 ## What is closed and what is open
 
-Closed at the top by the checks of TP28's whole run that had ended: lock, structure, design, bench, coverage,
-crossings, equivalence, placement, rtl, gate simulation, mutants, parasitics, electrical (slew, capacitance,
-fanout and port buffers), slack (setup, hold and the banks' minimum period in both modes at SS, TT and FF),
-corners, grid, power, macros, IR drop, exceptions, clocks (the tree, port skew at every corner, clock pin slew
-at TT), constrained, SDC and LVS; DRC and routing had not ended. Closed at the bank by its whole run on bank run 38: lock, size,
+Closed at the top by TP28's whole run: lock, structure, design, bench, coverage, crossings, equivalence,
+placement, rtl, gate simulation, mutants, parasitics, electrical (slew, capacitance, fanout and port buffers),
+slack (setup, hold and the banks' minimum period in both modes at SS, TT and FF), corners, grid, power
+(299.2 mW), macros, IR drop, exceptions, clocks (the tree, port skew at every corner, clock pin slew at TT),
+constrained, SDC, LVS, DRC and routing. Closed at the bank by its whole run on bank run 38: lock, size,
 structure, design, crossings, coverage, bench, equivalence, placement, rtl, grid, LVS, parasitics, corners,
 macros, routing, exceptions, constrained, clocks, SDC, gate simulation, power (32.3 mW), IR drop, mutants and
 DRC. The project's SLVT share, cell kinds (152 SRAM macros placed), scan shift (all 28 chains) and four-state
-checks pass on bank run 38 and TP28, and so does its clock slew check at the top; its floorplan and IR split check reads the top's whole run and was not run on TP28.
+checks pass on bank run 38 and TP28, and so does its clock slew check at the top; so does its floorplan and IR split check (all 14 items, on TP28's whole run).
 
 Open, each listed in `signoff/pending` with its figure:
 
